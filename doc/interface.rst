@@ -1,0 +1,437 @@
+=====================
+Drizzle stacker ports
+=====================
+
+``drz_top`` stacks 16 registered frames of four spectral bands into a 64 x 32
+output tile at twice the input sampling and drains the tile as normalized
+16-bit pixels. This page gives what is seen at its ports and registers, which
+is all that a testbench may rely on. Timing is counted in rising edges of
+``clk`` unless a line says ``clk_ring``.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - south
+     - Core clock, 115 MHz (8.695 ns).
+   * - ``rst_n``
+     - in
+     - south
+     - Core reset, active low, asserted asynchronously.
+   * - ``clk_ring``
+     - in
+     - south
+     - Ring clock, 25 MHz, asynchronous to ``clk``.
+   * - ``rst_ring_n``
+     - in
+     - south
+     - Ring reset, active low, asserted asynchronously.
+   * - ``s_axis_tdata[63:0]``
+     - in
+     - west
+     - Four 16-bit lanes. Lane b is ``s_axis_tdata[16b+15:16b]``.
+   * - ``s_axis_tvalid``
+     - in
+     - west
+     - Beat valid.
+   * - ``s_axis_tlast``
+     - in
+     - west
+     - Last pixel beat of a frame.
+   * - ``s_axis_tuser``
+     - in
+     - west
+     - First header beat of a frame.
+   * - ``s_axis_tready``
+     - out
+     - west
+     - Beat accepted on a rising edge of ``clk`` when it and ``s_axis_tvalid`` are high. Driven by a register.
+   * - ``m_axis_tvalid``
+     - out
+     - east
+     - Output beat valid. There is no ready.
+   * - ``m_axis_tdata[255:0]``
+     - out
+     - east
+     - Band b's 2 x 2 quad in bits 64b+63:64b.
+   * - ``m_axis_tuser[15:0]``
+     - out
+     - east
+     - Hole flags, one per output pixel.
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - north
+     - Register ring, byte stream from the previous node, on ``clk_ring``.
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - north
+     - Register ring, byte stream to the next node, on ``clk_ring``.
+   * - ``scan_en``
+     - in
+     - south
+     - Scan shift enable. Low in functional operation.
+   * - ``test_mode``
+     - in
+     - south
+     - Bypasses the reset synchronizers for scan. Low in functional operation.
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - in, out
+     - south
+     - Scan chains. Bit 8b+c is chain c of band b, bits 34:32 the top's
+       ``clk`` chains and bit 35 its ``clk_ring`` chain.
+
+All outputs except the scan outputs are driven straight from registers.
+``m_axis_tdata`` and ``m_axis_tuser`` load only with a valid beat and hold
+their value otherwise. They are 0 after ``rst_n``. ``ring_out_data`` is 0
+whenever ``ring_out_valid`` is low.
+
+Input stream
+============
+
+A frame is seven header beats followed by W x H pixel beats in raster order
+(W = 34, H = 18 after reset). ``s_axis_tuser`` is high on the first header
+beat and ``s_axis_tlast`` on the last pixel beat, and both are low on every
+other beat. Every beat carries one word in each lane, for band b in lane b.
+
+Header word n of a lane, in beat order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - n
+     - Word
+     - Format
+   * - 0
+     - X0
+     - Signed 16 bits, 8 fraction bits, in output cells. Origin of the frame's
+       first drop.
+   * - 1
+     - Y0
+     - As X0.
+   * - 2
+     - dX/dcol
+     - Signed 16 bits, 13 fraction bits. Step along a row.
+   * - 3
+     - dY/dcol
+     - As dX/dcol.
+   * - 4
+     - dX/drow
+     - Signed 16 bits, 13 fraction bits. Step from one row to the next.
+   * - 5
+     - dY/drow
+     - As dX/drow.
+   * - 6
+     - fw
+     - Frame weight in bits 5:0, unsigned, 63 for full weight. Bit 15 of lane
+       0 marks the first frame of a tile. Bits 14:6, and bit 15 of lanes 1 to
+       3, are ignored.
+
+A pixel word holds the pixel in bits 11:0 and the bad-pixel flag in bit 12.
+Bits 15:13 are ignored.
+
+Arithmetic
+==========
+
+Each band is computed alone from its own lane, and every result below is
+exact. F is the overlap fraction width, 8 in this design.
+
+Coordinates are signed 24-bit numbers with 13 fraction bits, wrapping modulo
+2^24. For pixel (c, r) of a frame, counting from 0::
+
+    X = X0 * 2^5 + c * dXdcol + r * dXdrow
+    Y = Y0 * 2^5 + c * dYdcol + r * dYdrow
+
+The drop is one output cell wide, and its lower-left corner is (X, Y). Let
+Xi = floor(X / 2^13) and fx the top F bits of the 13 fraction bits of X, and
+likewise Yi and fy. The drop covers the cells (Xi+q, Yi+p) for p, q in {0, 1}
+with the weights::
+
+    ax0 = 2^F - fx      ax1 = fx
+    ay0 = 2^F - fy      ay1 = fy
+    area(p, q) = ay_p * ax_q
+    w(p, q)    = floor((fw * area(p, q) + 2^(2F-1)) / 2^(2F))
+    v(p, q)    = pixel * w(p, q)
+
+w is forced to 0 when the cell lies outside 0 <= x <= 63, 0 <= y <= 31, or
+when the bad-pixel flag is set. Note that w resolves an area to 1/fw, so a
+small frame weight loses small overlaps: with fw = 1 a drop centred on a cell
+corner gives w = 0 in all four cells.
+
+Each cell holds a value sum of 22 bits and a weight sum of 10 bits, both 0 at
+the start of a tile. A cell with w > 0 adds v and w to its sums. Each sum
+saturates at all ones, and a saturation sets the band's overflow bit in
+STATUS. With at most 16 frames and at most one drop per cell and frame
+neither sum can saturate (16 x 4095 x 63 < 2^22, 16 x 63 < 2^10), but a frame
+whose drops overlap, at a scale far from 2, can put several drops in a cell.
+
+At the drain each cell gives::
+
+    hole  = (weight sum == 0)
+    pixel = 0                                          if hole
+            min(floor(16 * value sum / weight sum), 65535)   otherwise
+
+Tiles
+=====
+
+The sequencer counts frames into tiles of N frames (N = 16 after reset). A
+tile starts with a frame whose fw word has the tile-start bit, and each
+following frame of the tile must not have it. When the last pixel beat of
+the tile's last frame is accepted, ``s_axis_tready`` falls (it is low in the
+next cycle), and the tile is drained: 512 output beats, one per cycle, in
+quad raster order. ``s_axis_tready`` is high again 512 cycles after it fell,
+so a source that holds ``s_axis_tvalid`` high sees a tile period of
+N x (7 + W x H) + 512 cycles. For 16 frames of 34 x 18 that is 10,416
+cycles, against the specification's limit of 10,432.
+
+Output beat k, for k = 0 to 511 with k = {j[3:0], i[4:0]}, holds the quad of
+cells (2i+q, 2j+p), p and q in {0, 1}. Band b's pixel of cell (2i+q, 2j+p) is
+in ``m_axis_tdata[64b+16(2p+q)+15 : 64b+16(2p+q)]``, and its hole flag in
+``m_axis_tuser[4b+2p+q]``. Beat 0 is valid 19 cycles after the edge that
+accepted the tile's last pixel beat (the beat that was accepted on edge E
+gives ``m_axis_tvalid`` high from edge E+19 to E+531). Each cell is cleared
+as it is drained, so the next tile starts from zero.
+
+Latency
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Path
+     - Cycles
+     - Limit of the specification
+   * - Beat captured at the west pins to the write of its sums
+     - 11
+     - 13
+   * - Drain read sampled by the memory to the beat at the east pins
+     - 9
+     - 11
+
+Framing
+=======
+
+Between tiles the sequencer is in step search. It drops beats until one with
+``s_axis_tuser``, takes that beat and the next six as a header, and starts a
+tile if the seventh has the tile-start bit. Otherwise it drops the frame's
+pixels and searches again. In step search ``s_axis_tlast`` is ignored, and a
+beat with ``s_axis_tuser`` always restarts the header. No error is flagged.
+The sequencer is in step search after ``rst_n`` and after every drain.
+
+Within a tile, a beat breaks the framing when
+
+- ``s_axis_tuser`` is low on a frame's first header beat, or high on any other
+  beat,
+- ``s_axis_tlast`` is high on any beat but the last pixel beat of a frame, or
+  low on that beat,
+- the fw word of the tile's second or later frame has the tile-start bit.
+
+Such a beat is dropped, the framing error bit in STATUS is set, and the tile
+is aborted: ``s_axis_tready`` falls, the four bands are cleared without
+output over the next 512 cycles, and ``s_axis_tready`` rises again in step
+search. The frame that exposed the error never starts the next tile, even
+when it has the tile-start bit. Pixels accepted before the error are added to
+the banks and then cleared, so nothing of an aborted tile reaches the output
+or the next tile.
+
+Register ring
+=============
+
+The ring carries packets of seven bytes, one byte per ``clk_ring`` cycle
+with ``ring_in_valid`` high, and at least one cycle with ``ring_in_valid``
+low between packets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Byte
+     - Content
+   * - 0
+     - Node address. This node answers 0x3A.
+   * - 1
+     - Bit 7 is 1 for a write and 0 for a read. Bits 6:0 are the register
+       address.
+   * - 2 to 5
+     - Data, least significant byte first. A read's data bytes are replaced by
+       the register's value when the read is done.
+   * - 6
+     - Status. The master sends 0. The node sets bit 0 when the access was
+       done and bit 1 when it was not. Other bits pass unchanged.
+
+Every byte leaves ``ring_out`` exactly 6 ``clk_ring`` cycles after it
+arrived, whether the packet is for this node or not: a byte sampled on edge t
+is on ``ring_out_data`` after edge t+6. A packet for another node passes
+unchanged.
+
+An access is done only when its reply carries bit 0. A reply with bit 1 means
+that the access had no effect: either it was not performed, or the core was
+reset after it, which also restores the register. The node answers with
+bit 1 when
+
+- the core was in reset, as the node sees it through its synchronizer, at
+  any time from the request to the reply,
+- the core's acknowledge had not arrived by the byte that carries the reply
+  (byte 2 for a read, byte 6 for a write),
+- the previous access to this node had not finished its handshake (see
+  spacing below).
+
+A read's request is raised after byte 1 and a write's after byte 5. A packet
+for this node that ends before byte 6 performs no write, and a read of it is
+not reported. Extra bytes after byte 6 pass unchanged. Registers 7 to 127
+read 0 and ignore writes, and such accesses are done.
+
+Two accesses to this node must start at least 16 ``clk_ring`` cycles apart
+(byte 0 to byte 0). A closer access may be answered with bit 1, and then has
+no effect. The spacing comes from the handshake: a write is acknowledged
+about three cycles after its byte 5, the request falls, and the node must see
+the acknowledge low, through two more synchronizer stages, before it raises
+a new request.
+
+Registers
+=========
+
+All registers are 32 bits, in the ``clk`` domain, and reset by ``rst_n``.
+Writes to CONTROL, FRAME_SIZE and FRAMES take effect at once while no tile is
+in progress, and otherwise when the current tile's last pixel beat is
+accepted or the tile is aborted. A tile is in progress from the beat that
+starts it to its last pixel beat. Reads return the value last written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 16 50
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - ID
+     - RO
+     - 0x445A0001
+     - Block identifier and version.
+   * - 1
+     - CONTROL
+     - RW
+     - 0x00000001
+     - [0] enable. While disabled, ``s_axis_tready`` stays low in step
+       search. A tile in progress is finished first.
+   * - 2
+     - FRAME_SIZE
+     - RW
+     - 0x00001222
+     - [7:0] width W, [15:8] height H, each 1 to 255. A field written as 0
+       is stored as 1.
+   * - 3
+     - FRAMES
+     - RW
+     - 0x00000010
+     - [4:0] frames per tile N, 1 to 16. 0 is stored as 1, and 17 to 31 as
+       16.
+   * - 4
+     - STATUS
+     - RO, W1C
+     - 0x00000000
+     - [0] framing error, [7:4] overflow of bands 3 to 0, both sticky and
+       cleared by writing 1. [8] tile in progress, read only. An event in
+       the cycle of the clearing write sets the bit.
+   * - 5
+     - TILE_COUNT
+     - RO
+     - 0
+     - [15:0] tiles drained since reset, wrapping. Counts when a tile's last
+       output beat is issued to the bands.
+   * - 6
+     - FRAME_COUNT
+     - RO
+     - 0
+     - [15:0] frames whose last pixel beat was accepted in a tile, wrapping.
+
+Resets
+======
+
+Each reset clears only its own clock domain and may come at any time, alone
+or together with the other, in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Reset
+     - Least length
+     - Effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Clears the core: sequencer, registers, pipelines and output.
+       ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. After release the
+       four bands are cleared without output (the memories power up with
+       random contents), which takes at most 530 cycles with
+       ``s_axis_tready`` low. The sequencer then searches for a tile start.
+       Ring accesses during this reset are answered with status bit 1.
+   * - ``rst_ring_n``
+     - 2 ``clk_ring`` cycles
+     - Clears the ring node. ``ring_out_valid`` falls at once and packets in
+       flight are lost. After release the node ignores ``ring_in`` bytes, and
+       forwards nothing, until it has sampled ``ring_in_valid`` low. A packet
+       that starts in the first cycle after release is dropped whole. An
+       access cut by this reset may or may not have been performed. The core
+       keeps stacking, and its registers keep their values.
+
+A reset is released through a two-stage synchronizer in its domain, and
+``test_mode`` bypasses the synchronizers. A reset's assertion is not
+synchronized, so the outputs of its domain fall mid-cycle. A neighbouring
+block should therefore see the domain's outputs as invalid from the
+assertion, and reset a domain while its neighbours are idle.
+
+The least lengths leave each synchronizer at least two edges of its clock in
+reset. The ring node watches ``rst_n`` through a synchronizer that the
+reset sets at once, so a pulse of any length is seen there. The core acts
+only on a ring request that it has seen low since its own reset ended, so a
+request raised before the reset is never performed after it.
+
+Order of competing events
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Events
+     - Outcome
+   * - Drops of consecutive pixels on one cell, in any pattern of hits
+     - Every drop is added exactly once, in stream order. The banks forward
+       the writes of the last two cycles to a later read of the same cell.
+   * - A cell's drain read against its clear
+     - The clear is written after the read, and the drained value is the sum
+       of every drop of the tile.
+   * - The next tile's first drops against the last clears
+     - The next tile sees zero in every cell. Its pixels may follow the last
+       output beat's read at once.
+   * - Header beats against pixels of the previous frame still in the
+       pipeline
+     - Every pixel uses the header of its own frame.
+   * - Configuration write in mid-tile
+     - Takes effect when the tile ends (last pixel beat accepted, or abort).
+   * - Configuration write while no tile is in progress
+     - Takes effect at once. A write that meets the beat which starts a tile
+       may apply to that tile or to the next one; the order is free.
+   * - Ring access while the core stacks or drains
+     - Served normally. Reads see the registers' current values.
+   * - Ring access against ``rst_n``
+     - Answered with status bit 1, with no effect, if the reset meets the
+       access at any point from request to reply. Otherwise done.
+   * - Two ring accesses to this node closer than 16 ``clk_ring`` cycles
+     - The second may be answered with status bit 1, with no effect.
+   * - Overflow or framing event in the cycle of a W1C write to STATUS
+     - The bit stays set.

@@ -1,0 +1,55 @@
+# drz_top: stream input, stack sequencer, register ring, output registers, four drz_band
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 20000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func", "shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[goal]]
+figure = "bench_tile_cycles"
+max = 10432
