@@ -286,15 +286,17 @@ bit 1 when
 - the previous access to this node had not finished its handshake (see
   spacing below).
 
-A read's request is raised after byte 1 and a write's after byte 5. A packet
-for this node that ends before byte 6 performs no write, and a read of it is
-not reported. Extra bytes after byte 6 pass unchanged. Registers 7 to 127
+A read's request is raised after byte 1 has been sampled, and a write's
+after byte 6 has been sampled, so a write packet that ends before byte 6
+performs nothing. A read packet that ends early may still be performed, which
+has no effect, and its reply is lost with the packet. Extra bytes after byte 6
+pass unchanged. Registers 7 to 127
 read 0 and ignore writes, and such accesses are done.
 
 Two accesses to this node must start at least 16 ``clk_ring`` cycles apart
 (byte 0 to byte 0). A closer access may be answered with bit 1, and then has
 no effect. The spacing comes from the handshake: a write is acknowledged
-about three cycles after its byte 5, the request falls, and the node must see
+about three cycles after its byte 6, the request falls, and the node must see
 the acknowledge low, through two more synchronizer stages, before it raises
 a new request.
 
@@ -305,7 +307,7 @@ All registers are 32 bits, in the ``clk`` domain, and reset by ``rst_n``.
 Writes to CONTROL, FRAME_SIZE and FRAMES take effect at once while no tile is
 in progress, and otherwise when the current tile's last pixel beat is
 accepted or the tile is aborted. A tile is in progress from the beat that
-starts it to its last pixel beat. Reads return the value last written.
+starts it to its last pixel beat. Reads return the value as stored.
 
 .. list-table::
    :header-rows: 1
@@ -351,12 +353,13 @@ starts it to its last pixel beat. Reads return the value last written.
      - RO
      - 0
      - [15:0] tiles drained since reset, wrapping. Counts when a tile's last
-       output beat is issued to the bands.
+       drain operation is issued to the bands. Aborted tiles are not counted.
    * - 6
      - FRAME_COUNT
      - RO
      - 0
      - [15:0] frames whose last pixel beat was accepted in a tile, wrapping.
+       Frames of a tile that is aborted later are counted.
 
 Resets
 ======

@@ -1,0 +1,175 @@
+=============
+Design review
+=============
+
+The plan, "Drizzle stacker design", was reviewed against the requirements by
+working concrete cases through it. Every fault that could be shown with a
+failing case is listed below with its fix and what covers it, and the design
+follows the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The Booth multiplier of the reference is two's complement, and our
+       operands are unsigned at full width. A pixel of 3000 with w = 40 came
+       out as -1096 x -24 = 26,304 in place of 120,000, and a drop on the
+       grid (fx = 0, axis weight 256) gave a negative area.
+     - Serious
+     - Every operand is zero-extended by one bit before recoding (pixel 13
+       bits, w and fw 7, axis weights F + 2).
+     - Unit test: Booth exhaustive. Bench: workload run with pixels of 2048
+       and more, fw of 32 and more, and drops on the grid.
+   * - DR-2
+     - Forwarding entries did not expire. Tile N's last two pixels wrote
+       bank 0 at addresses 1 and 0 (a frame turned by 180 degrees), the
+       drain cleared both, and tile N+1's first pixel at address 0 still
+       matched the old entry, so tile N's sum leaked into tile N+1. The plan
+       also left open whether a read one edge after a write sees it.
+     - Serious
+     - Only the writes of the last two edges are forwarded, each with a
+       valid bit that shifts every cycle. A read one or more edges after a
+       write reads the array.
+     - Bench: forwarding run (a a a a, a b a c a, a b c a, and a tile end
+       against the next tile's first pixels on the same cells). Unit test:
+       bank accumulator directed.
+   * - DR-3
+     - The node raised a ring request at 0 ns and ``rst_n`` was low from 5
+       to 60 ns. The core's request synchronizer, cleared by the reset, saw
+       the still-high request at about 87 ns and the core wrote at about
+       96 ns, although the node had seen the reset at 80 ns, answered with
+       the error flag and dropped its request. The late acknowledge could
+       then be taken by the next access.
+     - Serious
+     - The core acts only on a request it has seen low since its reset
+       ended. The node flags an error when the acknowledge is late or the
+       core was in reset, and raises a new request only with the
+       acknowledge low, which sets the least access spacing of 16
+       ``clk_ring`` cycles.
+     - Bench: reset runs, ``rst_n`` pulses of one to three ring periods at
+       each cycle of a ring write and a ring read, checking the register
+       against the reported outcome and the next access.
+   * - DR-4
+     - ``rst_n`` arrived at frame 5 while the source kept streaming. The
+       sequencer counted the next frame as frame 0, and every later tile
+       mixed two source tiles.
+     - Serious
+     - Bit 15 of lane 0's fw word marks a tile's first frame. After a reset
+       or a framing error the sequencer drops beats until a frame with that
+       bit.
+     - Bench: reset runs (``rst_n`` in mid-tile with the source streaming)
+       and framing run (tuser and tlast early, late and missing).
+   * - DR-5
+     - The requirement's 10,304 cycles per tile counts the 9,792 pixel
+       beats and the 512-cycle sweep. The 112 header beats of 16 frames
+       take stream cycles with ready high, and no schedule can hide them.
+     - Serious
+     - The limit is a tile period of 10,304 + 112 + 16 = 10,432 cycles. The
+       design needs 10,416.
+     - Bench: workload run, ``FIGURE tile_cycles`` against the goal.
+   * - DR-6
+     - With fw = 1, a drop centred on a cell corner gives w = 0 in all four
+       cells, so small frame weights lose pixels.
+     - Minor
+     - None in the design. fw = 63 is full weight, and the specification
+       states that w resolves an area to 1/fw.
+     - Bench: edges run (fw = 1 with a drop on a cell corner).
+   * - DR-7
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid`` fall in
+       mid-cycle when a reset is asserted.
+     - Minor
+     - None in the design, because assertion is asynchronous by
+       requirement. The integration notes say so, and that a domain should
+       be reset while its neighbours are idle.
+     - Bench: reset runs.
+   * - DR-8
+     - With enable low, the sequencer never reached a tile boundary, so a
+       write that set enable again never took effect.
+     - Minor
+     - Configuration writes take effect at once while no tile is in
+       progress.
+     - Bench: ring run (disable and enable while idle).
+   * - DR-9
+     - 17 frames of full weight on one cell give a weight sum of 1,071,
+       over the 10-bit limit of 1,023.
+     - Minor
+     - Frames per tile is limited to 1 to 16 (0 is stored as 1, 17 to 31 as
+       16).
+     - Bench: ring run (FRAMES written 0, 17 and 31).
+   * - DR-10
+     - The SRAM block filled the partition's height, 2 x 219.77 + 360 =
+       799.5 um in an 800 um core, with no room for rows or keep-outs.
+     - Minor
+     - The channel is about 280 um, and 20 to 40 um are kept between the
+       SRAMs and the core's north and south edges.
+     - Flow check: floorplan script and the placed-design check (keep-outs,
+       macro orientation).
+   * - DR-11
+     - The plan stated the TopMetal2 spacing rule too narrowly.
+     - Minor
+     - The plan quotes TM2.bR as the kit gives it (a line wider than 5 um,
+       side by side for over 50 um, 5 um apart), for straps, rings and
+       feeds.
+     - Flow check: TopMetal2 spacing measured on the top layout.
+   * - DR-12
+     - After a framing error the aborted tile's sums stayed in the banks.
+       Frames 1 to 5 accumulated, frame 6 ended early with tlast, and the
+       next tile added to the old sums, so a weight sum could reach
+       21 x 63 = 1,323 and saturate at 1,023.
+     - Serious
+     - An abort clears the four bands without output (512 cycles, ready
+       low) before any pixel of the next tile. The frame that exposed the
+       error never starts the next tile.
+     - Bench: framing run.
+   * - DR-13
+     - A ring write just after a core reset was done but reported as not
+       done. With ``rst_n`` low until 100 ns, the node raised its request
+       on the ``clk_ring`` edge at 120 ns, while its synchronized view still
+       showed the core in reset (until the edge at 160 ns). The core, out of
+       reset at about 117 ns, saw the request rise and wrote, and the node
+       answered with the error flag.
+     - Serious
+     - The node raises no request while its view shows the core in reset,
+       and answers with the error flag at once. The core's request
+       synchronizer has no reset, and the core acts only on a request it
+       has seen low since its reset ended.
+     - Bench: reset runs (``rst_n`` pulses at each cycle of a ring write
+       and read).
+   * - DR-14
+     - ``rst_ring_n`` released in mid-packet. The node took the packet's
+       tail as a new access, with the tail's first byte as the node
+       address, and could perform it or overwrite bytes of a packet meant
+       for another node.
+     - Serious
+     - Packets are separated by at least one cycle with valid low. After a
+       ring reset the node ignores ``ring_in``, and forwards nothing, until
+       it has sampled valid low, so a packet begun before then is dropped.
+     - Bench: reset runs.
+   * - DR-15
+     - A write packet for this node cut after byte 5 (bytes 0 to 5 valid,
+       then valid low). A node that raises the write request as soon as
+       byte 5 is in performs the write, while the specification says that
+       a packet ending before byte 6 performs no write.
+     - Minor
+     - The write request is raised on the edge that samples byte 6 with
+       valid high. The acknowledge then reaches the node at least one
+       ``clk_ring`` cycle before the status byte leaves, and the least
+       access spacing of 16 cycles still holds.
+     - Bench: ring run (write packet cut after byte 5).
+
+Several budgets and cases were recomputed without finding a fault: the SRAM
+read at the slow corner with each read-data register within about 100 um of
+its pin, the one-cycle accumulate, the port budgets with registers at the
+pins, both latencies, the partition core and the top outline, the scan chain
+lengths, and the IR split with TopMetal2 fed at both ends. Ring accesses at
+the least spacing, the tile period at W = H = 1, the header hand-over between
+frames of one pixel, a configuration write meeting a tile start, and the
+release of ``rst_n`` one cycle apart in the top and a partition also hold.
+The grid's current density is not computed here and is checked on the
+routed layout.

@@ -1,0 +1,724 @@
+======================
+Drizzle stacker design
+======================
+
+``drz_top`` stacks 16 registered frames of four spectral bands into one
+64 x 32 output tile at twice the input sampling, and drains the tile as
+normalized 16-bit pixels. It is the stacker of our imaging SoC, ported from
+sky130 to IHP SG13G2 at 115 MHz with its function and cycle behaviour
+unchanged. Each band is handled by one hardened partition, ``drz_band``,
+which is placed four times, from ``u_band0`` in the north to ``u_band3`` in
+the south. The top holds the stream input, the stack sequencer, the register
+ring and the output registers. What is seen at the ports and registers is
+specified in "Drizzle stacker ports", and this page does not repeat it.
+
+Operation
+=========
+
+A frame arrives on the 64-bit stream at the west edge as seven header beats
+followed by W x H pixel beats in raster order (34 x 18 after reset). Lane b
+of each beat belongs to band b. The header gives each band its affine
+registration (an origin, a step per column and a step per row) and a frame
+weight. Every beat is captured in the top's input register at the west pins
+and copied into a distribution register beside each partition's west edge,
+from which lane b enters partition b.
+
+Inside the partition each pixel becomes a square drop one output cell wide.
+The coordinate generator places the drop's lower-left corner (X, Y) on the
+output grid, and the overlap unit splits it into the area weights of the up
+to four cells it covers. These weights are scaled by the frame weight, and
+they are zero for a cell outside the tile and for a flagged pixel. Cell
+(x, y) lives in bank {y[0], x[0]} at address {y[4:1], x[5:1]}, so the four
+cells of a footprint always fall in four different banks. The crossbar
+routes each cell to its bank, and each of the four bank accumulators does one
+read-modify-write per pixel on a two-port 512 x 32 SRAM, adding the
+cell's value and weight to the packed sums.
+
+When the last pixel beat of a tile's last frame has been accepted, the
+sequencer drops ``s_axis_tready`` and issues 512 drain operations, one per
+cycle. They follow the pixels down the same pipeline. Drain operation k reads
+address k of the four banks, which together hold one 2 x 2 quad of the band,
+and writes the cleared word back. The four normalizers divide each value sum
+by its weight sum, and the partition output register and the top's output
+register beside the east edge deliver one 256-bit beat per cycle, four bands
+wide, with 16 hole flags. The same sweep, with the output suppressed, runs
+after ``rst_n`` because the SRAMs power up with random contents, and after a
+framing error to throw away the aborted tile.
+
+Arithmetic
+==========
+
+The exact formulas are in "Drizzle stacker ports", section Arithmetic. The
+formats are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Quantity
+     - Format
+   * - Origin X0, Y0
+     - Signed, 16 bits, 8 fraction bits, in output cells
+   * - Steps dX/dcol, dY/dcol, dX/drow, dY/drow
+     - Signed, 16 bits, 13 fraction bits
+   * - Running X, Y
+     - Signed, 24 bits, 13 fraction bits, exact
+   * - Overlap fractions fx, fy
+     - Top F bits of the 13 fraction bits, F = 8
+   * - Axis weights
+     - 2^F - fx and fx, F + 1 bits each
+   * - Area
+     - Product of an x and a y axis weight, 2F + 1 bits
+   * - Frame weight fw
+     - Unsigned, 6 bits, 63 for full weight
+   * - Cell weight w
+     - fw x area, rounded to 6 bits
+   * - Cell value v
+     - Pixel x w, 18 bits
+   * - Stored word
+     - Value sum in bits 21:0, weight sum in bits 31:22, both saturating
+   * - Output pixel
+     - 16 x value sum / weight sum, clamped to 16 bits
+
+F sets the size of the overlap unit and of the area products more than
+anything else. It is planned at 8 and may be set from 6 to 10 after trial
+synthesis (``FRAC_BITS`` in ``drz_pkg``). Throughput does not depend on it.
+
+Every product is an exact radix-4 Booth multiply with carry-save reduction
+and one final adder, as in "Approximate signed multipliers for
+multiply-accumulate circuits", section 2.1. That multiplier is two's
+complement and our operands are unsigned, so each operand is zero-extended by
+one bit before recoding, and the shorter operand is recoded. Each band has
+twelve multipliers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Product
+     - Operands after extension
+     - Result
+     - Count
+   * - Area
+     - y axis weight (10 bits) x x axis weight (10 bits)
+     - 17 bits
+     - 4
+   * - Cell weight
+     - fw (7 bits, recoded) x area (18 bits)
+     - 22 bits
+     - 4
+   * - Cell value
+     - w (7 bits, recoded) x pixel (13 bits)
+     - 18 bits
+     - 4
+
+The coordinate generator uses adders only.
+
+Partition pipeline
+==================
+
+Edges are counted from the one that captures a beat in the top's input
+register at the west pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Edge
+     - Unit
+     - Register
+   * - 0
+     - ``drz_stream_in``
+     - Top input register at the west pins, loaded every cycle
+   * - 1
+     - ``drz_stream_in``
+     - Distribution register beside partition b's west edge
+   * - 2
+     - ``drz_band``
+     - Partition input register
+   * - 3
+     - ``drz_coord_gen``
+     - X and Y
+   * - 4
+     - ``drz_overlap``
+     - Integer and fraction split, clip, axis weights
+   * - 5
+     - ``drz_booth_mul``
+     - Area products
+   * - 6
+     - ``drz_booth_mul``
+     - Cell weights (frame-weight products, rounded)
+   * - 7
+     - ``drz_booth_mul``
+     - Cell values
+   * - 8
+     - ``drz_crossbar``
+     - Crossbar output register, one per bank, drives the read address
+   * - 9
+     - ``drz_sram_512x32``
+     - SRAM samples the read on port B
+   * - 10
+     - ``drz_bank_acc``
+     - Read-data register
+   * - 11
+     - ``drz_sram_512x32``
+     - SRAM samples the write on port A
+
+The accumulate step is one cycle. It runs from the read-data register
+through the address compare, the forward mux and the packed saturating add
+to the port A pins.
+
+Forwarding
+----------
+
+The SRAM has no collision handling between its ports. A read on the same
+edge as a write to the same address returns undefined data, and a read one
+edge before a write misses it. A read one or more edges after a write sees
+the new word. Pixel m reads on its edge 9 and accumulates between its edges
+10 and 11, so the two writes it can miss are those of pixels m-1 (written on
+its edge 10) and m-2 (written on its edge 9). The accumulator therefore keeps
+the writes of the last two edges, each with its address, its word and a valid
+bit that shifts every cycle. A matching entry replaces the read data, the
+newer one when both match. Nothing older than two edges is ever forwarded,
+so a stale entry cannot leak into a later tile.
+
+For example, take three consecutive pixels p0, p1 and p2 that all hit cell a,
+captured on edges 0, 1 and 2, with word M in the array:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 12 52
+
+   * - Pixel
+     - Read
+     - Accumulate
+     - Write
+     - Word used for the add
+   * - p0
+     - 9
+     - 10 to 11
+     - 11 (S0)
+     - M from the array
+   * - p1
+     - 10
+     - 11 to 12
+     - 12 (S1)
+     - S0, forwarded from the write of edge 11, which the read on edge 10
+       missed
+   * - p2
+     - 11
+     - 12 to 13
+     - 13 (S2)
+     - S1, forwarded from the write of edge 12. S0 (edge 11) also matches
+       but is older, and the array read on edge 11 met S0's write and is
+       undefined.
+
+With a b a in place of a a a, p2 takes S0 from the entry of edge 11, since
+the entry of edge 12 holds cell b.
+
+Drain
+-----
+
+The drain counts from the edge at which the SRAM samples the first drain
+read (drain edge 0). That edge is 10 edges after the capture of the tile's
+last pixel beat, because the first drain operation follows the last pixel
+down the pipeline one slot behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Drain edge
+     - Register
+   * - 0
+     - SRAM samples the read of address k on port B
+   * - 1
+     - Read-data register, with the same forwarding as for pixels
+   * - 2
+     - The cleared word of address k is written on port A
+   * - 2 to 7
+     - Six divider stages, three quotient bits each
+   * - 8
+     - Partition output register
+   * - 9
+     - Top output register at the east pins
+
+Latency and throughput
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Path
+     - Cycles
+     - Limit of the specification
+   * - West pins to the accumulator write
+     - 11
+     - 13
+   * - First drain read to the east pins
+     - 9
+     - 11
+
+With ``s_axis_tvalid`` held high, a tile of N frames is accepted in
+N x (7 + W x H) cycles. ``s_axis_tready`` is then low for the 512 cycles in
+which the sweep is issued. The drain operations travel behind the pixels in
+order and the banks forward the last writes to them, so no flush wait is
+needed, and the next tile's header can follow the sweep at once. The tile
+period is therefore
+
+   N x (7 + W x H) + 512 = 16 x (7 + 34 x 18) + 512 = 10,416 cycles
+
+for 16 frames of 34 x 18, which is 90.6 us at 115 MHz. The specification's
+limit is 10,432 cycles. The requirement's count of 10,304 cycles is the
+9,792 pixel beats and the sweep, and it leaves out the 112 header beats,
+which take stream cycles while ready is high. The limit adds those beats and
+16 cycles for flush and turnaround. The workload run of the testbench
+measures the period between the first beats of two consecutive tiles and
+prints it as ``FIGURE tile_cycles``. At the other extreme, with W = H = 1 and
+16 frames the period is 640 cycles, set almost entirely by the sweep.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Level
+     - Unit
+     - Function
+   * - Top
+     - ``drz_stream_in``
+     - Input registers at the west pins and the distribution registers
+   * - Top
+     - ``drz_sequencer``
+     - Frame and tile counting, ``s_axis_tready`` (from a register), drain
+       and clear sweeps, framing checks
+   * - Top
+     - ``drz_ring_node``
+     - Ring stop on ``clk_ring``, fixed pass-through of 6 cycles
+   * - Top
+     - ``drz_regs``
+     - Configuration and status registers on ``clk``
+   * - Top
+     - ``drz_out``
+     - Output registers, one group beside each partition's east edge
+   * - Partition
+     - ``drz_coord_gen``
+     - Running X and Y of each drop
+   * - Partition
+     - ``drz_overlap``
+     - Integer and fraction split, clip to the tile, axis weights
+   * - Partition
+     - ``drz_booth_mul``
+     - Radix-4 Booth multiplier, instantiated twelve times
+   * - Partition
+     - ``drz_crossbar``
+     - 4 x 4 crossbar from footprint cells to parity banks
+   * - Partition
+     - ``drz_bank_acc``
+     - Read-modify-write of one bank, with forwarding and saturation
+   * - Partition
+     - ``drz_normalizer``
+     - Divider, clamp and hole flag of one bank's drained cell
+   * - Both
+     - ``drz_reset_sync``
+     - Reset synchronizer, bypassed by ``test_mode``
+   * - Top
+     - ``drz_sync``
+     - Two-flop synchronizer of the ring handshake
+   * - Both
+     - ``drz_clock_gate``
+     - Clock gate with test enable
+   * - Partition
+     - ``drz_sram_512x32``
+     - Bank memory, one write port and one read port
+
+The last four are wrappers and the only RTL that names kit cells.
+
+Memories and kit cells
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Function
+     - IHP SG13G2
+     - sky130 reference
+   * - Bank, 512 x 32, two ports
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``, port A write, port B read,
+       BIST inputs tied off, ``A_DLY`` and ``B_DLY`` tied to 1
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``, port 0 write, port 1 read
+   * - Clock gate with test enable
+     - ``sg13g2_slgcp_1``
+     - ``sky130_fd_sc_hd__sdlclkp_1``
+
+Each partition holds four SRAMs, 16 in the design. Both clocks of each SRAM
+are ``clk``. Both wrappers return read data one cycle after the address. The
+pin mapping between the kits is given in the port table.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Clock
+     - Port
+     - func
+     - shift
+   * - Core
+     - ``clk``
+     - 8.695 ns (115 MHz)
+     - 40 ns
+   * - Ring
+     - ``clk_ring``
+     - 40 ns, asynchronous to ``clk``
+     - 40 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Timed
+   * - func
+     - 0
+     - 0
+     - Functional paths, port budgets and the bounded crossings
+   * - shift
+     - 1
+     - 1
+     - Scan chains, with the reset synchronizers bypassed
+
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold on both clocks. On-chip
+variation is 5%, as early and late derates on cells and nets. Setup and hold
+are checked at the slow corner (1.08 V, 125 C) and hold also at the fast
+corner (1.32 V, -40 C for the cells and -55 C for the SRAM model). Every port
+of the top is driven by ``sg13g2_buf_4`` and loaded with 20 fF. The top's
+port budgets in func count from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Ports
+     - Clock
+     - Input delay max / min
+     - Output delay max / min
+   * - ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``
+     - ``clk``
+     - 3.7 / 0.0 ns
+     -
+   * - ``s_axis_tready``
+     - ``clk``
+     -
+     - 3.7 / 0.0 ns
+   * - ``m_axis_*``
+     - ``clk``
+     -
+     - 3.3 / 0.0 ns
+   * - ``ring_*``
+     - ``clk_ring``
+     - 16.0 / 0.0 ns
+     - 16.0 / 0.0 ns
+
+A partition's ``in_*`` and ``out_*`` ports run to top registers across a
+channel, so each such path is split between the levels. The partition keeps
+60% of the period for its side and leaves 40% to the top.
+
+The sky130 reference is synthesized at its shipping 12.5 ns (80 MHz) only,
+in func, with the same uncertainty, derates, port budgets, drivers and loads
+as above. Its SRAM has a typical view only, so the SRAM's derate there is 10%
+in place of 5%.
+
+The SRAM read sets the period. At the slow corner the kit's model gives 6.56
+to 6.86 ns from the port B clock to read data, which with the derate, the
+register's setup and the uncertainty leaves under 1 ns for the wire. Each
+read-data register must therefore sit within about 100 um of its pin. The
+write-data pins need about 1 ns of hold at the slow corner, so delay cells
+are expected there.
+
+Clock-domain crossings
+======================
+
+``drz_ring_node`` runs on ``clk_ring`` and everything else on ``clk``. A ring
+access crosses to the core by a four-phase request and acknowledge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Signal
+     - Direction
+     - Crossing
+   * - Request
+     - ``clk_ring`` to ``clk``
+     - ``drz_sync``, two flops with no reset. The core acts only on a
+       request it has seen low since its own reset ended.
+   * - Acknowledge
+     - ``clk`` to ``clk_ring``
+     - ``drz_sync``, two flops
+   * - Address, write data, read or write
+     - ``clk_ring`` to ``clk``
+     - Held in registers that no reset clears, stable while the request is
+       high, and read by the core only after its synchronized request rises
+   * - Read data
+     - ``clk`` to ``clk_ring``
+     - Held in a register while the acknowledge is high, and read by the
+       node only after its synchronized acknowledge rises
+   * - Core reset as seen by the node
+     - ``rst_n`` to ``clk_ring``
+     - Reset synchronizer that ``rst_n`` sets at once and that releases
+       after two ``clk_ring`` edges
+   * - ``rst_n``
+     - pin to ``clk``
+     - ``drz_reset_sync`` in the top and in each partition
+   * - ``rst_ring_n``
+     - pin to ``clk_ring``
+     - ``drz_reset_sync`` in the top
+
+The node raises no request while it sees the core in reset, and answers such
+an access with the error flag at once. It raises a new request only when the
+acknowledge is low, which gives the least access spacing of 16 ``clk_ring``
+cycles. ``test_mode`` bypasses the reset synchronizers, so that the tester
+drives the resets directly. The constraints bound each path between the two
+clocks, and from the reset pins, to one core period and drop their hold
+checks.
+
+Resets
+======
+
+Each reset clears only its own clock domain, and no port accepts a transfer
+while the logic behind it is in reset. The details are in "Drizzle stacker
+ports", section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Reset
+     - Least length
+     - Alone, it
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Clears the core. ``s_axis_tready`` and ``m_axis_tvalid`` fall at once.
+       After release the bands are cleared without output with ready low
+       (at most 530 cycles), and the sequencer then searches for a tile
+       start. Ring accesses meeting the reset are answered with the error
+       flag.
+   * - ``rst_ring_n``
+     - 2 ``clk_ring`` cycles
+     - Clears the ring node. ``ring_out_valid`` falls at once and packets in
+       flight are lost. After release the node ignores ``ring_in`` until it
+       has sampled ``ring_in_valid`` low. The core keeps stacking.
+
+The least lengths leave each synchronizer at least two edges of its clock
+in reset. Note that ``rst_n`` is released by five synchronizers on
+``clk``, one in the top and one in each partition, which can release one
+cycle apart. The first clear of the sweep passes through the distribution
+register before it reaches a partition, so a partition that releases one
+cycle after the sequencer still sees all 512 clears.
+
+Scan
+====
+
+Each partition has eight chains, with ``scan_in[7:0]`` on its west edge and
+``scan_out[7:0]`` on its east edge, tied low in the RTL and stitched by the
+flow. They run straight to the top pins, chain c of band b on
+``scan_in[8b+c]`` and ``scan_out[8b+c]``. The top has three ``clk`` chains of
+its own (bits 34:32) and one ``clk_ring`` chain (bit 35). A chain holds
+at most 600 flops and flops of one clock domain only. A partition is planned
+at about 3,000 flops, which gives chains of about 375.
+
+Scan flops are swapped in after the floorplan, and the chains are stitched by
+location after a first global placement. Clock gates take ``scan_en`` on
+their test enable, so that gated flops shift. No chain ends on the first
+stage of a synchronizer, to avoid driving a port from a flop that samples an
+asynchronous signal.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is planned at about 17,000 cells at F = 8, which is about
+390,000 um2 after scan, clock tree and repair. The SRAM's abstract gives
+685.49 x 219.77 um, so the four SRAMs take 4 x 150,650 = 602,600 um2. At 52%
+utilization, counting cells and macros over the core, the core is
+
+   (390,000 + 602,600) / 0.52 = 1.91 mm2.
+
+The SRAMs form a 2 x 2 block in the middle of the core. The north pair is
+placed R0 and the south pair MX. Every signal pin of the SRAM lies on one
+long edge, so both pairs face a channel between them, where the crossbar and
+the four bank accumulators sit along the pin edges. The core height is set
+by this block. With a channel of 280 um and 30 um between the SRAMs and the
+core's north and south edges,
+
+   2 x 219.77 + 280 + 2 x 30 = 779.5 um,
+
+which is 207 rows of 3.78 um, or 782.5 um. The width then follows from the
+area, 1.91 mm2 / 782.5 um = 2,440 um, an aspect ratio of 3.1:1. At
+3:1 the core would be 2,390 x 800 um and the margins would grow to 40 um, the
+top of the 20 to 40 um range. We take the middle of that range and let the
+width follow. With a core margin of about 5 um the partition is about
+2,450 x 793 um. The floorplan script computes these sizes again from the
+synthesized netlist.
+
+The block is 2 x 685.49 um plus a 20 um gap, about 1,390 um wide, which
+leaves about 1,050 um of the core's width to the west and east regions. The
+coordinate generator, the overlap unit and the multipliers fill the west
+region, near the input pins. The normalizers and the output registers fill
+the east region, near the output pins.
+
+Note that the SRAM's data pins spread over the whole 685 um edge, with the
+address and clock pins in the middle. Bit 0 of the write data is 12 um from
+the macro's west side and bit 21 is 497 um from it, so the carry of the
+value sum runs about 485 um along the pin edge within the one-cycle
+accumulate. The accumulator of each bank is placed as a strip along its pin
+edge for that reason.
+
+Inputs are on the west edge and outputs on the east, on Metal3, each group
+centred on the partition's height:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``clk``, ``rst_n``, ``in_*`` (34), ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``
+     - 46
+   * - East
+     - ``out_valid``, ``out_pixels[63:0]``, ``out_holes[3:0]``,
+       ``out_overflow``, ``scan_out[7:0]``
+     - 78
+
+Top
+---
+
+The four partitions are stacked north to south with 30 um channels, so the
+stack is
+
+   4 x 793 + 3 x 30 = 3,260 um
+
+tall and about 2,450 um wide. A square top then needs about 1,000 um more
+width, which is split between a west column (input and distribution
+registers, sequencer, register file, and the ring node in the north-west
+corner) and an east column (output registers), about 500 um each with the
+stack centred. The top is about 3,450 x 3,450 um, which leaves about 95 um
+between the stack and the north and south die edges. The top's own logic,
+about 10,000 cells, is sparse in its columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 62 12 14
+
+   * - Edge
+     - Ports and placement
+     - Pins
+     - Clock
+   * - West
+     - ``s_axis_tdata`` lane b facing partition b, and ``s_axis_tvalid``,
+       ``tlast``, ``tuser`` and ``tready`` in the middle beside the
+       sequencer
+     - 68
+     - ``clk``
+   * - East
+     - Band b's quad ``m_axis_tdata[64b+63:64b]`` and hole flags
+       ``m_axis_tuser[4b+3:4b]`` facing partition b, and ``m_axis_tvalid``
+     - 273
+     - ``clk``
+   * - North
+     - ``ring_in_*`` and ``ring_out_*``, toward the north-west corner
+     - 18
+     - ``clk_ring``
+   * - South
+     - ``clk``, ``rst_n``, ``clk_ring``, ``rst_ring_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - 78
+     -
+
+Each band's 68 east pins face 793 um of edge, a pitch of about
+12 um.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Level
+     - Signals
+     - Power grid
+   * - Partition
+     - Metal1 to Metal5
+     - Metal5 and TopMetal1
+   * - Top
+     - Metal1 to TopMetal1
+     - TopMetal2
+
+Power grid and IR drop
+======================
+
+In a partition, Metal1 rails follow the cell rows. Metal5 straps run east to
+west across each SRAM, over the SRAM's vertical Metal4 supply pins
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``), and join them. Vertical TopMetal1
+straps cover the whole core and are the partition's supply pins.
+
+In the top, horizontal TopMetal2 straps cross the whole die and are joined to
+the partitions' TopMetal1 pins and to the top's grid in the columns. Each
+strap is fed at both its west and east ends, as the chip grid would join it.
+Two TopMetal2 lines must stay 5 um apart where one of them is wider than 5 um
+and they run side by side for over 50 um (the kit's TM2.bR). This holds in
+straps, rings and feeds alike.
+
+Static IR drop is limited to 3% of the supply per rail in total. Because the
+drop inside a partition adds to the drop in the top's grid, the budget is
+split into 1.5% within a partition, from its TopMetal1 pins, and 1.5% in the
+top's grid, from the feeds to the partition pins. Feeding each strap at both
+ends cuts its worst drop to a quarter of that of a strap fed at one end.
+
+The grid must also stay within the kit's DC electromigration limits. These
+are the average current densities of the technology LEF, against which we
+check the current of each grid segment from the sign-off IR run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layer
+     - Average DC current limit
+   * - Metal1
+     - 1 mA per um of width
+   * - Metal2 to Metal5
+     - 2 mA per um of width
+   * - TopMetal1
+     - 15 mA per um of width
+   * - TopMetal2
+     - 16 mA per um of width
+   * - Via1 to Via4
+     - 0.4 mA per cut
+   * - TopVia1
+     - 1.4 mA per cut
+   * - TopVia2
+     - 10 mA per cut
+
+Planned and measured figures
+============================
+
+Every size, cell count, flop count, area and margin on this page is a planned
+estimate, derived from the requirements' estimates and the kits' abstracts
+and Liberty models. No layout has been measured yet. Measured figures are
+added here from the run records as the runs are made.
