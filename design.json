@@ -1,0 +1,44 @@
+{
+  "top": "drz_top",
+  "files": [
+    "rtl/drz_pkg.sv",
+    "rtl/drz_reset_sync.sv",
+    "rtl/drz_sync.sv",
+    "rtl/drz_booth_mul.sv",
+    "rtl/drz_coord_gen.sv",
+    "rtl/drz_overlap.sv",
+    "rtl/drz_crossbar.sv",
+    "rtl/drz_bank_acc.sv",
+    "rtl/drz_normalizer.sv",
+    "rtl/ihp/drz_clock_gate.sv",
+    "rtl/ihp/drz_sram_512x32.sv",
+    "rtl/drz_band.sv",
+    "rtl/drz_stream_in.sv",
+    "rtl/drz_sequencer.sv",
+    "rtl/drz_ring_node.sv",
+    "rtl/drz_regs.sv",
+    "rtl/drz_out.sv",
+    "rtl/drz_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "clk_ring", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "drz_tb",
+    "files": ["tb/drz_model.sv", "tb/drz_tb.sv"],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/drz_model.sv",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/drz_top_func.sdc"]},
+  "goal": {"figure": "bench_tile_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Approximate signed multipliers for multiply-accumulate circuits"]}
+}

@@ -1,0 +1,72 @@
+include = "signoff/drz_band.limits.toml"
+design = "designs/drz_band.json"
+
+[files]
+synth = "build/drz_band/synth.v"
+def = "build/drz_band/final.def"
+gds = "build/drz_band/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drz_band_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drz_band_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets of the partition, from the top's registers beside each edge
+# (derivation in constraints/drz_band_common.sdc): 40% of the period outside
+# in functional mode, and 40% of the shift period, 20% on the scan pins.
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 3.478]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 3.478]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.478]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.478]
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20.0

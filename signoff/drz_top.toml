@@ -1,0 +1,77 @@
+include = "signoff/drz_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/drz_top/synth.v"
+def = "build/drz_top/final.def"
+gds = "build/drz_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drz_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drz_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "drz_band"
+lef = "build/drz_band/drz_band.lef"
+gds = "build/drz_band/final.gds"
+lib = { slow = "build/drz_band/drz_band_slow.lib", typical = "build/drz_band/drz_band_typ.lib", fast = "build/drz_band/drz_band_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Scan ports: 10% of the period outside, on the chain's own clock
+[[timing.port]]
+name = "scan_in[35]"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[35]"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.8695]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.8695]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
