@@ -1,0 +1,23 @@
+`verilator_config
+
+// PDK models are not ours to change
+lint_off -file "*/libs.ref/*"
+
+// Scan chains are stitched into the netlist after placement
+lint_off -rule UNUSEDSIGNAL -file "*/drz_band.sv" -match "*scan_in*"
+
+// Rounding keeps the top six bits of the frame-weight product
+lint_off -rule UNUSEDSIGNAL -file "*/drz_overlap.sv" -match "*weighted*"
+
+// The remainder of the last division step is not needed
+lint_off -rule UNUSEDSIGNAL -file "*/drz_normalizer.sv" -match "*sixth_steps*"
+
+// The memory wrapper leaves the unused port A read data open
+lint_off -rule PINCONNECTEMPTY -file "*/drz_sram_512x32.sv"
+
+// Chain counts of the top
+lint_off -rule UNUSEDPARAM -file "*/drz_pkg.sv" -match "*TOP_CHAINS*"
+
+// The op check is disabled by the synchronized reset, which the flops take
+// asynchronously
+lint_off -rule SYNCASYNCNET -file "*/drz_band.sv" -match "*rst_sync_n*"
