@@ -1,0 +1,10 @@
+# drz_top, scan shift mode
+set clk_period 40.0
+set ring_period 40.0
+
+# Shift mode holds scan_en high, so only the chains are timed at the flops.
+set_case_analysis 1 [get_ports scan_en]
+# Scan runs with the reset synchronizers bypassed, as the tester controls the resets.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/drz_top_common.sdc
