@@ -1,5 +1,8 @@
 # Tools and synthesis targets, included by the top-level Makefile
 
+# The including Makefile keeps its own default goal.
+tools_default_goal := $(.DEFAULT_GOAL)
+
 SYNTH ?= gatesyn
 PNR ?= laypnr
 SIM ?= poppy
@@ -109,3 +112,5 @@ eq-band: $(SYNTH_DIR)/drz_band.v tools/eqcheck/drz_band.yaml
 	  grep -h 'Verdict' $$dir/eqcheck_test_mode$$mode.out || true; \
 	  [ $$status -eq 0 ] || exit $$status; \
 	done
+
+.DEFAULT_GOAL := $(tools_default_goal)
