@@ -143,7 +143,7 @@ Arithmetic
 ==========
 
 Each band is computed alone from its own lane, and every result below is
-exact. F is the overlap fraction width, 8 in this design.
+exact. F is the overlap fraction width, 10 in this design.
 
 Coordinates are signed 24-bit numbers with 13 fraction bits, wrapping modulo
 2^24. For pixel (c, r) of a frame, counting from 0::
@@ -169,8 +169,9 @@ corner gives w = 0 in all four cells.
 
 Each cell holds a value sum of 22 bits and a weight sum of 10 bits, both 0 at
 the start of a tile. A cell with w > 0 adds v and w to its sums. Each sum
-saturates at all ones, and a saturation sets the band's overflow bit in
-STATUS. With at most 16 frames and at most one drop per cell and frame
+saturates at all ones, and an addition whose true result would exceed all
+ones sets the band's overflow bit in STATUS (a sum that lands exactly on all
+ones does not). With at most 16 frames and at most one drop per cell and frame
 neither sum can saturate (16 x 4095 x 63 < 2^22, 16 x 63 < 2^10), but a frame
 whose drops overlap, at a scale far from 2, can put several drops in a cell.
 
@@ -237,9 +238,10 @@ Within a tile, a beat breaks the framing when
 - the fw word of the tile's second or later frame has the tile-start bit.
 
 Such a beat is dropped, the framing error bit in STATUS is set, and the tile
-is aborted: ``s_axis_tready`` falls, the four bands are cleared without
-output over the next 512 cycles, and ``s_axis_tready`` rises again in step
-search. The frame that exposed the error never starts the next tile, even
+is aborted: ``s_axis_tready`` falls (it is low in the next cycle, as after
+a tile's last pixel beat), the four bands are cleared without output over
+the next 512 cycles, and ``s_axis_tready`` is high again 512 cycles after it
+fell, in step search. The frame that exposed the error never starts the next tile, even
 when it has the tile-start bit. Pixels accepted before the error are added to
 the banks and then cleared, so nothing of an aborted tile reaches the output
 or the next tile.
@@ -280,7 +282,9 @@ reset after it, which also restores the register. The node answers with
 bit 1 when
 
 - the core was in reset, as the node sees it through its synchronizer, at
-  any time from the request to the reply,
+  any time from the request until the reply is decided, one ``clk_ring``
+  cycle before the reply byte leaves (a later reset is simply a reset after
+  the access),
 - the core's acknowledge had not arrived by the byte that carries the reply
   (byte 2 for a read, byte 6 for a write),
 - the previous access to this node had not finished its handshake (see
@@ -291,7 +295,9 @@ after byte 6 has been sampled, so a write packet that ends before byte 6
 performs nothing. A read packet that ends early may still be performed, which
 has no effect, and its reply is lost with the packet. Extra bytes after byte 6
 pass unchanged. Registers 7 to 127
-read 0 and ignore writes, and such accesses are done.
+read 0 and ignore writes, and such accesses are done. Writes to the
+read-only registers and to read-only bits are ignored and done. Unused bits
+read 0. A refused read leaves its data bytes as sent.
 
 Two accesses to this node must start at least 16 ``clk_ring`` cycles apart
 (byte 0 to byte 0). A closer access may be answered with bit 1, and then has
@@ -307,7 +313,10 @@ All registers are 32 bits, in the ``clk`` domain, and reset by ``rst_n``.
 Writes to CONTROL, FRAME_SIZE and FRAMES take effect at once while no tile is
 in progress, and otherwise when the current tile's last pixel beat is
 accepted or the tile is aborted. A tile is in progress from the beat that
-starts it to its last pixel beat. Reads return the value as stored.
+starts it (the fw header beat of its first frame) to its last pixel beat.
+Ring accesses are served during the drain and the clear sweeps too. STATUS
+and the counters follow their events within a few ``clk`` cycles, and the
+order of an event and a read that meet is free. Reads return the value as stored.
 
 .. list-table::
    :header-rows: 1
@@ -379,15 +388,18 @@ or together with the other, in any order.
      - Clears the core: sequencer, registers, pipelines and output.
        ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. After release the
        four bands are cleared without output (the memories power up with
-       random contents), which takes at most 530 cycles with
-       ``s_axis_tready`` low. The sequencer then searches for a tile start.
+       random contents). ``s_axis_tready`` stays low for at least 512 and at
+       most 530 cycles after ``rst_n`` rises. The sequencer then searches for a tile start.
        Ring accesses during this reset are answered with status bit 1.
    * - ``rst_ring_n``
      - 2 ``clk_ring`` cycles
      - Clears the ring node. ``ring_out_valid`` falls at once and packets in
-       flight are lost. After release the node ignores ``ring_in`` bytes, and
-       forwards nothing, until it has sampled ``ring_in_valid`` low. A packet
-       that starts in the first cycle after release is dropped whole. An
+       flight are lost. The node leaves reset on the second ``clk_ring`` edge
+       after ``rst_ring_n`` rises, and then ignores ``ring_in`` bytes, and
+       forwards nothing, until it has sampled ``ring_in_valid`` low on an edge.
+       A packet that starts in the first cycle after ``rst_ring_n`` rises is
+       dropped whole. A packet that follows at least two idle cycles after
+       the node left reset is handled normally. An
        access cut by this reset may or may not have been performed. The core
        keeps stacking, and its registers keep their values.
 

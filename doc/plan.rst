@@ -64,7 +64,7 @@ formats are:
    * - Running X, Y
      - Signed, 24 bits, 13 fraction bits, exact
    * - Overlap fractions fx, fy
-     - Top F bits of the 13 fraction bits, F = 8
+     - Top F bits of the 13 fraction bits, F = 10
    * - Axis weights
      - 2^F - fx and fx, F + 1 bits each
    * - Area

@@ -73,8 +73,10 @@ module drz_band
     drain_address <= in_drain_address;
   end
 
-  // The top issues at most one op per cycle
-  assert property (@(posedge clk) disable iff (!rst_sync_n)
+  // The top issues at most one op per cycle. The raw reset also disables the
+  // check, since a simulation may start with rst_n low before any edge has
+  // cleared the synchronizer.
+  assert property (@(posedge clk) disable iff (!rst_sync_n || !rst_n)
     !(pixel_valid && header_valid) && !(pixel_valid && drain_valid) && !(header_valid && drain_valid));
 
   // Coordinate generator

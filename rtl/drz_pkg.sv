@@ -2,7 +2,7 @@
 package drz_pkg;
 
   // Overlap-fraction width, set from trial synthesis (6 to 10 allowed)
-  localparam int FRAC_BITS = 8;
+  localparam int FRAC_BITS = 10;
 
   // Output tile
   localparam int TILE_WIDTH = 64;
