@@ -64,13 +64,17 @@ set_output_delay {*}$ring_outside -max [expr {$scan_share * $ring_period}] [get_
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[35]}]
 
 # Resets and crossings
-# One functional core period bounds every asynchronous path, in both modes.
+# One functional core period bounds the crossings in both modes. The resets
+# get one period of the mode's core clock: in shift mode test_mode bypasses
+# the synchronizers, so rst_n reaches every reset pin of the partitions
+# through their trees, as the partition's own shift constraints allow.
 set async_bound 8.695
+set reset_bound $clk_period
 
 # rst_n and rst_ring_n are asserted asynchronously and released through a
 # synchronizer in each domain (bypassed in test_mode), inside the partitions
 # too, so no clock edge times them. Their delay to the reset pins is bounded.
-set_max_delay $async_bound -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 # Same reason: no hold relation exists on an asynchronous input.
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
 

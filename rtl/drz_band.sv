@@ -232,6 +232,13 @@ module drz_band
     );
   end
 
-  assign out_overflow = |bank_overflow;
+  // Overflow, registered at the east edge like every other output
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      out_overflow <= 1'b0;
+    end else begin
+      out_overflow <= |bank_overflow;
+    end
+  end
 
 endmodule

@@ -7,7 +7,7 @@ module band_tb
   localparam int TILES = 3;
   // Cycles from setting an op on the inputs to seeing its result
   localparam int OUTPUT_LATENCY = 16;
-  localparam int OVERFLOW_LATENCY = 10;
+  localparam int OVERFLOW_LATENCY = 11;
 
   logic        clk;
   logic        rst_n;
