@@ -1,4 +1,4 @@
-# Layout flow through placement repair, for the partition and the top
+# Layout flow from floorplan to GDS, for the partition and the top
 #
 # Each stage is one script that reads the checkpoint of the stage before it
 # and writes its own. A stage runs again when the content of an input
@@ -41,6 +41,13 @@ KIT_FILES = $(KIT_LEFS) \
   $(PLATFORM)/setRC.tcl
 
 FLOW_COMMON = flow/common.tcl flow/pins.tcl
+
+# Layouts merged into the GDS. The SRAM's GDS holds a few empty
+# placeholder cells of its bit-cell kit.
+KIT_GDS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT_SRAM_REF)/gds/$(KIT_SRAM).gds
+LAYER_MAP = $(PLATFORM)/sg13g2.map
+SRAM_EMPTY_CELLS = RM_IHPSG13_2P_BITKIT_16x2_.*
+GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 .DELETE_ON_ERROR:
 
@@ -95,9 +102,37 @@ $(BAND_OUT)/placed.sha: flow/place_repair.tcl $(BAND_OUT)/global_place.odb $(BAN
 $(BAND_OUT)/placed.odb $(BAND_OUT)/placed.def &: $(BAND_OUT)/placed.sha
 	$(call run_stage,drz_band,flow/place_repair.tcl,place_repair,$(BAND_VARS))
 
+# Clock tree, routing and finish
+BAND_LAYOUT_INPUTS = $(BAND_INPUTS) flow/report.tcl
+
+$(BAND_OUT)/cts.sha: flow/cts.tcl $(BAND_OUT)/placed.odb $(BAND_LAYOUT_INPUTS) FLOW_ALWAYS
+	$(flow_stamp)
+$(BAND_OUT)/cts.odb: $(BAND_OUT)/cts.sha
+	$(call run_stage,drz_band,flow/cts.tcl,cts,$(BAND_VARS))
+
+$(BAND_OUT)/global_route.sha: flow/global_route.tcl $(BAND_OUT)/cts.odb $(BAND_LAYOUT_INPUTS) FLOW_ALWAYS
+	$(flow_stamp)
+$(BAND_OUT)/global_route.odb: $(BAND_OUT)/global_route.sha
+	$(call run_stage,drz_band,flow/global_route.tcl,global_route,$(BAND_VARS))
+
+$(BAND_OUT)/routed.sha: flow/detail_route.tcl $(BAND_OUT)/global_route.odb $(BAND_LAYOUT_INPUTS) FLOW_ALWAYS
+	$(flow_stamp)
+$(BAND_OUT)/routed.odb: $(BAND_OUT)/routed.sha
+	$(call run_stage,drz_band,flow/detail_route.tcl,detail_route,$(BAND_VARS))
+
+$(BAND_OUT)/final.sha: flow/finish.tcl $(BAND_OUT)/routed.odb $(BAND_LAYOUT_INPUTS) FLOW_ALWAYS
+	$(flow_stamp)
+$(BAND_OUT)/final.odb $(BAND_OUT)/final.def $(BAND_OUT)/final.v $(BAND_OUT)/final.spef &: $(BAND_OUT)/final.sha
+	$(call run_stage,drz_band,flow/finish.tcl,finish,$(BAND_VARS))
+
+$(BAND_OUT)/final.gds: $(BAND_OUT)/final.def flow/gds_merge.py $(KIT_GDS) $(KIT_LEFS)
+	$(GDS_PYTHON) flow/gds_merge.py --def $< --lef $(KIT_LEFS) --gds $(KIT_GDS) \
+	  --map $(LAYER_MAP) --allow-empty '$(SRAM_EMPTY_CELLS)' --out $@ > $(BAND_OUT)/gds.log 2>&1 \
+	  || { tail -20 $(BAND_OUT)/gds.log; exit 1; }
+
 # Views for the top: the abstract and a timing model of each corner, each
-# model from a session of its own
-$(BAND_OUT)/abstract_%.sha: flow/abstract.tcl $(BAND_OUT)/placed.odb $(BAND_INPUTS) FLOW_ALWAYS
+# model from a session of its own, all from the routed partition
+$(BAND_OUT)/abstract_%.sha: flow/abstract.tcl $(BAND_OUT)/final.odb $(BAND_OUT)/final.spef $(BAND_INPUTS) FLOW_ALWAYS
 	$(flow_stamp)
 $(BAND_OUT)/drz_band.lef $(BAND_OUT)/drz_band_slow.lib &: $(BAND_OUT)/abstract_slow.sha
 	$(call run_stage,drz_band,flow/abstract.tcl,abstract_slow,$(BAND_VARS) FLOW_CORNER=slow)
@@ -135,6 +170,37 @@ $(TOP_OUT)/placed.sha: flow/place_repair.tcl $(TOP_OUT)/global_place.odb $(TOP_I
 $(TOP_OUT)/placed.odb $(TOP_OUT)/placed.def &: $(TOP_OUT)/placed.sha
 	$(call run_stage,drz_top,flow/place_repair.tcl,place_repair,$(TOP_VARS))
 
+# Top clock tree, routing and finish
+TOP_LAYOUT_INPUTS = $(TOP_INPUTS) flow/report.tcl
+
+$(TOP_OUT)/cts.sha: flow/cts.tcl $(TOP_OUT)/placed.odb $(TOP_LAYOUT_INPUTS) FLOW_ALWAYS
+	$(flow_stamp)
+$(TOP_OUT)/cts.odb: $(TOP_OUT)/cts.sha
+	$(call run_stage,drz_top,flow/cts.tcl,cts,$(TOP_VARS))
+
+$(TOP_OUT)/global_route.sha: flow/global_route.tcl $(TOP_OUT)/cts.odb $(TOP_LAYOUT_INPUTS) FLOW_ALWAYS
+	$(flow_stamp)
+$(TOP_OUT)/global_route.odb: $(TOP_OUT)/global_route.sha
+	$(call run_stage,drz_top,flow/global_route.tcl,global_route,$(TOP_VARS))
+
+$(TOP_OUT)/routed.sha: flow/detail_route.tcl $(TOP_OUT)/global_route.odb $(TOP_LAYOUT_INPUTS) FLOW_ALWAYS
+	$(flow_stamp)
+$(TOP_OUT)/routed.odb: $(TOP_OUT)/routed.sha
+	$(call run_stage,drz_top,flow/detail_route.tcl,detail_route,$(TOP_VARS))
+
+$(TOP_OUT)/final.sha: flow/finish.tcl $(TOP_OUT)/routed.odb $(TOP_LAYOUT_INPUTS) FLOW_ALWAYS
+	$(flow_stamp)
+$(TOP_OUT)/final.odb $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.spef &: $(TOP_OUT)/final.sha
+	$(call run_stage,drz_top,flow/finish.tcl,finish,$(TOP_VARS))
+
+# The partition's own GDS comes first, so that its cells keep the layout
+# that it was checked with.
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(BAND_OUT)/final.gds flow/gds_merge.py $(KIT_GDS) $(KIT_LEFS) $(BAND_OUT)/drz_band.lef
+	$(GDS_PYTHON) flow/gds_merge.py --def $< --lef $(KIT_LEFS) $(BAND_OUT)/drz_band.lef \
+	  --gds $(BAND_OUT)/final.gds $(KIT_GDS) \
+	  --map $(LAYER_MAP) --allow-empty '$(SRAM_EMPTY_CELLS)' --out $@ > $(TOP_OUT)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/gds.log; exit 1; }
+
 # Pictures
 
 $(BAND_OUT)/placed.png: $(BAND_OUT)/placed.def flow/picture.tcl
@@ -142,16 +208,29 @@ $(BAND_OUT)/placed.png: $(BAND_OUT)/placed.def flow/picture.tcl
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(BAND_OUT)/picture.log 2>&1 \
 	  || { tail -20 $(BAND_OUT)/picture.log; exit 1; }
 
+$(BAND_OUT)/final.png: $(BAND_OUT)/final.def flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1600 PICTURE_POWER=false \
+	  $(OPENROAD) -exit -no_init flow/final_picture.tcl > $(BAND_OUT)/final_picture.log 2>&1 \
+	  || { tail -20 $(BAND_OUT)/final_picture.log; exit 1; }
+
 $(TOP_OUT)/placed.png: $(TOP_OUT)/placed.def $(BAND_OUT)/drz_band.lef flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=2000 PICTURE_POWER=true \
 	  PICTURE_BLOCK_LEF=$(BAND_OUT)/drz_band.lef \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(TOP_OUT)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/picture.log; exit 1; }
 
+$(TOP_OUT)/final.png: $(TOP_OUT)/final.def $(BAND_OUT)/drz_band.lef flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1200 PICTURE_POWER=false \
+	  PICTURE_BLOCK_LEF=$(BAND_OUT)/drz_band.lef \
+	  $(OPENROAD) -exit -no_init flow/final_picture.tcl > $(TOP_OUT)/final_picture.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/final_picture.log; exit 1; }
+
 # Targets
 
 .PHONY: band-floorplan band-place band-abstract band-picture band-check band-early
 .PHONY: top-floorplan top-place top-picture top-check top-early
+.PHONY: band-cts band-route band-final band-views top-cts top-route top-final
+.PHONY: place-and-route
 
 band-floorplan: $(BAND_OUT)/floorplan.odb
 band-place: $(BAND_OUT)/placed.odb
@@ -160,6 +239,17 @@ band-picture: $(BAND_OUT)/placed.png
 top-floorplan: $(TOP_OUT)/floorplan.odb
 top-place: $(TOP_OUT)/placed.odb
 top-picture: $(TOP_OUT)/placed.png
+
+band-cts: $(BAND_OUT)/cts.odb
+band-route: $(BAND_OUT)/routed.odb
+band-final: $(BAND_OUT)/final.def $(BAND_OUT)/final.gds $(BAND_OUT)/final.v $(BAND_OUT)/final.png
+band-views: $(BAND_VIEWS)
+top-cts: $(TOP_OUT)/cts.odb
+top-route: $(TOP_OUT)/routed.odb
+top-final: $(TOP_OUT)/final.def $(TOP_OUT)/final.gds $(TOP_OUT)/final.v $(TOP_OUT)/final.png
+
+# Both levels to GDS, the top on the routed partition's views
+place-and-route: band-final band-views top-final
 
 band-check: $(BAND_OUT)/placed.def
 	$(PYTHON) flow/check_floorplan.py --level partition --def $< --settings flow/drz_band/settings.tcl \

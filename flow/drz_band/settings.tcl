@@ -129,3 +129,45 @@ set stop_on_constraint_gaps 1
 
 # Placement and repair are timed at the slow corner alone
 set timing_corner slow
+
+# Clock tree, routing and finishing run on 8 threads
+set layout_thread_count 8
+
+# Clock tree
+#
+# IHP's Liberty allows a fanout of 8, on clock nets too, so leaf clusters
+# hold at most 8 sinks. The clock pin is on the west edge and the tree
+# reaches 2,160 um east of it. A buffer adds about 100 ps at the slow
+# corner, and 800 um of trunk on Metal4 or Metal5 only about 40 ps, so the
+# trunk is buffered every 800 um: at 150 um the tree was 21 levels deep
+# with 2.4 ns of latency, at 800 um it is 8 levels and 1.4 ns. The skew
+# bound keeps the port registers well inside the spread that sign-off
+# allows around the mean clock arrival.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_buffer_distance 800.0
+set cts_max_skew 0.15
+set small_clock_buffer sg13g2_buf_4
+
+# Timing repair, at the slow and fast corners together
+#
+# Every end is repaired to 0.1 ns of hold, because sign-off extracts the
+# fast corner with less capacitance than the flow estimates (the worst end
+# read 82 ps here and 62 ps there). The margin also covers the SRAM
+# write-data pins, which need about 1 ns of hold at the slow corner.
+set repair_corners {slow fast}
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Global routing
+#
+# Metal2 and Metal3 carry the pin access and the cells' own wiring, and
+# are kept the most free.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 10
+
+# Detailed routing and fill. No decap cells: they break M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -126,3 +126,40 @@ set stop_on_constraint_gaps 0
 
 # Placement and repair are timed at the slow corner alone
 set timing_corner slow
+
+# Clock tree, routing and finishing run on 8 threads
+set layout_thread_count 8
+
+# Clock tree
+#
+# Both trees start at the south pins. IHP's Liberty allows a fanout of 8,
+# on clock nets too, so leaf clusters hold at most 8 sinks, and the trunks
+# are buffered every 800 um as in the partition. The partitions' timing
+# models give the insertion delay behind their clock pins, and the tree
+# balances the top's registers against it. The skew bound keeps the port
+# registers well inside the spread that sign-off allows around the mean
+# clock arrival.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_buffer_distance 800.0
+set cts_max_skew 0.15
+set small_clock_buffer sg13g2_buf_4
+
+# Timing repair, at the slow and fast corners together, with the same
+# hold margin as the partition
+set repair_corners {slow fast}
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Global routing
+#
+# Partition abstracts block Metal1 to TopMetal1 over their area, so the
+# top's wires run in the columns and channels.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 10
+
+# Detailed routing and fill. No decap cells: they break M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
