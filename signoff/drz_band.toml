@@ -2,7 +2,7 @@ include = "signoff/drz_band.limits.toml"
 design = "designs/drz_band.json"
 
 [files]
-synth = "build/drz_band/synth.v"
+synth = "build/synth/drz_band.v"
 def = "build/drz_band/final.def"
 gds = "build/drz_band/final.gds"
 

@@ -2,7 +2,7 @@ include = "signoff/drz_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/drz_top/synth.v"
+synth = "build/synth/drz_top.v"
 def = "build/drz_top/final.def"
 gds = "build/drz_top/final.gds"
 
