@@ -51,6 +51,34 @@ add_pdn_connect -grid partition_grid -layers [list $partition_supply_layer $die_
 
 pdngen
 
+# Supply pins at the strap ends only
+#
+# The grid generator makes each TopMetal2 strap a pin along its whole length
+# as well as at its two ends. The chip grid joins the straps at the west and
+# east die edges only, and a pin along the strap would let the drop analysis
+# feed it everywhere, so we keep the end pins alone.
+set block [ord::get_db_block]
+set end_pin_length [expr {20 * [$block getDbUnitsPerMicron]}]
+foreach net [list $power_net $ground_net] {
+  set bterm [$block findBTerm $net]
+  set end_shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getDX] <= $end_pin_length} {
+        lappend end_shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach shape $end_shapes {
+    lassign $shape layer x0 y0 x1 y1
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+  }
+  $bpin setPlacementStatus FIRM
+  puts "power grid: $net has [llength $end_shapes] end pins"
+}
+
 foreach net [list $power_net $ground_net] {
   check_power_grid -net $net
 }

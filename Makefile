@@ -1,0 +1,57 @@
+# Drizzle stacker: build, checks and sign-off
+#
+#   make test       what CI runs: function sign-off of both levels, own checks,
+#                   the partition through placement, equivalence, early sign-off
+#   make place      both levels through placement, with pictures
+#   make signoff    every level through the whole sign-off
+
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/checks.mk
+include tools/layout_checks.mk
+include flow/grid_checks.mk
+
+.PHONY: help test place pictures unit function-band function-top early signoff signoff-band signoff-top own-checks
+
+help:
+	@echo "targets: test place pictures signoff synth-band synth-top synth-sky130 checks unit"
+
+test:
+	bash tests/run_all.sh
+
+place: band-place band-check top-place top-check pictures
+
+pictures: band-picture top-picture
+
+unit:
+	bash tests/unit/run.sh
+	bash tests/unit/top/run.sh
+
+# Function sign-off (lock, design, bench and, once the bench passes, mutants)
+FUNCTION_CHECKS ?= lock,design,bench
+
+function-band:
+	$(SIGNOFF) run signoff/drz_band.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-band
+
+function-top:
+	$(SIGNOFF) run signoff/drz_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-top
+
+early: band-early
+	$(SIGNOFF) run signoff/drz_top.toml --early $(SYNTH_DIR)/drz_top.v --out $(BUILD)/signoff-early-top-synth
+
+# Whole sign-off of every level, partition first, then the project's own
+# checks; signoff_all.sh goes on after a failure and ends with the count.
+signoff:
+	bash tests/signoff_all.sh
+
+signoff-band: band-final band-views
+	$(SIGNOFF) run signoff/drz_band.toml --out $(BUILD)/signoff/drz_band
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/drz_top.toml --out $(BUILD)/signoff/drz_top

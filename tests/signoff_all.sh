@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Builds every level to GDS, runs the whole sign-off of each and the
+# project's own checks, goes on after a failure and ends with the count.
+set -u
+cd "$(dirname "$0")/.."
+
+steps=(
+  "both levels to GDS|make place-and-route band-views"
+  "sign-off, partition|make signoff-band"
+  "sign-off, top|make signoff-top"
+  "latency at the SRAM pins|make check-latency"
+  "four-state reset check|make check-xcheck"
+  "scan shift, partition|make check-scan-band"
+  "scan shift, top|make check-scan-top"
+  "flat timing across the hierarchy|make check-flat"
+  "skew at port registers across the hierarchy|make check-port-skew"
+  "floorplan and scan targets, partition|make band-check"
+  "floorplan and scan targets, top|make top-check"
+  "TopMetal2 spacing TM2.bR|make check-tm2"
+  "IR drop of both levels added|make check-ir-sum"
+  "grid current density|make check-em"
+)
+
+passed=0
+failed=0
+missed=()
+for step in "${steps[@]}"; do
+  name=${step%%|*}
+  command=${step#*|}
+  echo "=== $name: $command"
+  start=$SECONDS
+  if $command; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    missed+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+done
+
+for name in "${missed[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
