@@ -928,6 +928,28 @@ module drz_tb;
     ring_expect(7, 0, "register 7 after a write");
     ring_expect(85, 0, "register 85 after a write");
 
+    // Each write reaches its own register alone
+    ring_write(REG_CONTROL, 32'h1);
+    ring_write(REG_FRAME_SIZE, 32'h0000_0203);
+    ring_write(REG_FRAMES, 32'h5);
+    ring_write(REG_ID, 32'hFFFF_FFFE);
+    ring_write(REG_STATUS, 32'hFFFF_FFFE);
+    ring_write(REG_TILE_COUNT, 32'hFFFF_FFFE);
+    ring_write(REG_FRAME_COUNT, 32'hFFFF_FFFE);
+    ring_write(7, 32'hFFFF_FFFE);
+    ring_expect(REG_CONTROL, 32'h1, "CONTROL after writes elsewhere");
+    ring_expect(REG_FRAME_SIZE, 32'h0203, "FRAME_SIZE after writes elsewhere");
+    ring_expect(REG_FRAMES, 5, "FRAMES after writes elsewhere");
+    ring_write(REG_FRAMES, 32'h0000_0E02);
+    ring_expect(REG_CONTROL, 32'h1, "CONTROL after a FRAMES write");
+    ring_expect(REG_FRAME_SIZE, 32'h0203, "FRAME_SIZE after a FRAMES write");
+    ring_write(REG_FRAME_SIZE, 32'h0000_0E06);
+    ring_expect(REG_CONTROL, 32'h1, "CONTROL after a FRAME_SIZE write");
+    ring_expect(REG_FRAMES, 2, "FRAMES after a FRAME_SIZE write");
+    ring_write(REG_CONTROL, 32'h0000_0E07);
+    ring_expect(REG_FRAME_SIZE, 32'h0E06, "FRAME_SIZE after a CONTROL write");
+    ring_expect(REG_FRAMES, 2, "FRAMES after a CONTROL write");
+
     // Counters
     configure(4, 3, 2);
     stage_tile(4, 3, 2);
