@@ -75,3 +75,11 @@ output_ns = [0.0, 8.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.stages"]
+reason = "the raw core reset, asserted asynchronously and released through the partition's own synchronizer"

@@ -80,3 +80,40 @@ name = "ring_*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ring_acknowledge", "u_ring_node.request"]
+reason = "four-phase handshake of the register ring: the request into clk and the acknowledge back into clk_ring, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_write", "u_ring_node.core_write_data", "u_ring_node.core_address"]
+reason = "held by the ring node from before the request rises until the acknowledge falls; the core reads them only on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ring_read_data"]
+reason = "held by the core from the access until the next one; the ring node takes it only after the synchronized acknowledge has risen"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.stages", "u_ring_node.u_core_reset_view.stages"]
+reason = "the core reset, asserted asynchronously, released through the core's synchronizer, and seen by the ring node through a synchronizer that it sets at once"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_ring_n"]
+to = ["u_ring_node.u_reset_sync.stages"]
+reason = "the ring reset, asserted asynchronously and released through the ring node's synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_band*.rst_n"]
+reason = "each partition releases the raw core reset through its own synchronizer, checked by the partition's sign-off"
