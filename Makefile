@@ -35,12 +35,13 @@ unit:
 
 # Function sign-off (lock, design, bench and, once the bench passes, mutants)
 FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_JOBS ?= 8
 
 function-band:
 	$(SIGNOFF) run signoff/drz_band.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-band
 
 function-top:
-	$(SIGNOFF) run signoff/drz_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-top
+	$(SIGNOFF) run signoff/drz_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function-top
 
 early: band-early
 	$(SIGNOFF) run signoff/drz_top.toml --early $(SYNTH_DIR)/drz_top.v --out $(BUILD)/signoff-early-top-synth

@@ -98,3 +98,4 @@ close $summary
 
 save_stage placed
 write_def $out_dir/placed.def
+write_verilog $out_dir/placed.v

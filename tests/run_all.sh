@@ -8,10 +8,11 @@ steps=(
   "latency at the SRAM pins|make check-latency"
   "four-state reset check|make check-xcheck"
   "function sign-off, partition|make function-band"
-  "function sign-off, top|make function-top"
+  "function sign-off, top, with coverage and mutants|make function-top FUNCTION_CHECKS=lock,design,bench,coverage,mutants"
   "partition through placement|make band-place"
   "partition floorplan and scan targets|make band-check"
-  "partition netlist equals RTL|make eq-band"
+  "synthesized partition equals RTL|make eq-band"
+  "placed partition equals RTL|make eq-band-placed"
   "early sign-off, both levels|make early"
 )
 

@@ -1,0 +1,157 @@
+============
+Verification
+============
+
+The stacker is verified at its ports by one self-checking testbench of
+``drz_top``, written from "Drizzle stacker ports" and the plan, with a
+bit-exact reference model as its scoreboard. The partition has no bench of
+its own: it is tested where it stands, in all four places, by the top's
+bench. Unit benches cover the arithmetic and the bank accumulator in more
+depth than the top can reach, and a few short simulations of our own cover
+what the bench cannot see from the ports.
+
+Testbench
+=========
+
+``tb/drz_model.sv`` models the stream framing and step search, tiles and
+their abort, the arithmetic, the drain beats and their cycle, the registers
+and the ring replies. Where the interface leaves an outcome free (an access
+that meets a reset, two accesses closer than the least spacing), the model
+accepts every allowed outcome and checks that the registers agree with the
+reply. ``tb/drz_tb.sv`` drives the ports, inputs changing on the falling
+clock edge, and compares every output beat, every ring byte and every
+register read with the model. The eleven runs together take about 1.5 s in
+Verilator on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Three full tiles (16 frames of 34 x 18) back to back with
+       ``s_axis_tvalid`` held high, pixels of 2048 and more, frame weights
+       of 32 and more, drops on the grid, rotated and scaled registrations.
+       Prints ``FIGURE tile_cycles`` and gives the activity for power.
+   * - ``stalls`` (three seeds)
+     - Random gaps in ``s_axis_tvalid``.
+   * - ``forwarding``
+     - Back-to-back hits on one cell (a a a a, a b a c a, a b c a) and a tile
+       whose last pixels hit the cells of the next tile's first pixels.
+   * - ``edges``
+     - Clipping at all four tile edges, negative origins, scales far from 2,
+       bad pixels, saturation of both sums and the overflow bits.
+   * - ``framing``
+     - ``s_axis_tuser`` and ``s_axis_tlast`` early, late and missing, a
+       tile-start bit in mid-tile, resynchronization, and nothing of an
+       aborted tile reaching the output or the next tile.
+   * - ``ring``
+     - Every register (reset values, clamping, W1C, counters, the ID), each
+       write reaching its own register alone, writes in mid-tile, reads while
+       busy, packets for other nodes, short and long packets, accesses closer
+       than 16 ``clk_ring`` cycles.
+   * - ``resets``
+     - ``rst_n`` alone and ``rst_ring_n`` alone in mid-traffic, both
+       together, each at its least length, a stream beat and a ring packet in
+       the first cycle after each reset ends, and ``rst_n`` in mid-tile while
+       the source keeps streaming.
+   * - ``reset_pulses`` (two seeds)
+     - ``rst_n`` pulses of one to three ring periods at every ``clk_ring``
+       cycle of a ring write and of a ring read (84 accesses a run), checking
+       that the register agrees with the reply and that the next access is
+       right.
+
+Each of thirteen faults planted one at a time in the model or the bench
+(weight rounding, output delay, clipping, wrap instead of saturation, ring
+latency, a missing tlast check, configuration staging, a refusal reported as
+done, and others) made a run fail. A value sum that does not saturate while
+its weight sum does cannot be seen at the output, because the pixel clamps
+to 65535 either way.
+
+Coverage and mutants
+====================
+
+Coverage and mutants are measured by the sign-off command over the eleven
+runs (``signoff run signoff/drz_top.toml --only coverage,mutants``). At
+commit 54127a4 coverage passed its bars of 90% of lines and branches, and
+mutants passed (at least 26 of 30 drawn over all modules and 14 of 20 in
+control logic caught), in 690 s with four jobs. Five mutants survived. One
+showed a real gap in the ring run, which now checks that each write reaches
+its own register alone (commit 846a0e3). The other four change nothing that
+the ports can show, as far as we could work them through, and stay listed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why no port-level test reaches it
+   * - ``test_mode`` stuck at 0 in ``u_band0``'s reset synchronizer
+     - The bypass only shortens the partition's reset release by two
+       cycles in test mode, and the sequencer waits four cycles after its
+       own release before the clear sweep. Scan capture is not simulated at
+       the RTL.
+   * - ``drain_emit`` of the crossbar never reset
+     - The flag is read only with a valid op, and every valid bit is reset.
+   * - Read packets' data bytes loaded into the held write data
+     - The held data reaches the core only with a write.
+   * - The reset-seen flag of the ring node sampled only between accesses
+     - The node's view of the core reset stays high for at least three
+       ``clk_ring`` cycles after ``rst_n`` rises, longer than the
+       acknowledge takes to fall through its synchronizer, so the reply is
+       an error at the decision either way. The flag is kept because it
+       states the rule directly.
+
+Unit benches
+============
+
+``make unit`` runs the benches under ``tests/unit`` in Verilator. The Booth
+multiplier is checked exhaustively at every operand size that F = 6, 8 and 10
+use (the largest, 6 x 21 bits with the rounding term, is 134 million
+products). The bank accumulator bench runs the hit patterns, clears followed
+at once by hits, saturation of each sum, ops with w = 0 and 4,000 random ops
+against a small model with the kit's SRAM model, and checks that no
+forwarded entry older than two edges is used. The normalizer bench covers
+every weight from 0 to 1023. A partition bench and a short top bench check
+exact cycles of the partition's outputs and a tile through the top; they
+were written by the RTL's authors, so they are not independent checks.
+
+Own checks
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it does
+   * - ``make check-latency``
+     - Times a pixel from the west pins to its write on the SRAM's port A,
+       and the first drain read to the east pins, in the simulator with
+       probes on the SRAM pins.
+   * - ``make check-xcheck``
+     - A four-state run from unknown state: no control output unknown after
+       reset, data outputs at their reset and idle values.
+   * - ``make check-scan-band``, ``check-scan-top``
+     - Shifts a pattern through every chain of a level's netlist and checks
+       each chain's length.
+   * - ``make check-flat``
+     - Flat timing of both levels' final netlists, each partition's
+       parasitics read under its instance path, both modes, slow and fast.
+   * - ``make check-port-skew``
+     - Clock arrival at port registers across the hierarchy against the
+       mean.
+   * - ``make band-check``, ``top-check``
+     - Floorplan and scan targets of the placed layout.
+   * - ``make check-tm2``
+     - TM2.bR on the top's GDS.
+   * - ``make check-ir-sum``, ``check-em``
+     - Both levels' IR drop added per rail, and each grid segment's current
+       against the technology LEF's DCCURRENTDENSITY.
+   * - ``make compare-sky130``
+     - The sustained workload on the sky130 reference netlist and on the IHP
+       netlist, beat by beat.
+
+Each was seen to fail once on a bad input: an altered copy of the RTL or
+netlist, a tightened limit, or a small case under ``tests/cases``.
