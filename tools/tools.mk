@@ -114,3 +114,26 @@ eq-band: $(SYNTH_DIR)/drz_band.v tools/eqcheck/drz_band.yaml
 	done
 
 .DEFAULT_GOAL := $(tools_default_goal)
+
+# Equivalence of the placed partition, scan stitched, with its RTL
+# The reference is written without the scan outputs, which the RTL ties
+# low, and the netlist's copy has them as plain wires.
+.PHONY: eq-band-placed
+
+eq-band-placed: $(BUILD)/drz_band/placed.v $(SYNTH_DIR)/drz_band.v tools/eqcheck/drz_band_placed.yaml
+	@set -e; \
+	dir=$$(realpath -e $(SYNTH_DIR))/eq/drz_band_placed; \
+	rm -rf $$dir; \
+	mkdir -p $$dir/in; \
+	$(SYNTH) ref --top drz_band $(addprefix --lib ,$(IHP_SLOW_LIBS)) --blackbox $(IHP_MACRO) --remove-port scan_out \
+	  -o $$dir/in/drz_band.ref.v $(RTL_IHP) > $$dir/ref.log 2>&1 || { tail -20 $$dir/ref.log; exit 1; }; \
+	python3 flow/strip_port.py --top drz_band --port scan_out $(BUILD)/drz_band/placed.v $$dir/in/drz_band.v; \
+	cp -r $(SYNTH_DIR)/drz_band/stages $$dir/in/stages; \
+	for mode in 0 1; do \
+	  sed -e 's|@STDCELL_LIB@|$(word 1,$(IHP_SLOW_LIBS))|' -e 's|@SRAM_LIB@|$(word 2,$(IHP_SLOW_LIBS))|' \
+	    -e "s|@TEST_MODE@|$$mode|g" tools/eqcheck/drz_band_placed.yaml > $$dir/job_test_mode$$mode.yaml; \
+	  status=0; \
+	  (cd $$dir && $(EQ) --config job_test_mode$$mode.yaml > eqcheck_test_mode$$mode.out 2>&1) || status=$$?; \
+	  grep -h 'Verdict' $$dir/eqcheck_test_mode$$mode.out || true; \
+	  [ $$status -eq 0 ] || exit $$status; \
+	done
