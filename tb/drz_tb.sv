@@ -60,6 +60,8 @@ module drz_tb;
   bit            finished;
   longint        core_edges;
   longint        ring_edges;
+  bit            trace;
+  longint        release_edge;
 
   // Stream source
   stream_beat_t  source [$];
@@ -159,6 +161,8 @@ module drz_tb;
       message = model.check(s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tuser);
       if (message != "")
         fail(message);
+      if (trace && m_axis_tvalid === 1'b1)
+        $display("BEAT %0d %h %h", core_edges - release_edge, m_axis_tdata, m_axis_tuser);
       if (accepted) begin
         void'(source.pop_front());
         drive_valid = 0;
@@ -188,6 +192,7 @@ module drz_tb;
       join_none
     end else if (!rst_n && core_reset_edges >= 4 && $realtime >= core_reset_fall + core_reset_ns - 0.001) begin
       rst_n = 1'b1;
+      release_edge = core_edges;
       model.reset_release($realtime);
     end
   endtask
@@ -727,6 +732,21 @@ module drz_tb;
     ring_expect(REG_STATUS, 32'h0000_0020, "overflow of band 0 cleared alone");
     ring_write(REG_STATUS, 32'hFFFF_FFFF);
     ring_expect(REG_STATUS, 32'h0000_0000, "overflow cleared");
+
+    // Saturation in each bank alone: every pixel of every band drops on one
+    // cell of the bank's parity, exactly on the grid
+    configure(8, 6, 1);
+    for (int bank = 0; bank < 4; bank++) begin
+      frame = fixed_frame(8, 6, 1);
+      for (int band = 0; band < 4; band++)
+        frame.place(band, 10.0 + bank % 2, 4.0 + bank / 2, 0.0, 0.0, 0.0, 0.0, 63);
+      stage_frame(frame);
+      release_staged(0, 0);
+      wait_drained();
+      ring_expect(REG_STATUS, 32'h0000_00F0, $sformatf("overflow from bank %0d", bank));
+      ring_write(REG_STATUS, 32'h0000_00F0);
+      ring_expect(REG_STATUS, 32'h0000_0000, $sformatf("overflow from bank %0d cleared", bank));
+    end
 
     // Coordinates that wrap modulo 2^24
     configure(240, 2, 1);
@@ -1290,6 +1310,7 @@ module drz_tb;
     finished = 0;
     core_edges = 0;
     ring_edges = 0;
+    release_edge = 0;
     drive_valid = 0;
     drive_data = '0;
     drive_user = 0;
@@ -1327,6 +1348,7 @@ module drz_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    trace = $test$plusargs("trace");
     rng = new(seed);
     noise = new(seed + 1000);
     model = new();
