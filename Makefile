@@ -16,6 +16,7 @@ include flow/flow.mk
 include tools/checks.mk
 include tools/layout_checks.mk
 include flow/grid_checks.mk
+include tools/compare.mk
 
 .PHONY: help test place pictures unit function-band function-top early signoff signoff-band signoff-top own-checks
 
@@ -51,8 +52,10 @@ early: band-early
 signoff:
 	bash tests/signoff_all.sh
 
+SIGNOFF_FLAGS ?=
+
 signoff-band: band-final band-views
-	$(SIGNOFF) run signoff/drz_band.toml --out $(BUILD)/signoff/drz_band
+	$(SIGNOFF) run signoff/drz_band.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_band
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/drz_top.toml --out $(BUILD)/signoff/drz_top
+	$(SIGNOFF) run signoff/drz_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_top

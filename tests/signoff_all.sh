@@ -19,6 +19,7 @@ steps=(
   "TopMetal2 spacing TM2.bR|make check-tm2"
   "IR drop of both levels added|make check-ir-sum"
   "grid current density|make check-em"
+  "sky130 reference against the IHP netlist|make compare-sky130"
 )
 
 passed=0
