@@ -81,8 +81,11 @@ formats are:
      - 16 x value sum / weight sum, clamped to 16 bits
 
 F sets the size of the overlap unit and of the area products more than
-anything else. It is planned at 8 and may be set from 6 to 10 after trial
+anything else. It was planned at 8 and may be set from 6 to 10 after trial
 synthesis (``FRAC_BITS`` in ``drz_pkg``). Throughput does not depend on it.
+Trial synthesis of the partition gave 13,359 cells at F = 8, 13,753 at 9
+and 14,469 at 10. Every width leaves the placed total under the planned
+78,000, so F is set to 10, the width that comes nearest.
 
 Every product is an exact radix-4 Booth multiply with carry-save reduction
 and one final adder, as in "Approximate signed multipliers for
@@ -720,5 +723,18 @@ Planned and measured figures
 
 Every size, cell count, flop count, area and margin on this page is a planned
 estimate, derived from the requirements' estimates and the kits' abstracts
-and Liberty models. No layout has been measured yet. Measured figures are
-added here from the run records as the runs are made.
+and Liberty models. The measured figures of each run are in the run records
+(``runs/``), and the README tables them against the targets. The layout
+differs from the plan where the netlist did: the partition's netlist is
+smaller than planned, so its core came out about 2,200 x 782 um, an aspect
+of about 2.8:1, at 52% utilization.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 08f5fad, after the first whole pass of both
+levels through layout. The last changes before the freeze were a register on
+the partition's overflow output and the choice of F. After the freeze an
+RTL change needs a reason from a sign-off report, a review or a failing
+test, and is recorded with it.
+

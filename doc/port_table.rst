@@ -217,5 +217,51 @@ Constraints
 Cell counts and area
 ====================
 
-The synthesized cell counts and areas of both kits, for each level, follow
-from the first synthesis and are entered here by the engineer who runs it.
+Synthesized at F = 10 with the register-keeping policy, before scan, clock
+tree and repair (``make synth-band synth-top synth-sky130`` at commit
+073960a). The top's figures are its own cells, with the four partitions as
+instances. Areas are standard-cell area, and the SRAM area is given apart.
+The sky130 SRAM area is that of its abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 16 20
+
+   * - Level and kit
+     - Cells
+     - Without buffers and ties
+     - Flops
+     - Cell area (um2)
+     - SRAM area (um2)
+   * - IHP partition
+     - 14,499
+     - 14,232
+     - 2,307
+     - 233,339
+     - 602,601 (4)
+   * - IHP top, own cells
+     - 1,474
+     - 1,452
+     - 791
+     - 45,226
+     - none
+   * - sky130 partition
+     - 11,301
+     - 11,291
+     - 2,307
+     - 112,176
+     - 1,138,154 (4)
+   * - sky130 top, own cells
+     - 1,386
+     - 1,380
+     - 791
+     - 22,228
+     - none
+
+The trial synthesis that set F gave 13,359 cells for the IHP partition at
+F = 8, 13,753 at F = 9 and 14,469 at F = 10. After scan, clock tree, repair
+and fill the routed IHP partition has 17,746 cells and the top 3,542 of its
+own, so the placed total is 4 x 17,746 + 3,542 = 74,526 against the planned
+78,000. F = 10 is the width that comes nearest, and the design stays about
+4% under its estimate. The top's own logic is far below its planned 10,000
+cells, and the partition a little above its planned 17,000 after layout.
