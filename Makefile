@@ -59,3 +59,15 @@ signoff-band: band-final band-views
 
 signoff-top: top-final
 	$(SIGNOFF) run signoff/drz_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_top
+
+# Small layout pictures for the README, made from the final layouts
+.PHONY: doc-pictures
+
+doc-pictures: $(BAND_OUT)/final.def $(TOP_OUT)/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BAND_OUT)/final.def PICTURE_FILE=doc/images/drz_band.png \
+	  PICTURE_WIDTH=800 PICTURE_POWER=false \
+	  openroad -exit -no_init flow/final_picture.tcl > $(BAND_OUT)/doc_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_OUT)/final.def PICTURE_FILE=doc/images/drz_top.png \
+	  PICTURE_WIDTH=600 PICTURE_POWER=false PICTURE_BLOCK_LEF=$(BAND_OUT)/drz_band.lef \
+	  openroad -exit -no_init flow/final_picture.tcl > $(TOP_OUT)/doc_picture.log 2>&1

@@ -1,5 +1,8 @@
 include = "signoff/drz_top.limits.toml"
 design = "design.json"
+# The top is about 75,000 cells with 16 SRAMs on 11 mm2: its tools get
+# three times their usual time-outs.
+patience = 3
 
 [files]
 synth = "build/synth/drz_top.v"
