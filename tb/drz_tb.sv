@@ -1140,6 +1140,23 @@ module drz_tb;
       fail("a packet that started in the first cycle after a two-cycle rst_ring_n was forwarded");
     ring_expect(REG_FRAMES, 4, "FRAMES kept through rst_ring_n");
     ring_expect(REG_FRAME_SIZE, 32'h0406, "FRAME_SIZE kept through rst_ring_n");
+
+    // A ring reset that ends inside a long packet, whose tail reads as writes
+    // of FRAMES to this node at every even byte: the tail must be ignored.
+    // Two offsets of the reset, so that the first byte after it is 3A in one.
+    for (int offset = 1; offset <= 2; offset++) begin
+      request = new();
+      for (int i = 0; i < 10; i++) begin
+        request.bytes.push_back(8'h3A);
+        request.bytes.push_back(8'h83);
+      end
+      ring_queue.push_back(request);
+      while (request.start == 0)
+        @(negedge clk_ring);
+      ring_reset(request.start + offset, 2);
+      wait_ring(40);
+      ring_expect(REG_FRAMES, 4, $sformatf("FRAMES after a packet's tail past rst_ring_n, offset %0d", offset));
+    end
     wait_drained();
     if (model.tiles_drained != 3)
       fail($sformatf("%0d tiles drained through rst_ring_n, expected 3", model.tiles_drained));
@@ -1229,8 +1246,8 @@ module drz_tb;
     release_staged(0, 0);
     wait_drained();
     ring_expect(REG_TILE_COUNT, 1, "TILE_COUNT after the last reset");
-    if (core_resets != 4 || ring_resets != 5)
-      fail($sformatf("%0d core resets and %0d ring resets, expected 4 and 5", core_resets, ring_resets));
+    if (core_resets != 4 || ring_resets != 7)
+      fail($sformatf("%0d core resets and %0d ring resets, expected 4 and 7", core_resets, ring_resets));
   endtask
 
   // rst_n pulses of one to three ring periods at each ring cycle of an access
