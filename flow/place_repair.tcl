@@ -5,6 +5,42 @@ load_stage global_place [list $timing_corner]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Read-data registers back to their pins
+#
+# The read leaves under 1 ns of the period, so each register that captures
+# an SRAM's read data must sit close to its pin. Global placement can pull
+# one away towards its loads; such a register is moved into the channel
+# right in front of its pin, and the legalizer below finds it a site.
+if {[info exists read_register_reach]} {
+  foreach sram [insts_of_master $sram_master] {
+    set sram_middle_y [expr {([[$sram getBBox] yMin] + [[$sram getBBox] yMax]) / 2}]
+    foreach iterm [$sram getITerms] {
+      if {![string match "B_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || ![[$inst getMaster] isSequential]} {
+          continue
+        }
+        lassign [$load getAvgXY] found load_x load_y
+        if {[microns [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]] <= $read_register_reach} {
+          continue
+        }
+        if {$pin_y < $sram_middle_y} {
+          set y [expr {$pin_y - [dbu $read_register_depth]}]
+        } else {
+          set y [expr {$pin_y + [dbu $read_register_depth]}]
+        }
+        set x [expr {$pin_x - [[$inst getMaster] getWidth] / 2}]
+        $inst setLocation $x $y
+        puts "read register [$inst getName] moved to its pin of [$sram getName]"
+      }
+    }
+  }
+}
+
 # Port buffers and one tie cell to each load
 buffer_ports -inputs -outputs
 repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO

@@ -37,6 +37,12 @@ set sram_pair_gap 20.0
 set sram_halo_x 10.0
 set sram_halo_y 15.0
 
+# Placement repair: a read-data register farther than this from its SRAM pin
+# is moved to the channel in front of the pin, just past the keep-out. The
+# plan allows about 100 um, because the read leaves under 1 ns of the period.
+set read_register_reach 60.0
+set read_register_depth 18.0
+
 # Pins: inputs on the west edge, outputs on the east edge, each group in
 # bit order and centred on the core's middle height.
 set pin_layer Metal3
