@@ -44,7 +44,7 @@ function-band:
 function-top:
 	$(SIGNOFF) run signoff/drz_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function-top
 
-early: band-early
+early: band-early $(SYNTH_DIR)/drz_top.v
 	$(SIGNOFF) run signoff/drz_top.toml --early $(SYNTH_DIR)/drz_top.v --out $(BUILD)/signoff-early-top-synth
 
 # Whole sign-off of every level, partition first, then the project's own
