@@ -225,10 +225,23 @@ $(TOP_OUT)/final.png: $(TOP_OUT)/final.def $(BAND_OUT)/drz_band.lef flow/final_p
 	  $(OPENROAD) -exit -no_init flow/final_picture.tcl > $(TOP_OUT)/final_picture.log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/final_picture.log; exit 1; }
 
+# Views of the top for chip integration, made as the partition's are
+$(TOP_OUT)/abstract_%.sha: flow/abstract.tcl $(TOP_OUT)/final.odb $(TOP_OUT)/final.spef $(TOP_INPUTS) FLOW_ALWAYS
+	$(flow_stamp)
+$(TOP_OUT)/drz_top.lef $(TOP_OUT)/drz_top_slow.lib &: $(TOP_OUT)/abstract_slow.sha
+	$(call run_stage,drz_top,flow/abstract.tcl,abstract_slow,$(TOP_VARS) FLOW_CORNER=slow)
+$(TOP_OUT)/drz_top_typ.lib: $(TOP_OUT)/abstract_typ.sha
+	$(call run_stage,drz_top,flow/abstract.tcl,abstract_typ,$(TOP_VARS) FLOW_CORNER=typ)
+$(TOP_OUT)/drz_top_fast.lib: $(TOP_OUT)/abstract_fast.sha
+	$(call run_stage,drz_top,flow/abstract.tcl,abstract_fast,$(TOP_VARS) FLOW_CORNER=fast)
+
+TOP_VIEWS = $(TOP_OUT)/drz_top.lef $(TOP_OUT)/drz_top_slow.lib \
+  $(TOP_OUT)/drz_top_typ.lib $(TOP_OUT)/drz_top_fast.lib
+
 # Targets
 
 .PHONY: band-floorplan band-place band-abstract band-picture band-check band-early
-.PHONY: top-floorplan top-place top-picture top-check top-early
+.PHONY: top-floorplan top-place top-picture top-check top-early top-views
 .PHONY: band-cts band-route band-final band-views top-cts top-route top-final
 .PHONY: place-and-route
 
@@ -264,3 +277,5 @@ band-early: $(BAND_OUT)/placed.def
 
 top-early: $(TOP_OUT)/placed.def
 	$(SIGNOFF) run signoff/drz_top.toml --early $< --out $(BUILD)/signoff-early-top
+
+top-views: $(TOP_VIEWS)
