@@ -78,8 +78,11 @@ commit 54127a4 coverage passed its bars of 90% of lines and branches, and
 mutants passed (at least 26 of 30 drawn over all modules and 14 of 20 in
 control logic caught), in 690 s with four jobs. Five mutants survived. One
 showed a real gap in the ring run, which now checks that each write reaches
-its own register alone (commit 846a0e3). The other four change nothing that
-the ports can show, as far as we could work them through, and stay listed:
+its own register alone (commit 846a0e3). The partition's own run (same
+bench, the partition's modules drawn) left five survivors; one showed that
+no saturating drop fell in bank 0, 1 or 3, and the edges run now saturates
+each bank alone (commit 9bdf35d). The rest change nothing that the ports can
+show, as far as we could work them through, and stay listed:
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +99,13 @@ the ports can show, as far as we could work them through, and stay listed:
      - The flag is read only with a valid op, and every valid bit is reset.
    * - Read packets' data bytes loaded into the held write data
      - The held data reaches the core only with a write.
+   * - ``out_overflow`` of the partition never reset
+     - Its input, the OR of the banks' overflow pulses, is reset, and the
+       clock runs during reset, so the register holds 0 before the top's
+       reset is released.
+   * - A normalizer's hole flag loaded in every cycle, not only on a drain
+     - The partition's output register and the top's output register load
+       only with a valid drain beat, so the extra loads never reach a port.
    * - The reset-seen flag of the ring node sampled only between accesses
      - The node's view of the core reset stays high for at least three
        ``clk_ring`` cycles after ``rst_n`` rises, longer than the

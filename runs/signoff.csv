@@ -1,15 +1,29 @@
 name,figure,value
 drz_band,bench_tile_cycles,10416
-drz_band,cell_area_um2,296468
+drz_band,cell_area_um2,296462
 drz_band,core_area_um2,1.72016e+06
 drz_band,die_area_um2,1.74436e+06
 drz_band,excepted_endpoints,278
 drz_band,exceptions,6
-drz_band,hold_slack_ns,0.07611
+drz_band,hold_slack_ns,0.050663
 drz_band,max_delays_ns,48.695
 drz_band,period_ns,8.695
-drz_band,power_mw,34.4813
-drz_band,setup_slack_ns,1.12406
+drz_band,power_mw,34.5624
+drz_band,setup_slack_ns,1.04072
 drz_band,synth_cells,14499
 drz_band,timed_endpoints,10103
-drz_band,wire_length_um,711676
+drz_band,wire_length_um,708927
+drz_top,bench_tile_cycles,10416
+drz_top,cell_area_um2,76357.2
+drz_top,core_area_um2,1.1173e+07
+drz_top,die_area_um2,1.13134e+07
+drz_top,excepted_endpoints,1388
+drz_top,exceptions,10
+drz_top,hold_slack_ns,0.078841
+drz_top,max_delays_ns,48.695
+drz_top,period_ns,8.695
+drz_top,power_mw,142.099
+drz_top,setup_slack_ns,2.18549
+drz_top,synth_cells,1474
+drz_top,timed_endpoints,5227
+drz_top,wire_length_um,666485

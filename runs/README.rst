@@ -1,0 +1,124 @@
+====
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is at the slow
+corner for setup and the worse of slow and fast for hold, in ns, with the
+SDC's 5% derates and 0.25 ns of setup uncertainty. Cell area excludes the
+SRAMs. A record of each run that decided something is linked in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 9 12 8 7 8 8 6 12 12
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R01
+     - 321f06b
+     - partition
+     - placement, F = 8
+     - +1.187
+     - 0
+     - -0.411
+     - 0 (trial route)
+     - n/a
+     - 269,391
+     - `R01 <r01_first_placement.rst>`_
+   * - R01
+     - 321f06b
+     - top
+     - placement
+     - +1.489
+     - 0
+     - n/a
+     - 0 (trial route)
+     - n/a
+     - 65,611
+     - `R01 <r01_first_placement.rst>`_
+   * - R02
+     - cceb44a
+     - partition
+     - synthesis, F = 8, 9, 10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 221,044 to 233,032
+     - `R02 <r02_fraction_width.rst>`_
+   * - R03
+     - 011d045
+     - partition
+     - detailed route, F = 10
+     - +1.124
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - see R05
+     - `R03 <r03_clock_trunk.rst>`_
+   * - R03
+     - 011d045
+     - top
+     - detailed route
+     - +2.193
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - see R05
+     - `R03 <r03_clock_trunk.rst>`_
+   * - R04
+     - 063817e
+     - both, flat
+     - detailed route, flat timing
+     - -0.101 (shift)
+     - n/a
+     - +0.062
+     - n/a
+     - n/a
+     - n/a
+     - `R04 <r04_flat_timing.rst>`_
+   * - R05
+     - 3d610c4
+     - partition
+     - whole sign-off, SIGNOFF PASS
+     - +1.124
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 296,468
+     - `R05 <r05_signoff_band.rst>`_
+   * - R06
+     - f449c44
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +2.185
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 76,357
+     - `R06 <r06_signoff_top.rst>`_
+   * - R07
+     - 5621922
+     - partition
+     - whole sign-off, SIGNOFF PASS
+     - +1.041
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 296,462
+     - `R07 <r07_signoff_band.rst>`_
