@@ -112,7 +112,7 @@ column.
      - 76,357
      - `R06 <r06_signoff_top.rst>`_
    * - R07
-     - 5621922
+     - ca819a6
      - partition
      - whole sign-off, SIGNOFF PASS
      - +1.041
@@ -122,3 +122,25 @@ column.
      - 0
      - 296,462
      - `R07 <r07_signoff_band.rst>`_
+   * - R08
+     - 1032383
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +2.406
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 74,528
+     - `R09 <r09_port_skew.rst>`_
+   * - R09
+     - 9665639
+     - both, flat
+     - port skew check, one attempt
+     - +1.040 (flat)
+     - 0
+     - +0.051
+     - n/a
+     - n/a
+     - n/a
+     - `R09 <r09_port_skew.rst>`_

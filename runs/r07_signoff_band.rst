@@ -2,7 +2,7 @@
 R07: partition sign-off after the register move
 ==============================================
 
-``make signoff-band SIGNOFF_FLAGS=--record`` at commit 5621922, after
+``make signoff-band SIGNOFF_FLAGS=--record`` at commit ca819a6, after
 placement repair learned to move a read-data register back to its SRAM pin
 (commit ca819a6). Two registers of bank 0 moved; the floorplan check now
 reads the farthest register 52 um from its pin (was 124 um, 100 um
