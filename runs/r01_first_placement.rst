@@ -1,6 +1,6 @@
-=====================================
+===================================
 R01: first placement of both levels
-=====================================
+===================================
 
 The first run of the flow took the F = 8 netlists (partition 13,359 cells,
 top 1,474 of its own) through floorplan, scan swap, power grid, global

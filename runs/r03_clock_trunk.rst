@@ -1,6 +1,6 @@
-====================================
+=================================
 R03: clock trunk of the partition
-====================================
+=================================
 
 The first clock tree of the partition was 19 to 21 levels deep, with 2.3 to
 2.4 ns of insertion delay. The clock pin is on the west edge of a core about

@@ -1,6 +1,6 @@
-==============================================
+===============================================
 R07: partition sign-off after the register move
-==============================================
+===============================================
 
 ``make signoff-band SIGNOFF_FLAGS=--record`` at commit ca819a6, after
 placement repair learned to move a read-data register back to its SRAM pin

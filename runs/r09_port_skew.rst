@@ -1,6 +1,6 @@
-==============================================
+=======================================
 R09: clock skew at port registers, flat
-==============================================
+=======================================
 
 The port skew check times both levels flat (the partition's netlist and
 parasitics under each instance) and compares the clock arrival at every
