@@ -144,3 +144,14 @@ column.
      - n/a
      - n/a
      - `R09 <r09_port_skew.rst>`_
+   * - R10
+     - cf5d062
+     - both
+     - make signoff from a clean checkout
+     - +1.041, +2.406
+     - 0
+     - +0.051, +0.098
+     - 0
+     - 0
+     - as R07 and R08
+     - `R10 <r10_make_signoff.rst>`_
