@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: the frozen netlist's cells and four SRAMs at 52% utilization, about 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 1760000

@@ -53,3 +53,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 10432
+
+# Outline at RTL freeze: four partitions stacked with 30 um channels, in a square die
+[[goal]]
+figure = "die_area_um2"
+max = 11400000
