@@ -151,7 +151,10 @@ Own checks
        parasitics read under its instance path, both modes, slow and fast.
    * - ``make check-port-skew``
      - Clock arrival at port registers across the hierarchy against the
-       mean.
+       clock's mean arrival, held to the sign-off's bound for a level with
+       macros (the larger of 3% of the period and 500 ps).
+       ``make check-port-skew-bad`` runs it against 0.25 ns and passes only
+       if it fails.
    * - ``make band-check``, ``top-check``
      - Floorplan and scan targets of the placed layout.
    * - ``make check-tm2``

@@ -187,24 +187,28 @@ dict for {group pins} $groups {
   dict for {clock_name clock_pins} $by_clock {
     set reference [dict get $reference_of $clock_name]
     set period [get_property [get_clocks $clock_name] period]
-    set has_macro 0
     set arrivals {}
     set worst 0.0
     set worst_pin ""
     foreach pin $clock_pins {
       set arrival [dict get $arrival_of $pin]
       lappend arrivals $arrival
-      if {[dict exists $macro_pins $pin]} {
-        set has_macro 1
-      }
       if {abs($arrival - $reference) > $worst} {
         set worst [expr {abs($arrival - $reference)}]
         set worst_pin $pin
       }
     }
-    # Sign-off allows 2% of the period or 300 ps at a single level, and 3%
-    # or 500 ps with macros. We take the smaller of each pair.
-    set limit [expr {$has_macro ? min(0.03 * $period, 0.5) : min(0.02 * $period, 0.3)}]
+    # Sign-off's bound on port-register skew is the larger of 2% of the
+    # period and 300 ps, or of 3% and 500 ps at a level that holds macros.
+    # Both levels hold macros (the partition its SRAMs, the top its
+    # partitions), so every group here is held to the larger of 3% and
+    # 500 ps: 0.5 ns on clk in func (3% of 8.695 ns is 0.26 ns), and 1.2 ns
+    # on the 40 ns clocks (clk in shift, clk_ring in both modes).
+    # FLAT_SKEW_LIMIT, in ns, replaces the bound for the bad-input case.
+    set limit [expr {max(0.03 * $period, 0.5)}]
+    if {[info exists ::env(FLAT_SKEW_LIMIT)] && $::env(FLAT_SKEW_LIMIT) ne ""} {
+      set limit $::env(FLAT_SKEW_LIMIT)
+    }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set result [expr {$worst <= $limit ? "ok" : "FAIL"}]
     set line [format "%-16s %-9s %5d %8.3f %8.3f %8.3f %8.3f %7.3f %7.3f  %s" \

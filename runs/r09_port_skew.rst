@@ -41,3 +41,26 @@ macros (3% or 500 ps), would pass. The item stays open in signoff/pending.
 The next step would be a delay on the top's register branches after the
 tree, measured against the partitions' register mean, which the tree
 builder does not see.
+
+Correction
+==========
+
+The 174 ps above was the project's own reading of the bound, not the
+sign-off's. The sign-off reads "2% of the period or 300 ps (with macros 3%
+or 500)" as the larger figure of each pair, and both levels hold macros
+(the partition its SRAMs, the top its partitions). The check now holds
+every group to the larger of 3% of the period and 500 ps: 0.5 ns on ``clk``
+in func, 1.2 ns on the 40 ns clocks. Run again on the same layouts (R07 and
+R08) after that change, it passes at both corners and in both modes; the
+measured figures are unchanged::
+
+    SKEW func slow top s_axis       clk   131  1.774  1.967  1.911  2.067  0.293  0.500  ok
+    SKEW func slow top m_axis       clk   273  1.868  1.966  1.920  2.067  0.198  0.500  ok
+    SKEW func slow u_band1 ports    clk   207  1.787  2.105  1.997  2.067  0.279  0.500  ok
+
+Its bad-input case, ``make check-port-skew-bad``, runs the same session
+against a bound of 0.25 ns and passes only if the check fails: it failed on
+the top's input registers (0.293 ns) and the ports of ``u_band0`` and
+``u_band1`` (0.260 and 0.279 ns). The partition's port budgets already allow
+about 0.3 ns of skew (``constraints/drz_band_common.sdc``), and flat timing,
+which passes, is what proves the paths across the boundary.

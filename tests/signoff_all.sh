@@ -14,6 +14,7 @@ steps=(
   "scan shift, top|make check-scan-top"
   "flat timing across the hierarchy|make check-flat"
   "skew at port registers across the hierarchy|make check-port-skew"
+  "port skew check fails on a tightened bound|make check-port-skew-bad"
   "floorplan and scan targets, partition|make band-check"
   "floorplan and scan targets, top|make top-check"
   "TopMetal2 spacing TM2.bR|make check-tm2"
