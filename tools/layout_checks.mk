@@ -73,7 +73,7 @@ endef
 SCAN_BAND_DIR = $(LAYOUT_CHECKS_DIR)/scan_band
 SCAN_TOP_DIR = $(LAYOUT_CHECKS_DIR)/scan_top
 
-.PHONY: layout-checks check-scan-band check-scan-top check-flat check-port-skew
+.PHONY: layout-checks check-scan-band check-scan-top check-flat check-port-skew check-port-skew-bad
 
 check-scan-band:
 	@rm -rf $(SCAN_BAND_DIR)
@@ -152,5 +152,23 @@ check-flat:
 
 check-port-skew:
 	$(call flat_check,skew,$(SKEW_DIR))
+
+# Bad input of the port skew check: the signed-off layouts in func at the
+# slow corner against a bound of 0.25 ns, below the measured 0.293 ns. It
+# passes only if the session ran to its end and a group failed on skew.
+SKEW_BAD_DIR = $(LAYOUT_CHECKS_DIR)/port_skew_bad
+SKEW_BAD_LIMIT ?= 0.25
+
+check-port-skew-bad:
+	@rm -rf $(SKEW_BAD_DIR)
+	@mkdir -p $(SKEW_BAD_DIR)
+	@failed=0; export FLAT_SKEW_LIMIT=$(SKEW_BAD_LIMIT); \
+	$(call flat_session,skew,$(SKEW_BAD_DIR),func,slow) \
+	if [ $$failed -eq 0 ]; then echo "CHECK FAIL: a bound of $(SKEW_BAD_LIMIT) ns was not caught"; exit 1; fi; \
+	grep -q '^SKEW func slow .* FAIL$$' $(SKEW_BAD_DIR)/func_slow.log \
+	  || { echo "CHECK FAIL: the session failed, but on no skew group"; exit 1; }; \
+	grep -qx 'FLAT func slow done' $(SKEW_BAD_DIR)/func_slow.log \
+	  || { echo "CHECK FAIL: the session did not finish"; exit 1; }; \
+	echo "CHECK PASS: the port skew check failed on a bound of $(SKEW_BAD_LIMIT) ns"
 
 layout-checks: check-scan-band check-scan-top check-flat check-port-skew
