@@ -117,12 +117,22 @@ set synchronizer_required 1
 
 # Global placement
 #
-# Constraint gaps are listed but do not stop the run here: the partition's
-# timing model checks only the rising edge of its rst_n pin, so the falling
-# edge at each partition shows as an unconstrained endpoint.
+# Any constraint gap stops the run, but for four named items. Each
+# partition's timing model checks only the rising (releasing) edge of its
+# rst_n pin: the asserting edge is asynchronous by design, reaches the
+# partition's reset synchronizer through its asynchronous clear, and has no
+# check to time, so check_setup lists each partition's rst_n as an
+# unconstrained endpoint. The exemption holds only while the rising edge at each of these
+# pins still ends a timed recovery check.
 set place_density 0.60
 set place_timing_driven 1
-set stop_on_constraint_gaps 0
+set stop_on_constraint_gaps 1
+set constraint_gap_exemptions {
+  {{unconstrained endpoint} u_band0/rst_n fall}
+  {{unconstrained endpoint} u_band1/rst_n fall}
+  {{unconstrained endpoint} u_band2/rst_n fall}
+  {{unconstrained endpoint} u_band3/rst_n fall}
+}
 
 # Placement and repair are timed at the slow corner alone
 set timing_corner slow
