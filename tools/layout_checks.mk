@@ -172,3 +172,27 @@ check-port-skew-bad:
 	echo "CHECK PASS: the port skew check failed on a bound of $(SKEW_BAD_LIMIT) ns"
 
 layout-checks: check-scan-band check-scan-top check-flat check-port-skew
+
+# Bad input of the top's constraint gap stop: global placement of the top,
+# from its power grid checkpoint, with constraints in which m_axis_tdata[7]
+# has no output delay (tests/cases/constraint_gap_case.py). It passes only
+# if the stage stopped on that one new gap and on nothing else.
+GAP_CASE_DIR = $(LAYOUT_CHECKS_DIR)/constraint_gap_case
+.PHONY: check-gaps-bad
+
+check-gaps-bad: $(BUILD)/drz_top/power_grid.odb
+	@rm -rf $(GAP_CASE_DIR)
+	@mkdir -p $(GAP_CASE_DIR)/out
+	@$(PYTHON) tests/cases/constraint_gap_case.py $(GAP_CASE_DIR)
+	@cp $(BUILD)/drz_top/power_grid.odb $(GAP_CASE_DIR)/out/
+	@if FLOW_DESIGN=drz_top FLOW_DIR=flow FLOW_OUT=$(GAP_CASE_DIR)/out \
+	  FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(GAP_CASE_DIR)/drz_top_func.sdc \
+	  FLOW_BLOCK_LEF=$(BUILD)/drz_band/drz_band.lef FLOW_BLOCK_VIEWS=$(BUILD)/drz_band/drz_band \
+	  $(PNR) -exit -no_init flow/global_place.tcl > $(GAP_CASE_DIR)/global_place.log 2>&1; then \
+	  echo "CHECK FAIL: global placement did not stop on the missing output delay"; exit 1; fi
+	@grep -q 'constraint gaps, listed in' $(GAP_CASE_DIR)/global_place.log \
+	  || { echo "CHECK FAIL: the stage failed, but not on a constraint gap"; tail -5 $(GAP_CASE_DIR)/global_place.log; exit 1; }
+	@[ "$$(grep -c '^gap: ' $(GAP_CASE_DIR)/out/constraint_gaps.rpt)" -eq 1 ] \
+	  && grep -qxF 'gap: unconstrained endpoint: m_axis_tdata[7]' $(GAP_CASE_DIR)/out/constraint_gaps.rpt \
+	  || { echo "CHECK FAIL: expected the one gap at m_axis_tdata[7]"; cat $(GAP_CASE_DIR)/out/constraint_gaps.rpt; exit 1; }
+	@echo "CHECK PASS: the top's global placement stopped on m_axis_tdata[7] alone"
