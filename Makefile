@@ -60,6 +60,22 @@ signoff-band: band-final band-views
 signoff-top: top-final
 	$(SIGNOFF) run signoff/drz_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_top
 
+# The kit's extra DRC rules on the routed partition, once, outside CI: a
+# variant of the partition's configuration, generated into the build folder
+# with extra_rules = true and nothing else changed, run for drc alone.
+# Time and peak memory go to drc_extra.time beside the report.
+EXTRA_DRC_DIR = $(BUILD)/signoff-extra-band
+.PHONY: drc-extra-band
+
+drc-extra-band: band-final
+	@mkdir -p $(BUILD)/signoff-config
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/drz_band.toml \
+	  > $(BUILD)/signoff-config/drz_band_extra.toml
+	grep -qx 'extra_rules = true' $(BUILD)/signoff-config/drz_band_extra.toml
+	/usr/bin/time -v -o $(BUILD)/signoff-config/drc_extra.time \
+	  $(SIGNOFF) run $(BUILD)/signoff-config/drz_band_extra.toml --only drc --out $(EXTRA_DRC_DIR)
+	cp $(BUILD)/signoff-config/drc_extra.time $(EXTRA_DRC_DIR)/
+
 # Small layout pictures for the README, made from the final layouts
 .PHONY: doc-pictures
 
