@@ -155,6 +155,11 @@ Own checks
        macros (the larger of 3% of the period and 500 ps).
        ``make check-port-skew-bad`` runs it against 0.25 ns and passes only
        if it fails.
+   * - ``make check-gaps-bad``
+     - Global placement of the top on constraints without the output delay
+       of ``m_axis_tdata[7]``; passes only if the stage stops on that one
+       gap. The top's placement stops on every constraint gap but the four
+       exempted ones (each partition's ``rst_n``, asserting edge).
    * - ``make band-check``, ``top-check``
      - Floorplan and scan targets of the placed layout.
    * - ``make check-tm2``

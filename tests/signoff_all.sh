@@ -15,6 +15,7 @@ steps=(
   "flat timing across the hierarchy|make check-flat"
   "skew at port registers across the hierarchy|make check-port-skew"
   "port skew check fails on a tightened bound|make check-port-skew-bad"
+  "top's placement stops on a new constraint gap|make check-gaps-bad"
   "floorplan and scan targets, partition|make band-check"
   "floorplan and scan targets, top|make top-check"
   "TopMetal2 spacing TM2.bR|make check-tm2"
