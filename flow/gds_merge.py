@@ -97,6 +97,9 @@ def main():
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
     save.write_context_info = False
+    # No dates in the library and cell headers, so that the same database
+    # gives the same file and the hand-off's checksums repeat
+    save.gds2_write_timestamps = False
     layout.write(args.out, save)
     print(f"gds_merge: {top_name}, {len(list(top.called_cells()))} cells, "
           f"{pin_shapes} pin shapes, {labels} pin labels, written to {args.out}")
