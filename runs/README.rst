@@ -155,3 +155,14 @@ column.
      - 0
      - as R07 and R08
      - `R10 <r10_make_signoff.rst>`_
+   * - R11
+     - 4006e70
+     - partition
+     - kit's extra DRC rules, drc only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 296,462
+     - `R11 <r11_drc_extra_band.rst>`_
