@@ -16,6 +16,7 @@ include flow/flow.mk
 include tools/checks.mk
 include tools/layout_checks.mk
 include flow/grid_checks.mk
+include flow/handoff.mk
 include tools/compare.mk
 
 .PHONY: help test place pictures unit function-band function-top early signoff signoff-band signoff-top own-checks
@@ -88,20 +89,3 @@ doc-pictures: $(BAND_OUT)/final.def $(TOP_OUT)/final.def
 	  PICTURE_WIDTH=600 PICTURE_POWER=false PICTURE_BLOCK_LEF=$(BAND_OUT)/drz_band.lef \
 	  openroad -exit -no_init flow/final_picture.tcl > $(TOP_OUT)/doc_picture.log 2>&1
 
-# Hand-off to chip integration: GDS of the top, abstracts, timing models,
-# netlists and parasitics of both levels, the constraints and the port table
-HANDOFF = $(BUILD)/handoff
-.PHONY: handoff
-
-handoff: top-final top-views band-final band-views
-	@mkdir -p $(HANDOFF)
-	cp $(TOP_OUT)/final.gds $(HANDOFF)/drz_top.gds
-	cp $(TOP_OUT)/drz_top.lef $(TOP_OUT)/drz_top_slow.lib $(TOP_OUT)/drz_top_typ.lib $(TOP_OUT)/drz_top_fast.lib $(HANDOFF)/
-	cp $(TOP_OUT)/final.v $(HANDOFF)/drz_top.v
-	cp $(TOP_OUT)/final.spef $(HANDOFF)/drz_top.spef
-	cp $(BAND_OUT)/final.gds $(HANDOFF)/drz_band.gds
-	cp $(BAND_OUT)/drz_band.lef $(BAND_OUT)/drz_band_slow.lib $(BAND_OUT)/drz_band_typ.lib $(BAND_OUT)/drz_band_fast.lib $(HANDOFF)/
-	cp $(BAND_OUT)/final.v $(HANDOFF)/drz_band.v
-	cp $(BAND_OUT)/final.spef $(HANDOFF)/drz_band.spef
-	cp constraints/drz_top_*.sdc constraints/drz_band_*.sdc doc/port_table.rst $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum * > MANIFEST.sha256

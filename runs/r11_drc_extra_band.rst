@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 R11: the kit's extra DRC rules on the routed partition
-=====================================================
+======================================================
 
 ``make drc-extra-band`` ran the drc check alone on the partition's GDS of
 R07, rebuilt from commit 4006e70 with the same database, in a configuration
