@@ -61,21 +61,27 @@ signoff-band: band-final band-views
 signoff-top: top-final
 	$(SIGNOFF) run signoff/drz_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_top
 
-# The kit's extra DRC rules on the routed partition, once, outside CI: a
-# variant of the partition's configuration, generated into the build folder
-# with extra_rules = true and nothing else changed, run for drc alone.
-# Time and peak memory go to drc_extra.time beside the report.
-EXTRA_DRC_DIR = $(BUILD)/signoff-extra-band
-.PHONY: drc-extra-band
+# The kit's extra DRC rules on a routed level, once, outside CI: a variant
+# of the level's configuration, generated into the build folder with
+# extra_rules = true and nothing else changed, run for drc alone. Time and
+# peak memory go to drc_extra.time beside the report.
+.PHONY: drc-extra-band drc-extra-top
 
 drc-extra-band: band-final
+	$(call drc_extra,drz_band,$(BUILD)/signoff-extra-band)
+
+drc-extra-top: top-final
+	$(call drc_extra,drz_top,$(BUILD)/signoff-extra-top)
+
+define drc_extra
 	@mkdir -p $(BUILD)/signoff-config
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/drz_band.toml \
-	  > $(BUILD)/signoff-config/drz_band_extra.toml
-	grep -qx 'extra_rules = true' $(BUILD)/signoff-config/drz_band_extra.toml
-	/usr/bin/time -v -o $(BUILD)/signoff-config/drc_extra.time \
-	  $(SIGNOFF) run $(BUILD)/signoff-config/drz_band_extra.toml --only drc --out $(EXTRA_DRC_DIR)
-	cp $(BUILD)/signoff-config/drc_extra.time $(EXTRA_DRC_DIR)/
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1).toml \
+	  > $(BUILD)/signoff-config/$(1)_extra.toml
+	grep -qx 'extra_rules = true' $(BUILD)/signoff-config/$(1)_extra.toml
+	/usr/bin/time -v -o $(BUILD)/signoff-config/$(1)_drc_extra.time \
+	  $(SIGNOFF) run $(BUILD)/signoff-config/$(1)_extra.toml --only drc --out $(2)
+	cp $(BUILD)/signoff-config/$(1)_drc_extra.time $(2)/drc_extra.time
+endef
 
 # Small layout pictures for the README, made from the final layouts
 .PHONY: doc-pictures
