@@ -14,25 +14,27 @@ HANDOFF_VARS_drz_band = FLOW_DESIGN=drz_band FLOW_DIR=flow FLOW_OUT=$(BAND_OUT) 
 HANDOFF_VARS_drz_top = FLOW_DESIGN=drz_top FLOW_DIR=flow FLOW_OUT=$(TOP_OUT) $(TOP_VARS)
 .PHONY: handoff
 
-# $(1) level, $(2) mode, $(3) session
+# $(1) level, $(2) mode, $(3) session, $(4) standalone SDC, $(5) timer's SDC
 define handoff_sdc_session
 	$(HANDOFF_VARS_$(1)) HANDOFF_MODE=$(2) HANDOFF_SDC=constraints/$(1)_$(2).sdc \
-	  HANDOFF_OUT=$(HANDOFF)/$(1)_$(2).sdc HANDOFF_SESSION=$(3) \
-	  HANDOFF_TIMER_SDC=$(HANDOFF_WORK)/$(1)_$(2).$(3).sdc \
+	  HANDOFF_OUT=$(4) HANDOFF_SESSION=$(3) HANDOFF_TIMER_SDC=$(5) \
 	  HANDOFF_SPEF_slow=$(HANDOFF)/$(1)_slow.spef HANDOFF_SPEF_typ=$(HANDOFF)/$(1)_typ.spef \
 	  HANDOFF_SPEF_fast=$(HANDOFF)/$(1)_fast.spef \
-	  $(PNR) -exit -no_init flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2).$(3).log 2>&1 \
-	  || { tail -5 $(HANDOFF_WORK)/$(1)_$(2).$(3).log; exit 1; }
-	grep -qx 'HANDOFF SDC $(1) $(2) $(3) done' $(HANDOFF_WORK)/$(1)_$(2).$(3).log
+	  $(PNR) -exit -no_init flow/handoff_sdc.tcl > $(5:.sdc=.log) 2>&1 \
+	  || { tail -5 $(5:.sdc=.log); exit 1; }
+	grep -qx 'HANDOFF SDC $(1) $(2) $(3) done' $(5:.sdc=.log)
 
 endef
 
+# The standalone SDC of a level and mode, and its two checks
+HANDOFF_UNRESOLVED = source|/opt/|at_mean_arrival|\$$[a-z{]
+
 define handoff_sdc
-	$(call handoff_sdc_session,$(1),$(2),resolve)
-	$(call handoff_sdc_session,$(1),$(2),verify)
+	$(call handoff_sdc_session,$(1),$(2),resolve,$(HANDOFF)/$(1)_$(2).sdc,$(HANDOFF_WORK)/$(1)_$(2).resolve.sdc)
+	$(call handoff_sdc_session,$(1),$(2),verify,$(HANDOFF)/$(1)_$(2).sdc,$(HANDOFF_WORK)/$(1)_$(2).verify.sdc)
 	cmp $(HANDOFF_WORK)/$(1)_$(2).resolve.sdc $(HANDOFF_WORK)/$(1)_$(2).verify.sdc \
 	  || { echo "handoff: $(1)_$(2).sdc does not give the committed constraints"; exit 1; }
-	! grep -nE 'source|/opt/|at_mean_arrival|\$$[a-z{]' $(HANDOFF)/$(1)_$(2).sdc | grep -v '^[0-9]*:#' \
+	! grep -nE '$(HANDOFF_UNRESOLVED)' $(HANDOFF)/$(1)_$(2).sdc | grep -v '^[0-9]*:#' \
 	  || { echo "handoff: $(1)_$(2).sdc still reads a file or a variable"; exit 1; }
 
 endef
@@ -56,3 +58,33 @@ handoff: top-final top-views band-final band-views
 	cp $(HANDOFF_DOCS) $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum $$(ls | grep -v MANIFEST) > MANIFEST.sha256
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF)"
+
+# Bad inputs of both SDC checks: the top's func SDC without the hold
+# exception of the resets must give other constraints, and one line that
+# reads a variable must be caught
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+HANDOFF_BAD_LINE = set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
+.PHONY: handoff-sdc-bad handoff-sta
+
+handoff-sdc-bad:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	grep -vxF '$(HANDOFF_BAD_LINE)' $(HANDOFF)/drz_top_func.sdc > $(HANDOFF_BAD)/drz_top_func.sdc || true
+	[ $$(($$(wc -l < $(HANDOFF)/drz_top_func.sdc) - $$(wc -l < $(HANDOFF_BAD)/drz_top_func.sdc))) -eq 1 ]
+	$(call handoff_sdc_session,drz_top,func,verify,$(HANDOFF_BAD)/drz_top_func.sdc,$(HANDOFF_BAD)/verify.sdc)
+	! cmp -s $(HANDOFF_WORK)/drz_top_func.resolve.sdc $(HANDOFF_BAD)/verify.sdc \
+	  || { echo "CHECK FAIL: the SDC without an exception gave the same constraints"; exit 1; }
+	{ cat $(HANDOFF)/drz_top_func.sdc; echo 'set_max_delay $$clk_period -from [get_ports rst_n]'; } \
+	  > $(HANDOFF_BAD)/variable.sdc
+	! grep -nE '$(HANDOFF_UNRESOLVED)' $(HANDOFF_BAD)/variable.sdc | grep -v '^[0-9]*:#' > /dev/null \
+	  && { echo "CHECK FAIL: a line that reads a variable was not caught"; exit 1; } || true
+	@echo "CHECK PASS: both hand-off SDC checks failed on their bad inputs"
+
+# Timing of the top from build/handoff alone, against the sign-off's report
+HANDOFF_STA_LOG = $(HANDOFF_WORK)/sta_func.log
+
+handoff-sta:
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=func \
+	  $(PNR) -exit -no_init -threads 4 flow/handoff_sta.tcl > $(HANDOFF_STA_LOG) 2>&1 \
+	  || { tail -5 $(HANDOFF_STA_LOG); exit 1; }
+	$(PYTHON) flow/handoff_compare.py --log $(HANDOFF_STA_LOG) --report $(BUILD)/signoff/drz_top/report.json
