@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 # model keeps the scan paths.
 unset_case_analysis [get_ports scan_en]
 
-read_spef $out_dir/final.spef
+read_spef $out_dir/final_$corner.spef
 write_timing_model -scene $corner -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 
 if {$corner eq "slow"} {

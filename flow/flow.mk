@@ -130,9 +130,14 @@ $(BAND_OUT)/final.gds: $(BAND_OUT)/final.def flow/gds_merge.py $(KIT_GDS) $(KIT_
 	  --map $(LAYER_MAP) --allow-empty '$(SRAM_EMPTY_CELLS)' --out $@ > $(BAND_OUT)/gds.log 2>&1 \
 	  || { tail -20 $(BAND_OUT)/gds.log; exit 1; }
 
+# Parasitics at the three extraction corners, for the views and the hand-off
+$(BAND_OUT)/final_slow.spef $(BAND_OUT)/final_typ.spef $(BAND_OUT)/final_fast.spef &: $(BAND_OUT)/final.spef flow/spef_corners.py
+	$(PYTHON) flow/spef_corners.py --spef $< --out $(BAND_OUT)/final
+
 # Views for the top: the abstract and a timing model of each corner, each
-# model from a session of its own, all from the routed partition
-$(BAND_OUT)/abstract_%.sha: flow/abstract.tcl $(BAND_OUT)/final.odb $(BAND_OUT)/final.spef $(BAND_INPUTS) FLOW_ALWAYS
+# model from a session of its own with that corner's parasitics, all from
+# the routed partition
+$(BAND_OUT)/abstract_%.sha: flow/abstract.tcl $(BAND_OUT)/final.odb $(BAND_OUT)/final_%.spef $(BAND_INPUTS) FLOW_ALWAYS
 	$(flow_stamp)
 $(BAND_OUT)/drz_band.lef $(BAND_OUT)/drz_band_slow.lib &: $(BAND_OUT)/abstract_slow.sha
 	$(call run_stage,drz_band,flow/abstract.tcl,abstract_slow,$(BAND_VARS) FLOW_CORNER=slow)
@@ -226,7 +231,10 @@ $(TOP_OUT)/final.png: $(TOP_OUT)/final.def $(BAND_OUT)/drz_band.lef flow/final_p
 	  || { tail -20 $(TOP_OUT)/final_picture.log; exit 1; }
 
 # Views of the top for chip integration, made as the partition's are
-$(TOP_OUT)/abstract_%.sha: flow/abstract.tcl $(TOP_OUT)/final.odb $(TOP_OUT)/final.spef $(TOP_INPUTS) FLOW_ALWAYS
+$(TOP_OUT)/final_slow.spef $(TOP_OUT)/final_typ.spef $(TOP_OUT)/final_fast.spef &: $(TOP_OUT)/final.spef flow/spef_corners.py
+	$(PYTHON) flow/spef_corners.py --spef $< --out $(TOP_OUT)/final
+
+$(TOP_OUT)/abstract_%.sha: flow/abstract.tcl $(TOP_OUT)/final.odb $(TOP_OUT)/final_%.spef $(TOP_INPUTS) FLOW_ALWAYS
 	$(flow_stamp)
 $(TOP_OUT)/drz_top.lef $(TOP_OUT)/drz_top_slow.lib &: $(TOP_OUT)/abstract_slow.sha
 	$(call run_stage,drz_top,flow/abstract.tcl,abstract_slow,$(TOP_VARS) FLOW_CORNER=slow)

@@ -47,7 +47,7 @@ define handoff_level
 	$(HANDOFF_VARS_$(1)) HANDOFF_OUT=$(HANDOFF)/$(1)_pg.v \
 	  $(PNR) -exit -no_init flow/handoff_netlist.tcl > $(HANDOFF_WORK)/$(1)_pg.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/$(1)_pg.log; exit 1; }
-	$(PYTHON) flow/spef_corners.py --spef $(BUILD)/$(1)/final.spef --out $(HANDOFF)/$(1)
+	$(foreach corner,slow typ fast,cp $(BUILD)/$(1)/final_$(corner).spef $(HANDOFF)/$(1)_$(corner).spef;)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode)))
 endef
 
