@@ -1,5 +1,38 @@
 # Scan chains stitched by location, one clock domain to a chain
 
+# The RTL ties each scan output low, through a buffer or an inverter after
+# synthesis. Once the port is taken over by its chain, those cells drive
+# nothing and are removed, back to the first cell with a load.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach driver $drivers {
+    set master [[$driver getMaster] getName]
+    if {![regexp {tie|buf|inv} $master]} {
+      error "scan output driven by $master ([$driver getName]), not a tie, buffer or inverter"
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_unloaded $input
+  }
+}
+
 # Clock port that reaches a clock pin, back through buffers, inverters and
 # clock gates
 proc clock_root {iterm} {
@@ -176,15 +209,7 @@ dict for {root chains} $chains_of {
     set tied [$out_bterm getNet]
     if {$tied ne "NULL"} {
       $out_bterm disconnect
-      if {[llength [$tied getITerms]] <= 1 && [llength [$tied getBTerms]] == 0} {
-        foreach iterm [$tied getITerms] {
-          set driver [$iterm getInst]
-          if {[string match "*tie*" [[$driver getMaster] getName]]} {
-            odb::dbInst_destroy $driver
-          }
-        }
-        odb::dbNet_destroy $tied
-      }
+      remove_unloaded $tied
     }
     $out_bterm connect $previous
     set last_flop [lindex $ordered end]
