@@ -166,8 +166,11 @@ set hold_margin 0.1
 # Global routing
 #
 # Partition abstracts block Metal1 to TopMetal1 over their area, so the
-# top's wires run in the columns and channels.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# top's wires run in the columns and channels. Metal2 keeps half its tracks
+# here, not the partition's 35%: the columns use 3% of it, but a cluster of
+# clock buffers with double-spaced wires overflowed one gcell edge by a
+# track at 0.65, where the router still had free tracks.
+set layer_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_ratio_margin 10
 
