@@ -61,17 +61,15 @@ signoff-band: band-final band-views
 signoff-top: top-final
 	$(SIGNOFF) run signoff/drz_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_top
 
-# The kit's extra DRC rules on a routed level, once, outside CI: a variant
-# of the level's configuration, generated into the build folder with
+# The kit's extra DRC rules on the routed partition, once, outside CI: a
+# variant of its configuration, generated into the build folder with
 # extra_rules = true and nothing else changed, run for drc alone. Time and
-# peak memory go to drc_extra.time beside the report.
-.PHONY: drc-extra-band drc-extra-top
+# peak memory go to drc_extra.time beside the report. The top has under
+# 10,000 cells of its own, so its whole runs include the extra rules.
+.PHONY: drc-extra-band
 
 drc-extra-band: band-final
 	$(call drc_extra,drz_band,$(BUILD)/signoff-extra-band)
-
-drc-extra-top: top-final
-	$(call drc_extra,drz_top,$(BUILD)/signoff-extra-top)
 
 define drc_extra
 	@mkdir -p $(BUILD)/signoff-config

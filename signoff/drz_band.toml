@@ -14,8 +14,8 @@ sdc = ["constraints/drz_band_func.sdc"]
 name = "shift"
 sdc = ["constraints/drz_band_shift.sdc"]
 
-# The kit's extra DRC rules are left out, as at a release of a block of over
-# 10,000 cells: on the top they grew past 32 GB before the main rules ran.
+# The kit's extra DRC rules are left out of whole runs, as at a release of a
+# block of over 10,000 cells. make drc-extra-band runs them on their own.
 [decks]
 extra_rules = false
 

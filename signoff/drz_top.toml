@@ -17,11 +17,6 @@ sdc = ["constraints/drz_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/drz_top_shift.sdc"]
 
-# The kit's extra DRC rules are left out, as at a release of a block of over
-# 10,000 cells: on the top they grew past 32 GB before the main rules ran.
-[decks]
-extra_rules = false
-
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
