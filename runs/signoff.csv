@@ -14,16 +14,16 @@ drz_band,synth_cells,14499
 drz_band,timed_endpoints,10103
 drz_band,wire_length_um,708927
 drz_top,bench_tile_cycles,10416
-drz_top,cell_area_um2,74528.3
+drz_top,cell_area_um2,76812.6
 drz_top,core_area_um2,1.1173e+07
 drz_top,die_area_um2,1.13134e+07
 drz_top,excepted_endpoints,1388
 drz_top,exceptions,10
-drz_top,hold_slack_ns,0.097522
+drz_top,hold_slack_ns,0.061878
 drz_top,max_delays_ns,48.695
 drz_top,period_ns,8.695
-drz_top,power_mw,142.35
-drz_top,setup_slack_ns,2.40604
+drz_top,power_mw,142.269
+drz_top,setup_slack_ns,2.45758
 drz_top,synth_cells,1474
 drz_top,timed_endpoints,5227
-drz_top,wire_length_um,662692
+drz_top,wire_length_um,667591
