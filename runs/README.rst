@@ -156,7 +156,7 @@ column.
      - as R07 and R08
      - `R10 <r10_make_signoff.rst>`_
    * - R11
-     - 4006e70, 92ae060
+     - 4006e70, 839e10c
      - partition
      - kit's extra DRC rules, drc only
      - n/a

@@ -7,7 +7,7 @@ a configuration variant generated into the build folder that differs from
 ``signoff/drz_band.toml`` only in ``extra_rules = true``. The kit's main
 rules (front end, back end, wells) and its extra rules, in six parts of one
 core each, run side by side. It ran twice: on the layout of R07 (commit
-4006e70), and again on the released layout of R14 (commit 92ae060), after
+4006e70), and again on the released layout of R14 (commit 839e10c), after
 the unloaded scan-output cells were removed. Both gave the same result::
 
     PASS  drc          3 of 3 items passed, 575 s
