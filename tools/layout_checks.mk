@@ -154,10 +154,11 @@ check-port-skew:
 	$(call flat_check,skew,$(SKEW_DIR))
 
 # Bad input of the port skew check: the signed-off layouts in func at the
-# slow corner against a bound of 0.25 ns, below the measured 0.293 ns. It
-# passes only if the session ran to its end and a group failed on skew.
+# slow corner against a bound of 0.1 ns, which five of the seven groups
+# exceed. It passes only if the session ran to its end and a group failed on
+# skew.
 SKEW_BAD_DIR = $(LAYOUT_CHECKS_DIR)/port_skew_bad
-SKEW_BAD_LIMIT ?= 0.25
+SKEW_BAD_LIMIT ?= 0.1
 
 check-port-skew-bad:
 	@rm -rf $(SKEW_BAD_DIR)
