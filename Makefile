@@ -81,6 +81,24 @@ define drc_extra
 	cp $(BUILD)/signoff-config/$(1)_drc_extra.time $(2)/drc_extra.time
 endef
 
+# Placed cells of both levels by unit, for the plan's size tables, checked
+# against each level's sign-off report. The bad case renames one register
+# of the top to a unit that does not exist, which must stop the count.
+CELL_COUNT_LEFS = $(KIT_LEFS) $(BAND_OUT)/drz_band.lef
+.PHONY: cell-counts cell-counts-bad
+
+cell-counts: band-final top-final
+	$(PYTHON) flow/cell_counts.py --def $(BAND_OUT)/final.def --lef $(KIT_LEFS) \
+	  --report $(BUILD)/signoff/drz_band/report.json > $(BUILD)/cell_counts_band.rst
+	$(PYTHON) flow/cell_counts.py --def $(TOP_OUT)/final.def --lef $(CELL_COUNT_LEFS) \
+	  --report $(BUILD)/signoff/drz_top/report.json > $(BUILD)/cell_counts_top.rst
+
+cell-counts-bad: top-final
+	sed 's/u_regs\.tile_count\\\[4\\\]/u_spare.tile_count\\[4\\]/g' $(TOP_OUT)/final.def > $(BUILD)/cell_counts_bad.def
+	! cmp -s $(TOP_OUT)/final.def $(BUILD)/cell_counts_bad.def
+	! $(PYTHON) flow/cell_counts.py --def $(BUILD)/cell_counts_bad.def --lef $(CELL_COUNT_LEFS) > /dev/null
+	@echo "CHECK PASS: the count stopped on an instance of no unit"
+
 # Small layout pictures for the README, made from the final layouts
 .PHONY: doc-pictures
 

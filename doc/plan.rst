@@ -84,15 +84,17 @@ F sets the size of the overlap unit and of the area products more than
 anything else. It was planned at 8 and may be set from 6 to 10 after trial
 synthesis (``FRAC_BITS`` in ``drz_pkg``). Throughput does not depend on it.
 Trial synthesis of the partition gave 13,359 cells at F = 8, 13,753 at 9
-and 14,469 at 10. Every width leaves the placed total under the planned
-78,000, so F is set to 10, the width that comes nearest.
+and 14,469 at 10. Every width leaves the placed total under the first
+estimate of 78,000, so F is set to 10, the width that comes nearest. Section
+Size gives the design's size at F = 10.
 
 Every product is an exact radix-4 Booth multiply with carry-save reduction
 and one final adder, as in "Approximate signed multipliers for
 multiply-accumulate circuits", section 2.1. That multiplier is two's
 complement and our operands are unsigned, so each operand is zero-extended by
 one bit before recoding, and the shorter operand is recoded. Each band has
-twelve multipliers:
+twelve multipliers, given here at F = 10 for the near corner. The other
+three corners take one bit less on the axis weights that they clip:
 
 .. list-table::
    :header-rows: 1
@@ -103,12 +105,12 @@ twelve multipliers:
      - Result
      - Count
    * - Area
-     - y axis weight (10 bits) x x axis weight (10 bits)
-     - 17 bits
+     - y axis weight (12 bits) x x axis weight (12 bits)
+     - 21 bits
      - 4
    * - Cell weight
-     - fw (7 bits, recoded) x area (18 bits)
-     - 22 bits
+     - fw (7 bits, recoded) x area (22 bits)
+     - 26 bits
      - 4
    * - Cell value
      - w (7 bits, recoded) x pixel (13 bits)
@@ -536,8 +538,8 @@ Each partition has eight chains, with ``scan_in[7:0]`` on its west edge and
 flow. They run straight to the top pins, chain c of band b on
 ``scan_in[8b+c]`` and ``scan_out[8b+c]``. The top has three ``clk`` chains of
 its own (bits 34:32) and one ``clk_ring`` chain (bit 35). A chain holds
-at most 600 flops and flops of one clock domain only. A partition is planned
-at about 3,000 flops, which gives chains of about 375.
+at most 600 flops and flops of one clock domain only. A partition holds
+2,307 flops (run R14), which gives chains of 288 or 289.
 
 Scan flops are swapped in after the floorplan, and the chains are stitched by
 location after a first global placement. Clock gates take ``scan_en`` on
@@ -545,14 +547,294 @@ their test enable, so that gated flops shift. No chain ends on the first
 stage of a synchronizer, to avoid driving a port from a flop that samples an
 asynchronous signal.
 
+Size
+====
+
+At F = 10 the design is planned at about 74,500 placed cells: four
+partitions of about 17,700 cells and about 3,500 cells of the top's own.
+This replaces the first estimate of about 78,000, which counted 17,000 cells
+per partition at F = 8 and 10,000 in the top. The released layouts (runs R14
+and R16) hold 4 x 17,737 + 3,575 = 74,523 cells. The partition is near its
+first estimate and the top's own logic is well under it. Nothing was padded
+or cut to reach either figure. Every register of the RTL is in the layout,
+except the fifth bit of the sequencer's active frame count, which synthesis
+removes as unused, and both levels passed the release sign-off, bench
+included, in runs R14 and R16.
+
+Cells are counted as the sign-off counts placed cells: every standard cell
+with a signal pin. Fill cells are left out, and so are the four SRAMs of a
+partition and the four partition instances of the top. Antenna diodes and
+tie cells are counted.
+
+Cells by unit
+-------------
+
+Synthesis keeps the RTL path in the name of every register and every
+instantiated cell (``u_sequencer.sweep_address[3]``,
+``u_out.g_band[2].u_gate.u_cell``), so these are assigned to their unit by
+path. Gates lose their path. A gate is counted with the one unit whose
+registers its outputs reach, through other gates and buffers. The scan
+inputs of the flops are ignored in that trace, since the scan chain joins
+registers of different units. Where a gate's outputs reach more than one
+unit, the gate is counted with the one unit whose registers feed it. In the
+top, 647 of the 658 gates are assigned by their outputs and 11 by their
+inputs. These are small gates whose outputs reach two units, such as the
+inverters of the configuration registers, and the reset bypass multiplexer.
+In the partition, 11,225 of the 11,676 gates are assigned by their outputs
+and 451 by their inputs, counting the gates that timing repair rebuilt. The
+cells that the layout adds are counted by the names that the flow gives them
+(``clkbuf``, ``input`` and ``output``, ``rebuffer``, ``fanout``,
+``load_slew``, ``max_cap`` and ``max_length``, ``hold``), and antenna diodes
+and tie cells by their master. A buffer, gate or tie cell whose outputs reach no load is
+counted apart.
+
+The distribution registers are the 34 flops of each ``u_stream_in.g_band[b]``.
+In the layout of R16 every one of the 136 ``in_*`` pins of the four
+partitions is driven straight from one of these flops, with no buffer
+between, so ``u_stream_in`` is split into its input register
+(``input_data``) and the distribution registers.
+
+The tables are made by ``flow/cell_counts.py`` from the final layouts of run
+R16 (top) and run R14 (partition), and the script checks its total and cell
+area against the sign-off's report. ``make cell-counts`` writes both tables
+into ``build/`` (``cell_counts_band.rst``, ``cell_counts_top.rst``) from the
+final layouts and the last sign-off of each level. The script stops with an
+error on an instance that it cannot assign to exactly one row, and on a
+missing or empty input, and ``make cell-counts-bad`` shows it stopping on a
+register renamed to a unit that does not exist.
+
+Top, run R16:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+   * - Stream input register
+     - 64
+     - 64
+     - 4,066
+   * - Distribution registers
+     - 136
+     - 136
+     - 8,638
+   * - Core reset synchronizer
+     - 3
+     - 2
+     - 149
+   * - Sequencer
+     - 388
+     - 81
+     - 8,016
+   * - Register file
+     - 303
+     - 95
+     - 8,228
+   * - Ring node
+     - 277
+     - 136
+     - 9,923
+   * - Output registers
+     - 285
+     - 277
+     - 17,750
+   * - Clock tree
+     - 241
+     - 0
+     - 4,531
+   * - Port buffers
+     - 411
+     - 0
+     - 3,081
+   * - Repair buffers (placement, timing)
+     - 727
+     - 0
+     - 7,069
+   * - Hold buffers
+     - 238
+     - 0
+     - 2,620
+   * - Antenna diodes
+     - 497
+     - 0
+     - 2,705
+   * - Tie cells
+     - 5
+     - 0
+     - 36
+   * - Unloaded buffers and ties
+     - 0
+     - 0
+     - 0
+   * - Total
+     - 3,575
+     - 791
+     - 76,813
+
+The top's units hold no more than their function needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Unit
+     - Registers
+     - Gates
+   * - Stream input register
+     - ``s_axis_tdata``, 64 flops loaded every cycle, with no enable and no
+       reset
+     - none
+   * - Distribution registers
+     - Four copies of 34 bits: the 16-bit lane, the 9-bit drain address, the
+       3-bit header index and six command flags
+     - none
+   * - Core reset synchronizer
+     - Two flops
+     - The ``test_mode`` bypass
+   * - Sequencer
+     - State (2 bits), sweep address (9), column and row counters (8 each),
+       frame counter (4), header position (3) and five flags, the active
+       configuration (21), the command register (18) and three event flops:
+       81 flops
+     - 307, the counters, their compares and the framing checks
+   * - Register file
+     - Request synchronizer, edge detector and acknowledge (4),
+       configuration (22), sticky status (5), tile and frame counters (16
+       each) and the read data (32), with two clock gates: 95 flops
+     - 206, the read multiplexer of seven registers, two 16-bit incrementers
+       and the address decode
+   * - Ring node
+     - A pass-through of six byte stages with valid and tag, byte counter and
+       packet state, the held access (7-bit address, write flag, 32-bit data
+       shifted in a byte at a time behind a clock gate), request timer and
+       three synchronizers: 136 flops
+     - 140, packet parsing and the reply fill-in
+   * - Output registers
+     - Per band a 64-bit quad and four hole flags behind one clock gate, so
+       no load multiplexer is needed, and an overflow pulse, with
+       ``m_axis_tvalid``: 277 flops and four clock gates
+     - 4, the enables of the clock gates
+
+The first estimate of 10,000 cells was not split by unit. At full function
+the top is mostly registers. Of its 791 flops, 477 are plain copies of the
+stream or of the partitions' outputs, with no logic in front of them. The
+control units work on bytes and on counters of at most 16 bits, so all the
+units together need only 658 gates. The units hold 1,456 cells, and the
+layout adds the other 2,119, most of them port buffers (on 411 of the 439
+pins), repair buffers and antenna diodes.
+
+The scan outputs are tied low in the RTL, through a buffer or an inverter
+after synthesis. Scan stitching connects each ``scan_out`` port to the last
+flop of its chain and then removes those cells and their tie cells, so no
+cell of either level is left without a load.
+
+Partition, run R14:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+   * - Input and op registers
+     - 74
+     - 50
+     - 3,373
+   * - Reset synchronizer
+     - 3
+     - 2
+     - 145
+   * - Coordinate generator
+     - 827
+     - 204
+     - 19,701
+   * - Overlap unit (split, clip, axis weights, delays)
+     - 289
+     - 170
+     - 11,824
+   * - Area products
+     - 2,025
+     - 81
+     - 24,836
+   * - Cell weight products
+     - 1,902
+     - 24
+     - 20,779
+   * - Cell value products
+     - 1,373
+     - 72
+     - 17,758
+   * - Crossbar
+     - 475
+     - 138
+     - 11,966
+   * - Bank accumulators
+     - 1,886
+     - 716
+     - 57,415
+   * - Normalizers
+     - 5,123
+     - 840
+     - 94,525
+   * - Drain control and overflow
+     - 14
+     - 10
+     - 711
+   * - Clock tree
+     - 536
+     - 0
+     - 8,834
+   * - Port buffers
+     - 121
+     - 0
+     - 1,194
+   * - Repair buffers (placement, timing)
+     - 1,801
+     - 0
+     - 12,646
+   * - Hold buffers
+     - 259
+     - 0
+     - 3,210
+   * - Antenna diodes
+     - 1
+     - 0
+     - 5
+   * - Tie cells
+     - 1,028
+     - 0
+     - 7,461
+   * - Unloaded buffers and ties
+     - 0
+     - 0
+     - 0
+   * - Total
+     - 17,737
+     - 2,307
+     - 296,382
+
+The normalizers are the largest unit, four dividers of six stages of three
+quotient bits each. The twelve Booth products take 5,300 cells, of which the
+area products grow most with F. Trial synthesis added 1,110 cells to the
+partition between F = 8 and F = 10 (run R02). Of the 1,028 tie cells, 1,024
+hold the SRAMs' fixed inputs (the BIST inputs, port B's write inputs, the
+bit masks, port A's read enable and the delay settings), because placement
+gives each tied pin a tie cell of its own.
+
 Floorplan
 =========
 
 Partition
 ---------
 
-The partition is planned at about 17,000 cells at F = 8, which is about
-390,000 um2 after scan, clock tree and repair. The SRAM's abstract gives
+The floorplan was derived from the first estimate of the partition, about
+17,000 cells at F = 8 or about 390,000 um2 after scan, clock tree and
+repair. The SRAM's abstract gives
 685.49 x 219.77 um, so the four SRAMs take 4 x 150,650 = 602,600 um2. At 52%
 utilization, counting cells and macros over the core, the core is
 
@@ -621,7 +903,7 @@ registers, sequencer, register file, and the ring node in the north-west
 corner) and an east column (output registers), about 500 um each with the
 stack centred. The top is about 3,450 x 3,450 um, which leaves about 95 um
 between the stack and the north and south die edges. The top's own logic,
-about 10,000 cells, is sparse in its columns.
+about 3,500 cells, is sparse in its columns.
 
 .. list-table::
    :header-rows: 1
@@ -721,13 +1003,15 @@ check the current of each grid segment from the sign-off IR run:
 Planned and measured figures
 ============================
 
-Every size, cell count, flop count, area and margin on this page is a planned
-estimate, derived from the requirements' estimates and the kits' abstracts
-and Liberty models. The measured figures of each run are in the run records
-(``runs/``), and the README tables them against the targets. The layout
-differs from the plan where the netlist did: the partition's netlist is
-smaller than planned, so its core came out about 2,200 x 782 um, an aspect
-of about 2.8:1, at 52% utilization.
+Every size, cell count, flop count, area and margin on this page is a
+planned estimate, derived from the requirements' estimates and the kits'
+abstracts and Liberty models, except the counts of sections Size and Scan,
+which are those of the released layouts (runs R14 and R16). The measured
+figures of each run are in the run records (``runs/``), and the README
+tables them against the targets. The layout differs from the plan where the
+netlist did: the partition's cells take less area than planned (296,382 um2
+in run R14 against about 390,000), so its core came out about 2,200 x 782
+um, an aspect of about 2.8:1, at 52% utilization.
 
 RTL freeze
 ==========

@@ -259,9 +259,12 @@ The sky130 SRAM area is that of its abstract.
      - none
 
 The trial synthesis that set F gave 13,359 cells for the IHP partition at
-F = 8, 13,753 at F = 9 and 14,469 at F = 10. After scan, clock tree, repair
-and fill the routed IHP partition has 17,746 cells and the top 3,542 of its
-own, so the placed total is 4 x 17,746 + 3,542 = 74,526 against the planned
-78,000. F = 10 is the width that comes nearest, and the design stays about
-4% under its estimate. The top's own logic is far below its planned 10,000
-cells, and the partition a little above its planned 17,000 after layout.
+F = 8, 13,753 at F = 9 and 14,469 at F = 10. After scan, clock tree, repair,
+antenna diodes and tie cells, the routed IHP partition has 17,737 placed
+cells (run R14) and the top 3,575 of its own (run R16), fill cells not
+counted. The placed total is 4 x 17,737 + 3,575 = 74,523, which is the
+design's planned size of about 74,500 at F = 10 and 4.5% under the first
+estimate of 78,000. F = 10 is the width that comes nearest to that estimate.
+The partition is near its first estimate of 17,000 cells and the top's own
+logic well under its 10,000. "Drizzle stacker design", section Size, gives
+the placed cells of both levels by unit.
