@@ -153,7 +153,7 @@ Own checks
      - Clock arrival at port registers across the hierarchy against the
        clock's mean arrival, held to the sign-off's bound for a level with
        macros (the larger of 3% of the period and 500 ps).
-       ``make check-port-skew-bad`` runs it against 0.25 ns and passes only
+       ``make check-port-skew-bad`` runs it against 0.1 ns and passes only
        if it fails.
    * - ``make check-gaps-bad``
      - Global placement of the top on constraints without the output delay

@@ -59,8 +59,10 @@ measured figures are unchanged::
     SKEW func slow u_band1 ports    clk   207  1.787  2.105  1.997  2.067  0.279  0.500  ok
 
 Its bad-input case, ``make check-port-skew-bad``, runs the same session
-against a bound of 0.25 ns and passes only if the check fails: it failed on
-the top's input registers (0.293 ns) and the ports of ``u_band0`` and
-``u_band1`` (0.260 and 0.279 ns). The partition's port budgets already allow
+against a tightened bound and passes only if the check fails. At 0.25 ns it
+failed on the top's input registers (0.293 ns) and the ports of ``u_band0``
+and ``u_band1`` (0.260 and 0.279 ns). On the released layouts the worst
+group is 0.276 ns, so the bound of the case is now 0.1 ns, which five of the
+seven groups exceed. The partition's port budgets already allow
 about 0.3 ns of skew (``constraints/drz_band_common.sdc``), and flat timing,
 which passes, is what proves the paths across the boundary.
