@@ -166,3 +166,58 @@ column.
      - 0
      - 296,462
      - `R11 <r11_drc_extra_band.rst>`_
+   * - R12
+     - 5a8373c
+     - partition
+     - release sign-off, SIGNOFF PASS, superseded
+     - +1.041
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 296,462
+     - `R12 <r12_release_first.rst>`_
+   * - R13
+     - fe22d1b
+     - top
+     - release sign-off, SIGNOFF PASS, superseded
+     - +2.406
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 74,528
+     - `R12 <r12_release_first.rst>`_
+   * - R14
+     - 839e10c
+     - partition
+     - release sign-off, SIGNOFF PASS
+     - +1.134
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 296,382
+     - `R14 <r14_release.rst>`_
+   * - R15
+     - 839e10c
+     - top
+     - figures recorded (placement, routing, slack, exceptions, power)
+     - +2.458
+     - 0
+     - +0.062
+     - 0
+     - n/a
+     - 76,813
+     - `R14 <r14_release.rst>`_
+   * - R16
+     - 92ae060
+     - top
+     - release sign-off, SIGNOFF PASS
+     - +2.458
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 76,813
+     - `R14 <r14_release.rst>`_
