@@ -81,8 +81,11 @@ showed a real gap in the ring run, which now checks that each write reaches
 its own register alone (commit 846a0e3). The partition's own run (same
 bench, the partition's modules drawn) left five survivors; one showed that
 no saturating drop fell in bank 0, 1 or 3, and the edges run now saturates
-each bank alone (commit 9bdf35d). The rest change nothing that the ports can
-show, as far as we could work them through, and stay listed:
+each bank alone (commit 9bdf35d). In the release runs the same seven
+survive: the partition's run (R14) caught 29 of 30 and 18 of 20 in control,
+with lines at 100% and branches at 98.5%, and the top's (R16) 27 of 30 and
+19 of 20, with lines at 100% and branches at 99.5%. They change nothing that
+the ports can show, as far as we could work them through, and stay listed:
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +163,20 @@ Own checks
        of ``m_axis_tdata[7]``; passes only if the stage stops on that one
        gap. The top's placement stops on every constraint gap but the four
        exempted ones (each partition's ``rst_n``, asserting edge).
+   * - ``make handoff``
+     - Reads each standalone SDC back in a session of its own and holds the
+       constraints that the timer then has to those of the committed SDC,
+       and refuses an SDC that still sources a file or reads a variable.
+       ``make handoff-sdc-bad`` drops one hold exception and adds a line
+       that reads a variable, and passes only if both are caught.
+   * - ``make handoff-sta``
+     - Times the top from ``build/handoff`` alone and holds each slack to
+       the sign-off's within 2% of the period. ``make handoff-sta-bad``
+       moves one slack by 0.3 ns and passes only if the comparison fails.
+   * - ``make cell-counts``
+     - Counts each level's placed cells by unit and holds the total and
+       cell area to the sign-off's report. ``make cell-counts-bad`` renames
+       one register to a unit that does not exist.
    * - ``make band-check``, ``top-check``
      - Floorplan and scan targets of the placed layout.
    * - ``make check-tm2``

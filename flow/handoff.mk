@@ -64,7 +64,7 @@ handoff: top-final top-views band-final band-views
 # reads a variable must be caught
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 HANDOFF_BAD_LINE = set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
-.PHONY: handoff-sdc-bad handoff-sta
+.PHONY: handoff-sdc-bad handoff-sta handoff-sta-bad
 
 handoff-sdc-bad:
 	rm -rf $(HANDOFF_BAD)
@@ -88,3 +88,13 @@ handoff-sta:
 	  $(PNR) -exit -no_init -threads 4 flow/handoff_sta.tcl > $(HANDOFF_STA_LOG) 2>&1 \
 	  || { tail -5 $(HANDOFF_STA_LOG); exit 1; }
 	$(PYTHON) flow/handoff_compare.py --log $(HANDOFF_STA_LOG) --report $(BUILD)/signoff/drz_top/report.json
+
+# Bad input of the comparison: the session's slow setup slack moved by
+# 0.3 ns must fail it
+handoff-sta-bad:
+	awk '/^HANDOFF STA func slow setup /{ $$6 = sprintf("%.4f", $$6 - 0.3) } 1' \
+	  $(HANDOFF_STA_LOG) > $(HANDOFF_WORK)/sta_func_bad.log
+	! cmp -s $(HANDOFF_STA_LOG) $(HANDOFF_WORK)/sta_func_bad.log
+	! $(PYTHON) flow/handoff_compare.py --log $(HANDOFF_WORK)/sta_func_bad.log \
+	  --report $(BUILD)/signoff/drz_top/report.json
+	@echo "CHECK PASS: the comparison failed on a slack moved by 0.3 ns"
