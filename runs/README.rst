@@ -221,3 +221,25 @@ column.
      - 0
      - 76,813
      - `R14 <r14_release.rst>`_
+   * - R17
+     - 590199e
+     - both
+     - make signoff from a clean checkout, 17 of 17 steps pass
+     - +1.134, +2.458
+     - 0
+     - +0.049, +0.062
+     - 0
+     - 0
+     - as R14 and R16
+     - `R17 <r17_make_signoff.rst>`_
+   * - R18
+     - 8134d12
+     - top
+     - hand-off views and STA from build/handoff alone
+     - +2.413
+     - 0
+     - +0.051
+     - n/a
+     - n/a
+     - n/a
+     - `R18 <r18_handoff.rst>`_
