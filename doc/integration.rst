@@ -53,7 +53,10 @@ Hand-off
      - Checksums of the files above
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
-(1.32 V, -40 C, with the SRAM's model at -55 C).
+(1.32 V, -40 C, with the SRAM's model at -55 C). The folder repeats from a
+clean checkout file for file, and the top timed from it alone, with the
+partition's models, gives setup and hold at the slow and fast corners within
+0.045 ns of the release sign-off (run R18, ``make handoff-sta``).
 
 Outline and pins
 ================
