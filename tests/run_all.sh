@@ -3,11 +3,22 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The partition's function sign-off runs beside the other steps, since the
+# top's with coverage and mutants takes longer than the two did together
+# on most cores. Its output goes to a log of its own and its result is
+# counted at the end.
+mkdir -p build
+background_name="function sign-off, partition"
+background_log=build/function_band.log
+echo "=== $background_name: make function-band, in the background ($background_log)"
+make function-band > "$background_log" 2>&1 &
+background_pid=$!
+background_start=$SECONDS
+
 steps=(
   "unit tests|make unit"
   "latency at the SRAM pins|make check-latency"
   "four-state reset check|make check-xcheck"
-  "function sign-off, partition|make function-band"
   "function sign-off, top, with coverage and mutants|make function-top FUNCTION_CHECKS=lock,design,bench,coverage,mutants"
   "partition through placement|make band-place"
   "partition floorplan and scan targets|make band-check"
@@ -33,6 +44,16 @@ for step in "${steps[@]}"; do
     echo "=== $name: FAIL ($((SECONDS - start)) s)"
   fi
 done
+
+if wait "$background_pid"; then
+  passed=$((passed + 1))
+  echo "=== $background_name: pass ($((SECONDS - background_start)) s)"
+else
+  failed=$((failed + 1))
+  missed+=("$background_name")
+  echo "=== $background_name: FAIL ($((SECONDS - background_start)) s)"
+fi
+tail -n 3 "$background_log"
 
 for name in "${missed[@]}"; do
   echo "failed: $name"
