@@ -36,8 +36,8 @@ Hand-off
      - Timing models, described under Timing models below
    * - ``drz_top.v``, ``drz_band.v``
      - Final netlists
-   * - ``drz_top_pg.v``
-     - Top netlist with supply pins, for chip-level LVS
+   * - ``drz_top_pg.v``, ``drz_band_pg.v``
+     - Netlists with supply pins, for chip-level LVS
    * - ``drz_top_{slow,typ,fast}.spef``, ``drz_band_{slow,typ,fast}.spef``
      - Parasitics. Slow with maximum RC, typical, fast with minimum RC.
    * - ``drz_top_func.sdc``, ``drz_top_shift.sdc``, ``drz_band_func.sdc``,
