@@ -162,6 +162,41 @@ follows the fixed plan.
        ``clk_ring`` cycle before the status byte leaves, and the least
        access spacing of 16 cycles still holds.
      - Bench: ring run (write packet cut after byte 5).
+   * - DR-16
+     - Release 1.1, ECO targets. The plan counted fill under the new cells
+       as removed cells. Sixteen scan flops of at least 16.8 um each land
+       on at least five fill cells of at most 3.84 um, so at least 133 fill
+       cells would go, against a bound of 40.
+     - Serious
+     - The sign-off's frozen figures count no fill, and the plan now says
+       so. No released cell other than fill is removed, and fill comes back
+       under its own names wherever no new cell landed.
+     - ECO sign-off: frozen figures (cells_removed, cells_added).
+   * - DR-17
+     - Release 1.1, interface. The count changes on the first ``clk`` edge
+       after edge E, which accepted the erroring beat, so a read taken on
+       E+1, after the abort, still returns the old count, while the
+       specification said that every later read returns the new one and
+       gave only "a few cycles" as the delay.
+     - Moderate
+     - The specification now gives the edge on which STATUS[0] and
+       ABORT_COUNT change, the window in which the core takes a read's
+       value (after byte 1, no later than byte 2), and which reads may
+       return either value.
+     - Bench: abort meeting a read of register 7. Unit test: event in the
+       cycle of a read.
+   * - DR-18
+     - Release 1.1, ECO. The plan let the new flops hang on any leaf of the
+       clock tree and any buffered reset. The leaves nearest the new read
+       logic are those of the gated read clock, on which an abort with no
+       read near it is not counted, and the ring reset's nets would let
+       ``rst_ring_n`` clear the count.
+     - Moderate
+     - Each pin is hung only on nets of its own kind: ungated ``clk``
+       leaves, the core reset of the register file's counters, and its
+       ``scan_en`` nets.
+     - ECO sign-off: equivalence and clocks. Bench: ring reset alone, and
+       ABORT_COUNT after aborts with no read near them.
 
 Several budgets and cases were recomputed without finding a fault: the SRAM
 read at the slow corner with each read-data register within about 100 um of
@@ -173,3 +208,13 @@ frames of one pixel, a configuration write meeting a tile start, and the
 release of ``rst_n`` one cycle apart in the top and a partition also hold.
 The grid's current density is not computed here and is checked on the
 routed layout.
+
+Release 1.1 (DR-16 to DR-18) was reviewed in the same way, against the
+specification and the change alone. Each framing-error kind, two errors in
+one beat and an abort on the last pixel of a tile counted exactly once, and
+a drained tile not at all. The planned netlist edit gave the patched RTL's
+read value at all 128 addresses over 20,000 random register states, the
+chains stay near 234 flops, and the incrementer's carry chain of about 3 ns
+fits the period. Whether the new flops found enough free leaf loads, and
+hold on the released flops whose leaves gain a load, were left to the
+layout.

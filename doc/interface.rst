@@ -294,7 +294,7 @@ A read's request is raised after byte 1 has been sampled, and a write's
 after byte 6 has been sampled, so a write packet that ends before byte 6
 performs nothing. A read packet that ends early may still be performed, which
 has no effect, and its reply is lost with the packet. Extra bytes after byte 6
-pass unchanged. Registers 7 to 127
+pass unchanged. Registers 8 to 127 (7 to 127 in release 1.0)
 read 0 and ignore writes, and such accesses are done. Writes to the
 read-only registers and to read-only bits are ignored and done. Unused bits
 read 0. A refused read leaves its data bytes as sent.
@@ -318,6 +318,16 @@ Ring accesses are served during the drain and the clear sweeps too. STATUS
 and the counters follow their events within a few ``clk`` cycles, and the
 order of an event and a read that meet is free. Reads return the value as stored.
 
+A framing error sets STATUS[0] and counts in ABORT_COUNT on the first ``clk``
+edge after edge E, the edge that accepted the beat that broke the framing.
+The core takes a read's value on one ``clk`` edge after the ``clk_ring`` edge
+that sampled the packet's byte 1 and no later than the one that sampled its
+byte 2. A write takes effect on one ``clk`` edge after the edge that sampled
+its byte 6 and before its status byte leaves. So a read whose byte 1 was
+sampled after edge E+1 returns the new values, a read whose byte 2 was
+sampled before edge E+1 returns the old ones, and a read between the two may
+return either.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 16 10 16 50
@@ -330,8 +340,10 @@ order of an event and a read that meet is free. Reads return the value as stored
    * - 0
      - ID
      - RO
-     - 0x445A0001
-     - Block identifier and version.
+     - 0x445A0002
+     - [31:16] block identifier 0x445A, [15:0] release: 1 for release 1.0,
+       2 for release 1.1. Software reads it to learn whether ABORT_COUNT
+       is present.
    * - 1
      - CONTROL
      - RW
@@ -369,6 +381,14 @@ order of an event and a read that meet is free. Reads return the value as stored
      - 0
      - [15:0] frames whose last pixel beat was accepted in a tile, wrapping.
        Frames of a tile that is aborted later are counted.
+   * - 7
+     - ABORT_COUNT
+     - RO
+     - 0
+     - [15:0] tiles aborted by a framing error since ``rst_n``, wrapping from
+       0xFFFF to 0. Counts on the same event that sets STATUS[0], so each
+       aborted tile counts once. A drained tile never counts. Release 1.1
+       only.
 
 Resets
 ======
@@ -450,3 +470,23 @@ Order of competing events
      - The second may be answered with status bit 1, with no effect.
    * - Overflow or framing event in the cycle of a W1C write to STATUS
      - The bit stays set.
+   * - Abort in the cycle of a read of ABORT_COUNT
+     - The order is free, as for the other counters. The read returns the
+       count before or after the abort, and every read whose byte 1 is
+       sampled after edge E+1 (see Registers) returns the count after it.
+   * - ``rst_n`` alone
+     - ABORT_COUNT reads 0 after the reset, whatever it held.
+   * - ``rst_ring_n`` alone
+     - ABORT_COUNT keeps its value, and aborts during the ring reset are
+       counted.
+   * - Write to ABORT_COUNT
+     - Ignored, and answered as done.
+
+Releases
+========
+
+Release 1.1 adds ABORT_COUNT (register 7) and moves the release field of ID
+from 1 to 2. Nothing else is changed. The ports, the stream, the tile
+period, both latencies, the ring's timing and every other register behave
+exactly as in release 1.0. In release 1.0, ID reads 0x445A0001 and register
+7 reads 0 and ignores writes, like registers 8 to 127.
