@@ -1,0 +1,142 @@
+# Release 1.1 against release 1.0 on netlists, and the sky130 reference of 1.1
+
+# The including Makefile keeps its own default goal.
+regress_default_goal := $(.DEFAULT_GOAL)
+
+SIM ?= poppy
+SYNTH ?= gatesyn
+PYTHON ?= python3
+BUILD ?= build
+
+REGRESS_DIR ?= $(BUILD)/regress
+REGRESS_ECO = $(BUILD)/eco
+REGRESS_TIMEOUT ?= 900
+
+# Netlists of both releases, which share the partition
+REGRESS_1_0_NETLISTS = $(BUILD)/drz_band/final.v $(BUILD)/drz_top/final.v
+REGRESS_1_1_NETLISTS = $(BUILD)/drz_band/final.v $(REGRESS_ECO)/layout/final.v
+
+REGRESS_BENCH = tb/drz_model.sv tb/drz_tb.sv
+REGRESS_MONITOR = tests/compare/drz_ring_monitor.sv
+REGRESS_MONITOR_TOP = drz_ring_monitor
+
+REGRESS_WORKLOAD = +test=workload +seed=1
+REGRESS_FRAMING = +test=framing +seed=5
+
+# One run: name, defines, models, sources, tops, bench arguments
+# The simulator's options and the kits' models are those of compare.mk. A
+# run fails on a missing file, a time-out, a nonzero exit or no BENCH PASS,
+# and leaves its log and its time in seconds in the run's folder.
+define regress_run
+	@mkdir -p $(REGRESS_DIR)/$(1)
+	@for file in $(3) $(4); do \
+	  [ -f $$file ] || { echo "REGRESS FAIL $(1): missing $$file"; exit 1; }; \
+	done
+	@rm -f $(REGRESS_DIR)/$(1)/sim.log $(REGRESS_DIR)/$(1)/seconds
+	@start=$$(date +%s); status=0; \
+	timeout $(REGRESS_TIMEOUT) $(SIM) sim $(COMPARE_OPTIONS) $(2) $(addprefix -v ,$(3)) $(4) $(addprefix --top ,$(5)) \
+	  $(6) +trace > $(REGRESS_DIR)/$(1)/sim.log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo $$seconds > $(REGRESS_DIR)/$(1)/seconds; \
+	log=$(REGRESS_DIR)/$(1)/sim.log; \
+	echo "REGRESS run $(1): exit $$status, $$seconds s, $$(grep -c '^BEAT ' $$log) beats, $$(grep -c '^RING ' $$log) ring bytes, $$(grep -x 'BENCH PASS' $$log || echo 'no BENCH PASS')"; \
+	if [ $$status -ne 0 ]; then \
+	  grep -v '^BEAT \|^RING ' $$log | tail -20; \
+	  if [ $$status -eq 124 ]; then echo "REGRESS FAIL $(1): time-out after $(REGRESS_TIMEOUT) s"; fi; \
+	  echo "REGRESS FAIL $(1): simulator exit $$status, see $$log"; \
+	  exit 1; \
+	fi; \
+	grep -qx 'BENCH PASS' $$log || { grep -v '^BEAT \|^RING ' $$log | tail -20; echo "REGRESS FAIL $(1): no BENCH PASS, see $$log"; exit 1; }
+endef
+
+# One release's run of one test, with the ring monitor as a second top
+define release_run
+	$(call regress_run,release_$(1)/$(2),$(COMPARE_IHP_DEFINES),$(COMPARE_IHP_MODELS),$(REGRESS_BENCH) $(REGRESS_MONITOR) $(3),drz_tb $(REGRESS_MONITOR_TOP),$(4))
+endef
+
+define release_compare
+	$(PYTHON) tests/compare/compare_release.py $(REGRESS_DIR)/release_1.0/$(1)/sim.log $(REGRESS_DIR)/release_1.1/$(1)/sim.log \
+	  --names 1.0 1.1 --node 0x3A --free-registers 0 7
+endef
+
+.PHONY: regress-release regress-release-bad regress-1.0-workload regress-1.1-workload regress-1.0-framing regress-1.1-framing
+
+# The runs go one after the other, even under -j, to keep to their threads.
+.NOTPARALLEL: regress-release compare-sky130-eco
+
+regress-release: regress-1.0-workload regress-1.1-workload regress-1.0-framing regress-1.1-framing
+	$(call release_compare,workload)
+	$(call release_compare,framing)
+
+regress-1.0-workload:
+	$(call release_run,1.0,workload,$(REGRESS_1_0_NETLISTS),$(REGRESS_WORKLOAD))
+
+regress-1.1-workload:
+	$(call release_run,1.1,workload,$(REGRESS_1_1_NETLISTS),$(REGRESS_WORKLOAD))
+
+regress-1.0-framing:
+	$(call release_run,1.0,framing,$(REGRESS_1_0_NETLISTS),$(REGRESS_FRAMING))
+
+regress-1.1-framing:
+	$(call release_run,1.1,framing,$(REGRESS_1_1_NETLISTS),$(REGRESS_FRAMING))
+
+# The comparison on bad copies of the last regress-release's logs
+regress-release-bad:
+	@for log in $(foreach release,1.0 1.1,$(foreach test,workload framing,$(REGRESS_DIR)/release_$(release)/$(test)/sim.log)); do \
+	  [ -f $$log ] || { echo "REGRESS FAIL: no $$log, run regress-release first"; exit 1; }; \
+	done
+	$(foreach test,workload framing,$(PYTHON) tests/compare/test_release.py $(REGRESS_DIR)/release_1.0/$(test)/sim.log \
+	  $(REGRESS_DIR)/release_1.1/$(test)/sim.log --out $(REGRESS_DIR)/bad/$(test) &&) true
+
+# sky130 reference of release 1.1
+#
+# Both levels are synthesized with the released script from inside the
+# patched copy, whose rtl/ and constraints/ it then reads.
+REGRESS_SKY130 = $(REGRESS_ECO)/synth/sky130
+REGRESS_SKY130_NETLIST = $(REGRESS_SKY130)/drz_top_full.v
+
+# The patched bench, from the copy that flow/eco.mk makes
+REGRESS_ECO_PATCHED = $(REGRESS_ECO)/src/patched
+REGRESS_ECO_BENCH = $(REGRESS_ECO)/src/tb/drz_model.sv $(REGRESS_ECO)/src/tb/drz_tb.sv
+$(REGRESS_ECO_BENCH): $(REGRESS_ECO_PATCHED) ;
+
+$(REGRESS_SKY130)/drz_band.sha $(REGRESS_SKY130)/drz_top.sha: $(REGRESS_ECO_PATCHED) $(SYNTH_SCRIPT) $(SIGNOFF_SDC) $(SKY130_SLOW_LIBS) $(SKY130_LEFS) FORCE
+	@[ -f $(REGRESS_ECO)/src/patched ] || { echo "REGRESS FAIL: no patched copy in $(REGRESS_ECO)/src"; exit 1; }
+	@mkdir -p $(dir $@)
+	@{ $(SYNTH) --version; sha256sum $(SYNTH_SCRIPT) $(SIGNOFF_SDC) $(SKY130_SLOW_LIBS) $(SKY130_LEFS); \
+	  cd $(REGRESS_ECO)/src && sha256sum $$(find rtl constraints -type f | sort); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REGRESS_SKY130)/drz_band.v $(REGRESS_SKY130)/drz_top.v: $(REGRESS_SKY130)/%.v: $(REGRESS_SKY130)/%.sha
+	@mkdir -p $(REGRESS_SKY130)/$*
+	@start=$$(date +%s); \
+	cd $(REGRESS_ECO)/src && $(SYNTH) --run-record $(abspath $(REGRESS_SKY130))/$*/run.json $(abspath $(SYNTH_SCRIPT)) \
+	  sky130 $* $(abspath $@) $(abspath $(REGRESS_SKY130))/$* \
+	  > $(abspath $(REGRESS_SKY130))/$*/synth.log 2>&1 || { tail -20 $(abspath $(REGRESS_SKY130))/$*/synth.log; exit 1; }; \
+	echo "REGRESS synthesis sky130 $*: $$(( $$(date +%s) - start )) s"
+	@cat $(REGRESS_SKY130)/$*/summary.txt
+
+# The whole reference: the top, whose partitions are left as instances,
+# followed by the partition's own module
+$(REGRESS_SKY130_NETLIST): $(REGRESS_SKY130)/drz_top.v $(REGRESS_SKY130)/drz_band.v
+	cat $^ > $@
+
+.PHONY: compare-sky130-eco regress-eco-ihp regress-eco-sky130
+
+compare-sky130-eco: regress-eco-ihp regress-eco-sky130
+	$(PYTHON) tests/compare/compare_traces.py $(REGRESS_DIR)/eco_ihp/sim.log $(REGRESS_DIR)/eco_sky130/sim.log \
+	  --names ihp_1.1 sky130_1.1
+
+regress-eco-ihp: $(REGRESS_ECO_BENCH)
+	@echo "REGRESS bench: $(REGRESS_ECO_BENCH)"
+	$(call regress_run,eco_ihp,$(COMPARE_IHP_DEFINES),$(COMPARE_IHP_MODELS),$(REGRESS_ECO_BENCH) $(REGRESS_1_1_NETLISTS),drz_tb,$(REGRESS_WORKLOAD))
+
+regress-eco-sky130: $(REGRESS_SKY130_NETLIST) $(REGRESS_ECO_BENCH) tests/compare/quiet_memories.py
+	@mkdir -p $(REGRESS_DIR)/eco_sky130
+	@echo "REGRESS bench: $(REGRESS_ECO_BENCH)"
+	$(PYTHON) tests/compare/quiet_memories.py $(REGRESS_SKY130_NETLIST) --top drz_top --scope drz_tb.dut \
+	  --master $(COMPARE_SKY130_MACRO) --parameter VERBOSE=0 --expect 16 --module $(COMPARE_QUIET_TOP) \
+	  --out $(REGRESS_DIR)/eco_sky130/quiet.sv
+	$(call regress_run,eco_sky130,$(COMPARE_SKY130_DEFINES),$(COMPARE_SKY130_MODELS),$(REGRESS_ECO_BENCH) $(REGRESS_SKY130_NETLIST) $(REGRESS_DIR)/eco_sky130/quiet.sv,drz_tb $(COMPARE_QUIET_TOP),$(REGRESS_WORKLOAD))
+
+.DEFAULT_GOAL := $(regress_default_goal)
