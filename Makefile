@@ -18,6 +18,9 @@ include tools/layout_checks.mk
 include flow/grid_checks.mk
 include flow/handoff.mk
 include tools/compare.mk
+include flow/eco.mk
+include tools/eco.mk
+include tools/regress.mk
 
 .PHONY: help test place pictures unit function-band function-top early signoff signoff-band signoff-top own-checks
 

@@ -15,8 +15,18 @@ make function-band > "$background_log" 2>&1 &
 background_pid=$!
 background_start=$SECONDS
 
+# Release 1.1's function sign-off (lock, design and bench on the patched
+# copy) runs in the background too, after the copy is made.
+make eco-src > /dev/null
+eco_name="function sign-off, release 1.1 top"
+eco_log=build/function_eco.log
+echo "=== $eco_name: make eco-function, in the background ($eco_log)"
+make eco-function > "$eco_log" 2>&1 &
+eco_pid=$!
+
 steps=(
   "unit tests|make unit"
+  "unit tests, release 1.1|make eco-unit"
   "latency at the SRAM pins|make check-latency"
   "four-state reset check|make check-xcheck"
   "function sign-off, top, with coverage and mutants|make function-top FUNCTION_CHECKS=lock,design,bench,coverage,mutants"
@@ -54,6 +64,16 @@ else
   echo "=== $background_name: FAIL ($((SECONDS - background_start)) s)"
 fi
 tail -n 3 "$background_log"
+
+if wait "$eco_pid"; then
+  passed=$((passed + 1))
+  echo "=== $eco_name: pass ($((SECONDS - background_start)) s)"
+else
+  failed=$((failed + 1))
+  missed+=("$eco_name")
+  echo "=== $eco_name: FAIL ($((SECONDS - background_start)) s)"
+fi
+tail -n 3 "$eco_log"
 
 for name in "${missed[@]}"; do
   echo "failed: $name"

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Builds every level to GDS, runs the whole sign-off of each and the
-# project's own checks, goes on after a failure and ends with the count.
+# Builds every level to GDS, and release 1.1's top by its ECO, runs the
+# whole sign-off of each and the project's own checks, goes on after a
+# failure and ends with the count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -22,6 +23,20 @@ steps=(
   "IR drop of both levels added|make check-ir-sum"
   "grid current density|make check-em"
   "sky130 reference against the IHP netlist|make compare-sky130"
+  "release 1.1: ECO of the released top|make eco"
+  "release 1.1: sign-off, top|make signoff-eco"
+  "release 1.1: latency at the SRAM pins|make check-latency-eco"
+  "release 1.1: four-state reset check|make check-xcheck-eco"
+  "release 1.1: scan shift, top|make check-scan-top-eco"
+  "release 1.1: flat timing across the hierarchy|make check-flat-eco"
+  "release 1.1: skew at port registers across the hierarchy|make check-port-skew-eco"
+  "release 1.1: floorplan and scan targets, top|make eco-check"
+  "release 1.1: TopMetal2 spacing TM2.bR|make check-tm2-eco"
+  "release 1.1: IR drop of both levels added|make check-ir-sum-eco"
+  "release 1.1: grid current density, top|make check-em-top-eco"
+  "release 1.1 against 1.0 on netlists|make regress-release"
+  "release 1.1 comparison fails on bad logs|make regress-release-bad"
+  "release 1.1: sky130 reference against the IHP netlist|make compare-sky130-eco"
 )
 
 passed=0
