@@ -543,6 +543,48 @@ partition (R14), and hold with +0.062 ns at the top and +0.049 ns in the
 partition. A scan shift simulation through each chain
 (``make check-scan-band``, ``make check-scan-top``) passes.
 
+Release 1.1
+===========
+
+Release 1.1 adds ABORT_COUNT (register 7) and moves ID to 0x445A0002
+("Drizzle stacker ports", section Releases). It is made as an ECO on
+release 1.0's routed top, and the partition is release 1.0's.
+``make handoff-1-1`` collects its views in ``build/handoff_1_1``, the same
+26 files as release 1.0's hand-off, and ``make handoff`` still builds
+release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Files
+     - Against release 1.0
+   * - ``drz_band.*``
+     - Identical, byte for byte
+   * - ``drz_top.lef``
+     - Identical, byte for byte: outline, pins, pin shapes and supply pins
+       are unchanged
+   * - ``drz_top.gds``, ``drz_top.v``, ``drz_top_pg.v``,
+       ``drz_top_*.spef``
+     - New. The top holds 73 more cells, all named ``eco_*``, and no
+       released cell moved or was removed
+   * - ``drz_top_{slow,typ,fast}.lib``
+     - The same 558 arcs at every corner. The largest change of any table
+       value is 0.106 ns at slow (0.063 typical, 0.038 fast), in the setup
+       of ``scan_en`` against ``clk_ring``, whose buffer tree now also
+       drives the 16 new flops. The earliest ``clk`` arrival is unchanged
+       and the latest is 0.0015 ns later
+   * - ``drz_top_{func,shift}.sdc``
+     - The same constraints. The west stream's budgets name
+       ``u_stream_in.input_data[58]`` as their reference register in place
+       of ``input_data[60]``, because the mean clock arrival moved with the
+       new registers
+
+Nothing changes at the pins, so a chip built around release 1.0 takes
+release 1.1 without a change of its own floorplan or routing. Its timing
+should be run again with the new models. ``make handoff-compare`` gives the
+comparison above from the two hand-off folders.
+
 Left to the chip
 ================
 

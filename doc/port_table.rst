@@ -268,3 +268,43 @@ estimate of 78,000. F = 10 is the width that comes nearest to that estimate.
 The partition is near its first estimate of 17,000 cells and the top's own
 logic well under its 10,000. "Drizzle stacker design", section Size, gives
 the placed cells of both levels by unit.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ABORT_COUNT to the top's register file. Synthesized from
+the patched RTL with the same script (``make eco-synth`` and ``make
+compare-sky130-eco``, commit 3d43b69), the top's own cells grow as follows.
+The partition does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Top's own cells
+     - Release 1.0
+     - Release 1.1
+     - Change
+     - Change in area (um2)
+   * - IHP, synthesized
+     - 1,474
+     - 1,538
+     - +64 (16 flops)
+     - +1,326
+   * - sky130, synthesized
+     - 1,386
+     - 1,438
+     - +52 (16 flops)
+     - +649
+   * - IHP, placed by the ECO
+     - 3,575
+     - 3,648
+     - +73 (16 scan flops)
+     - +1,680
+
+The placed change is the ECO's own netlist edit, not the synthesized one:
+16 scan flops, 16 XOR and 15 AND gates of the incrementer, 7 decode and
+select gates, 18 read multiplexer gates and one buffer that gives an address
+bit room for more loads (``make eco-cells``, run R20). No released cell was
+removed, moved or resized.
+

@@ -130,6 +130,89 @@ every weight from 0 to 1023. A partition bench and a short top bench check
 exact cycles of the partition's outputs and a tile through the top; they
 were written by the RTL's authors, so they are not independent checks.
 
+Release 1.1
+===========
+
+Release 1.1's tests are a patch (``eco/bench.patch``) that the build
+applies, after the RTL patch, to a copy in ``build/eco/src``. They were
+written from "Drizzle stacker ports", section Registers and section
+Releases, by an author who did not write the RTL change. The model gains
+ABORT_COUNT and the new ID, and the ring run checks register 7 in place of
+the unused registers. One new run covers the rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - What it covers
+   * - ``aborts``
+     - Eight kinds of framing error, each followed by a drained tile, each
+       counting exactly one and the drained tiles none. The addresses next
+       to 7, writes to register 7 and to the ID, ``rst_n`` alone with the
+       count at 8, ``rst_ring_n`` alone with the core idle, and an abort
+       during a ring reset. Then, from a core reset, a read of register 7
+       with the breaking beat swept from 8 cycles before to 24 after the
+       read's byte 1, where each read must give the count before or after
+       and the next read the count after, and both outcomes must occur.
+       Then, from another core reset, 256 aborts with the count read at
+       every power of two and at 255.
+
+The three parts share one run because the design file allows twelve. The
+run takes about 1.4 s in Verilator, and the twelve runs about 3 s.
+
+The unit bench of the register file alone (``tests/unit/top/drz_regs_tb.sv``,
+``make eco-unit``) drives its event inputs directly. It checks the ID,
+reset values and registers 8 to 127, every bit of the count, the wrap from
+0xFFFF to 0 after 65,537 events, writes to register 7, events in each
+cycle around a read (one exactly on the read's edge, checking that read
+and the next), and ``rst_n`` asserted mid-cycle among events.
+
+Eleven faults planted one at a time in a copy of the RTL (counting drained
+tiles, address 7 reading 0 or FRAME_COUNT, a step of 2, the enable
+inverted, a read bit inverted or stuck, a lost reset, a write that clears
+the count, the old ID, count bit 8 stuck at 0) each failed the top's bench
+and the unit bench. These were run while the three parts were still runs
+of their own. A count bit from 9 to 15 stuck at 0, or a count that
+saturates at 0xFFFF, fails only the unit bench: each abort costs about 520
+cycles at the top, so the top's bench cannot reach a count of 512 and more
+in its time. Such a mutant would survive the sign-off's mutant check, which
+runs the top's bench alone.
+
+Release 1.1's sign-off (R20) draws its own mutants over the patched RTL
+and the twelve runs. It caught 27 of 30 and 17 of 20 in control logic, with
+lines at 100% and branches at 99.5%. Four of the six survivors are release
+1.0's, listed above. Two are new to this draw, both in the released
+sequencer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why no port-level test reaches it
+   * - ``header_position[1]`` stuck at 1 on the search state's branch where
+       no header is expected
+     - The position is read only while a header is expected, and each way
+       of expecting one sets the position first (a beat with
+       ``s_axis_tuser`` sets 1, a frame's last pixel sets 0).
+   * - ``framing_error_event`` never reset
+     - Its input is 0 while the sequencer is in reset, and the clock runs
+       during the least reset of four cycles, so it is 0 before release,
+       while STATUS[0] and ABORT_COUNT are held in reset.
+
+Both were worked through by hand and not proved. None of the ECO's own
+logic survived, but few of the 50 mutants fell in it.
+
+Release 1.1 is also run against release 1.0 on the layout netlists (``make
+regress-release``). The released bench's workload and framing runs, with
+a monitor of every ``ring_out`` byte, gave 1,536 and 6,656 identical output
+beats and 35 and 84 identical ring bytes; only the data of reads of
+registers 0 and 7 may differ, and these runs read neither. ``make
+regress-release-bad`` shows the comparison failing on a changed beat, a
+late beat and a changed ring byte, and passing on changed read data of
+registers 0 and 7.
+
 Own checks
 ==========
 

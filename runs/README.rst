@@ -243,3 +243,25 @@ column.
      - n/a
      - n/a
      - `R18 <r18_handoff.rst>`_
+   * - R19
+     - 4761997 and the ECO script's first version, not committed
+     - top, release 1.1
+     - first ECO, sign-off of the layout groups (SIGNOFF PARTIAL, 22 pass)
+     - +2.442
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 78,493
+     - `R19 <r19_eco_first.rst>`_
+   * - R20
+     - 3d43b69
+     - top, release 1.1
+     - ECO, whole sign-off with ``--record``, SIGNOFF PASS
+     - +2.440
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 78,493
+     - `R20 <r20_eco_signoff.rst>`_

@@ -27,3 +27,17 @@ drz_top,setup_slack_ns,2.45758
 drz_top,synth_cells,1474
 drz_top,timed_endpoints,5227
 drz_top,wire_length_um,667591
+drz_top_eco,bench_tile_cycles,10416
+drz_top_eco,cell_area_um2,78492.8
+drz_top_eco,core_area_um2,1.1173e+07
+drz_top_eco,die_area_um2,1.13134e+07
+drz_top_eco,excepted_endpoints,1420
+drz_top_eco,exceptions,10
+drz_top_eco,hold_slack_ns,0.061696
+drz_top_eco,max_delays_ns,48.695
+drz_top_eco,period_ns,8.695
+drz_top_eco,power_mw,142.365
+drz_top_eco,setup_slack_ns,2.43964
+drz_top_eco,synth_cells,1538
+drz_top_eco,timed_endpoints,5323
+drz_top_eco,wire_length_um,673197
