@@ -1096,6 +1096,14 @@ router moves). When the targets were set, the 40 were meant for fill under
 the new cells. The sign-off counts no fill, and no released cell needs to
 go, so the bound on removed cells holds with room.
 
+The ECO came out at 73 cells, none removed, resized or moved, and
+124 nets rerouted (run R20). The repair found nothing to add. The new
+flops joined the chain of ``scan_in[33]``, which grew from 218 to 234
+flops. The 73 are the 69 of the table above, three more select gates (a
+second select of address 7, so that each drives at most eight read bits,
+and both polarities of the select of address 0) and one buffer that gives
+an address bit room for two more loads.
+
 Planned and measured figures
 ============================
 

@@ -265,3 +265,25 @@ column.
      - 0
      - 78,493
      - `R20 <r20_eco_signoff.rst>`_
+   * - R21
+     - 3d43b69
+     - top, release 1.1
+     - release sign-off of the ECO, SIGNOFF PASS
+     - +2.440
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 78,493
+     - `R21 <r21_eco_release.rst>`_
+   * - R22
+     - 3d43b69
+     - top, release 1.1
+     - hand-off views and STA from build/handoff_1_1 alone
+     - +2.415
+     - 0
+     - +0.051
+     - n/a
+     - n/a
+     - n/a
+     - `R22 <r21_eco_release.rst>`_
