@@ -173,3 +173,13 @@ eco-cells: $(ECO_OUT)/final.def
 
 handoff-compare:
 	$(PYTHON) flow/eco/compare_views.py --old $(HANDOFF) --new $(HANDOFF_1_1) | tee $(HANDOFF_1_1_WORK)/views_compare.rst
+
+# Close-up of release 1.1's new cells for the README
+.PHONY: eco-picture
+
+eco-picture: $(ECO_OUT)/final.def $(BAND_OUT)/drz_band.lef flow/eco/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=doc/images/drz_top_eco.png PICTURE_WIDTH=480 \
+	  PICTURE_BLOCK_LEF=$(BAND_OUT)/drz_band.lef PICTURE_PREFIX=eco_ \
+	  $(OPENROAD) -exit -no_init flow/eco/picture.tcl > $(ECO_OUT)/eco_picture.log 2>&1 \
+	  || { tail -20 $(ECO_OUT)/eco_picture.log; exit 1; }

@@ -1,4 +1,4 @@
-# Close-up of the register file after an ECO, new cells highlighted
+# Close-up of the register file after an ECO: cells only, new cells highlighted
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
@@ -35,12 +35,7 @@ proc draw_picture {} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Layers/Metal1" visible false
-  gui::set_display_controls "Layers/TopMetal1" visible false
-  gui::set_display_controls "Layers/TopMetal2" visible false
-  gui::set_display_controls "Nets/Signal" visible true
-  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/*" visible true
   gui::set_display_controls "Misc/Instances/Pin Names" visible false
