@@ -171,7 +171,8 @@ follows the fixed plan.
      - The sign-off's frozen figures count no fill, and the plan now says
        so. No released cell other than fill is removed, and fill comes back
        under its own names wherever no new cell landed.
-     - ECO sign-off: frozen figures (cells_removed, cells_added).
+     - ECO sign-off, R20 and R21: frozen figures (cells_removed 0,
+       cells_added 73).
    * - DR-17
      - Release 1.1, interface. The count changes on the first ``clk`` edge
        after edge E, which accepted the erroring beat, so a read taken on
@@ -183,8 +184,8 @@ follows the fixed plan.
        ABORT_COUNT change, the window in which the core takes a read's
        value (after byte 1, no later than byte 2), and which reads may
        return either value.
-     - Bench: abort meeting a read of register 7. Unit test: event in the
-       cycle of a read.
+     - Bench: aborts run (the breaking beat swept across a read of register
+       7). Unit test: event in the cycle of a read.
    * - DR-18
      - Release 1.1, ECO. The plan let the new flops hang on any leaf of the
        clock tree and any buffered reset. The leaves nearest the new read
@@ -195,8 +196,10 @@ follows the fixed plan.
      - Each pin is hung only on nets of its own kind: ungated ``clk``
        leaves, the core reset of the register file's counters, and its
        ``scan_en`` nets.
-     - ECO sign-off: equivalence and clocks. Bench: ring reset alone, and
-       ABORT_COUNT after aborts with no read near them.
+     - ECO sign-off, R20: equivalence and clocks. R19 found two flops on
+       leaves that also clock a clock gate, which the script now leaves
+       out. Bench: aborts run (ring reset alone, and aborts with no read
+       near them).
 
 Several budgets and cases were recomputed without finding a fault: the SRAM
 read at the slow corner with each read-data register within about 100 um of
