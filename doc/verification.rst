@@ -270,6 +270,21 @@ Own checks
    * - ``make compare-sky130``
      - The sustained workload on the sky130 reference netlist and on the IHP
        netlist, beat by beat.
+   * - ``make regress-release``
+     - Release 1.0's bench, workload and framing runs, on both releases'
+       netlists with a monitor of ``ring_out``: beats and ring bytes must
+       be identical, except the data of reads of registers 0 and 7.
+       ``make regress-release-bad`` alters copies of the logs and passes
+       only if each altered beat or byte fails the comparison.
+   * - ``make eco-check`` and the ``-eco`` targets
+     - The checks above, run on release 1.1's top: ``check-latency-eco``,
+       ``check-xcheck-eco`` (on the patched RTL), ``check-scan-top-eco``,
+       ``check-flat-eco``, ``check-port-skew-eco``, ``check-tm2-eco``,
+       ``check-ir-sum-eco``, ``check-em-top-eco``, and the floorplan and
+       scan targets of its placement (``eco-check``), all in
+       ``make signoff``.
 
 Each was seen to fail once on a bad input: an altered copy of the RTL or
-netlist, a tightened limit, or a small case under ``tests/cases``.
+netlist, a tightened limit, or a small case under ``tests/cases``. The
+``-eco`` targets are the same checks with release 1.1's files, and their
+bad cases were not run again on those files.
