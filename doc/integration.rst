@@ -583,7 +583,10 @@ release 1.0's.
 Nothing changes at the pins, so a chip built around release 1.0 takes
 release 1.1 without a change of its own floorplan or routing. Its timing
 should be run again with the new models. ``make handoff-compare`` gives the
-comparison above from the two hand-off folders.
+comparison above from the two hand-off folders. The top timed from
+``build/handoff_1_1`` alone (``make handoff-1-1-sta``) gives setup and hold
+at the slow and fast corners within 0.031 ns of release 1.1's sign-off (run
+R22, against R21).
 
 Left to the chip
 ================
