@@ -19,8 +19,9 @@ GDS and RTL from the build folder.
 
 R22 then built release 1.1's hand-off (``make handoff-1-1``): 26 files in
 ``build/handoff_1_1``, every checksum of ``MANIFEST.sha256`` good. The
-partition's files, ``drz_top.lef`` and the port table are byte for byte
-those of release 1.0's hand-off. Both standalone SDC files of the top read
+partition's files and ``drz_top.lef`` are byte for byte those of release
+1.0's hand-off. The port table and the integration notes are the current
+ones, which now also describe release 1.1. Both standalone SDC files of the top read
 back to the committed constraints. ``make handoff-1-1-sta`` timed the top
 from that folder alone, against R21::
 
