@@ -21,3 +21,49 @@ $(ECO_SYNTH)/drz_top.v: $(ECO_SYNTH)/drz_top.sha
 .PHONY: eco-synth
 
 eco-synth: $(ECO_SYNTH)/drz_top.v
+
+# Equivalence of release 1.1's routed top with the patched RTL
+#
+# The reference is written from the patched copy with the partitions and
+# SRAMs as boxes and without the scan outputs, which the netlist's copy
+# loses too. eqcheck runs in the build's real folder, with its inputs one
+# folder below. eq-eco-bad gives it release 1.0's top in place of 1.1's,
+# which must be found different.
+ECO_EQ_JOB = tools/eqcheck/drz_top_eco.yaml
+
+define eco_eq_run
+	sed -e 's|@STDCELL_LIB@|$(word 1,$(IHP_SLOW_LIBS))|' -e 's|@SRAM_LIB@|$(word 2,$(IHP_SLOW_LIBS))|' \
+	  -e "s|@CANDIDATE@|$(2)|" -e "s|@TEST_MODE@|$(3)|" -e "s|@NAME@|$(1)|" $(ECO_EQ_JOB) > $$dir/job_$(1).yaml; \
+	status=0; \
+	(cd $$dir && $(EQ) --config job_$(1).yaml > eqcheck_$(1).out 2>&1) || status=$$?; \
+	grep -h 'Verdict' $$dir/eqcheck_$(1).out | sed "s/^.*Verdict/$(1): Verdict/" || true;
+endef
+
+define eco_eq_inputs
+	dir=$$(realpath -e $(ECO))/eq; \
+	rm -rf $$dir; \
+	mkdir -p $$dir/in; \
+	(cd $(ECO_SRC) && $(SYNTH) ref --top drz_top $(addprefix --lib ,$(IHP_SLOW_LIBS)) --blackbox $(IHP_MACRO) \
+	  --blackbox drz_band --remove-port scan_out -o $$dir/in/drz_top.ref.v \
+	  rtl/drz_pkg.sv $$(ls rtl/*.sv | grep -v drz_pkg) rtl/ihp/*.sv) > $$dir/ref.log 2>&1 \
+	  || { tail -20 $$dir/ref.log; exit 1; };
+endef
+
+.PHONY: eq-eco eq-eco-bad
+
+eq-eco: $(ECO_OUT)/final.v $(ECO_SRC)/patched $(ECO_EQ_JOB)
+	@set -e; \
+	$(eco_eq_inputs) \
+	python3 flow/strip_port.py --top drz_top --port scan_out $(ECO_OUT)/final.v $$dir/in/drz_top.v; \
+	for mode in 0 1; do \
+	  $(call eco_eq_run,test_mode$$mode,drz_top.v,$$mode) \
+	  [ $$status -eq 0 ] || exit $$status; \
+	done
+
+eq-eco-bad: $(TOP_OUT)/final.v $(ECO_SRC)/patched $(ECO_EQ_JOB)
+	@set -e; \
+	$(eco_eq_inputs) \
+	python3 flow/strip_port.py --top drz_top --port scan_out $(TOP_OUT)/final.v $$dir/in/drz_top_1_0.v; \
+	$(call eco_eq_run,release_1_0,drz_top_1_0.v,0) \
+	[ $$status -eq 1 ] || { echo "CHECK FAIL: release 1.0's top was not found different (exit $$status)"; exit 1; }; \
+	echo "CHECK PASS: release 1.0's top differs from the patched RTL"
