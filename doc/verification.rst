@@ -276,6 +276,10 @@ Own checks
        be identical, except the data of reads of registers 0 and 7.
        ``make regress-release-bad`` alters copies of the logs and passes
        only if each altered beat or byte fails the comparison.
+   * - ``make eq-eco``
+     - Release 1.1's routed top against the patched RTL, registers matched
+       by function, at ``test_mode`` 0 and 1. ``make eq-eco-bad`` gives it
+       release 1.0's top, which must be found different.
    * - ``make eco-check`` and the ``-eco`` targets
      - The checks above, run on release 1.1's top: ``check-latency-eco``,
        ``check-xcheck-eco`` (on the patched RTL), ``check-scan-top-eco``,

@@ -25,6 +25,8 @@ steps=(
   "sky130 reference against the IHP netlist|make compare-sky130"
   "release 1.1: ECO of the released top|make eco"
   "release 1.1: sign-off, top|make signoff-eco"
+  "release 1.1: routed top equals the patched RTL|make eq-eco"
+  "release 1.1: release 1.0's top differs from the patched RTL|make eq-eco-bad"
   "release 1.1: latency at the SRAM pins|make check-latency-eco"
   "release 1.1: four-state reset check|make check-xcheck-eco"
   "release 1.1: scan shift, top|make check-scan-top-eco"
