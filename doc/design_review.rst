@@ -196,9 +196,9 @@ follows the fixed plan.
      - Each pin is hung only on nets of its own kind: ungated ``clk``
        leaves, the core reset of the register file's counters, and its
        ``scan_en`` nets.
-     - ECO sign-off, R20: equivalence and clocks. R19 found two flops on
-       leaves that also clock a clock gate, which the script now leaves
-       out. Bench: aborts run (ring reset alone, and aborts with no read
+     - ECO sign-off, R20: equivalence and clocks. R19 found one flop on a
+       clock net that also drives the clock gates, which the script now
+       leaves out. Bench: aborts run (ring reset alone, and aborts with no read
        near them).
 
 Several budgets and cases were recomputed without finding a fault: the SRAM

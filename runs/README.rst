@@ -287,3 +287,14 @@ column.
      - n/a
      - n/a
      - `R22 <r21_eco_release.rst>`_
+   * - R23
+     - 6d47e72
+     - both, release 1.0 and 1.1
+     - make signoff from a clean checkout, 31 of 31 steps pass
+     - +1.134, +2.458, +2.440
+     - 0
+     - +0.049, +0.062, +0.062
+     - 0
+     - 0
+     - as R14, R16 and R21
+     - `R23 <r23_make_signoff.rst>`_

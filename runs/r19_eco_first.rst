@@ -57,14 +57,15 @@ same:
 The top's slow model (``drz_top_slow.lib``) agreed: its
 ``min_clock_tree_path`` on ``clk`` fell from 1.728 to 1.603 ns (rising)
 and from 1.633 to 1.460 ns (falling), while the latest arrival stayed at
-2.098 ns. Two of the sixteen counter flops had been hung on
-``clknet_leaf_6_clk`` and ``clknet_leaf_17_clk``, the nearest leaves with a
-free load. Those leaves also clock the register file's clock gates, and the
-tree gives them an earlier edge so that the gated registers line up with
-the rest. A flop hung there clocks about 0.15 ns early.
+2.098 ns. One of the sixteen counter flops (``eco_abort_count_reg_12``) had
+been hung on ``clknet_leaf_6_clk``, the nearest net of that name with a free
+load. That net is no leaf: it drives the register file's two clock gates
+and five buffers of the next level of the tree, and the tree gives it an
+earlier edge so that the gated registers line up with the rest. A flop hung
+there clocks about 0.15 ns early.
 
-The fix leaves out every leaf that drives anything but scan flops. The
-counter then hangs on leaves 18, 19, 20 and 32, and the earliest arrival in
+The fix leaves out every net of that name that drives anything but scan
+flops. The counter then hangs on leaves 17, 18, 19, 20 and 32, and the earliest arrival in
 the model is release 1.0's again (1.728 and 1.633 ns), with the latest
 0.0015 ns later. The same change of the script added a repair of the paths
 through the new cells at placement, with release 1.0's margins (0.05 ns

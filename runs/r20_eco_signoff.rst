@@ -13,8 +13,8 @@ script's own report::
     eco: changed paths routed, setup 3.873 hold 0.196
     stage: eco  2.597 0.000 0.094  3.777 0.000 0.066  -  0  0  3648  63.2
 
-The counter's flops hang on ``clknet_leaf_18_clk``, ``19``, ``20`` and
-``32``, on the core reset nets of the register file's counters and on its
+The counter's flops hang on ``clknet_leaf_17_clk``, ``18``, ``19``, ``20``
+and ``32``, on the core reset nets of the register file's counters and on its
 ``scan_en`` nets, and they join the chain of ``scan_in[33]`` ahead of
 ``u_regs.tile_count[0]``, which grows from 218 to 234 flops.
 

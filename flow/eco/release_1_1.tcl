@@ -148,9 +148,9 @@ for {set bit 0} {$bit < $count_width} {incr bit} {
 # nets of the register file, each the nearest with a load to spare.
 estimate_places 6
 
-# Leaves that also clock a clock gate or a partition are left out. The tree
-# gives those an earlier edge, so that the registers behind the gate line
-# up with the rest, and a flop hung there would clock early.
+# Only nets that clock scan flops alone are taken. A leaf-named net that
+# also drives a clock gate or more clock buffers sits higher in the tree,
+# which gives it an earlier edge, so a flop hung there would clock early.
 set clock_leaves {}
 foreach net [[block] getNets] {
   if {![string match clknet_leaf_*_clk [$net getName]]} {
