@@ -1104,6 +1104,189 @@ second select of address 7, so that each drives at most eight read bits,
 and both polarities of the select of address 0) and one buffer that gives
 an address bit room for two more loads.
 
+Speed grades
+============
+
+Release 1.2 is a faster speed grade of release 1.1: the same function,
+registers and cycle behaviour, laid out anew at both levels and signed off
+at 130 MHz (7.692 ns) in place of 115 MHz (8.695 ns). Everything else in
+the timing stays as in section Clocks and modes: the slow corner for setup,
+slow and fast for hold, the uncertainty, the derates, the external port
+budgets of the top (west 3.7 ns, east 3.3 ns, ring 16 ns), the ring clock
+and scan shift at 25 MHz. The tile period in cycles (10,416) and both
+latencies do not change, so a tile takes 80.1 us in place of 90.6 us.
+
+The grade is a drop-in for the chip: the partition's and the top's outline,
+ports and pin shapes are those of the released layouts, which the sign-off
+compares with release 1.0's routed partition and release 1.1's routed top.
+
+How it is built
+---------------
+
+The layouts start from the released netlists: release 1.0's partition
+(whose RTL release 1.1 did not change) and release 1.1's top, synthesized
+from the patched RTL. The floorplan scripts size the partition's core from
+the netlist's cell area, so the same netlist and settings give the released
+outline and pins; resynthesis at 7.692 ns would change the area and is kept
+for a class of path that placement and repair cannot close. The 130 MHz
+constraints are files of their own beside the released ones, with the same
+shares of the period: each partition ``in_*`` and ``out_*`` path gives 40%
+(3.077 ns) to the top and keeps 60% (4.615 ns), the scan pins keep 40% of
+the period at the partition and 10% at the top, and the crossings between
+``clk`` and ``clk_ring`` are bounded by one period of 7.692 ns. Placement,
+the clock tree, repair and routing then run with the released scripts and
+settings, except where the plan below changes a setting, into build folders
+of their own. The top reads the 130 MHz partition's views.
+
+Budget at 7.692 ns
+------------------
+
+The released layouts were timed again at 7.692 ns, each with its own
+parasitics at the slow corner from the flow's extraction
+(``flow/path_classes.tcl``), to find where the new period binds. The
+figures are of the released layouts and are estimates for the new ones.
+The flow's extraction reads slack about 0.1 ns lower than the sign-off's on
+the released partition (worst +1.03 ns against +1.13 ns at 8.695 ns).
+
+.. list-table:: Worst setup slack by class of path, slow corner, released partition
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Class
+     - 8.695 ns
+     - 7.692 ns
+     - What sets it, and what the plan does
+   * - SRAM port B read into the read-data register
+     - +1.182
+     - +0.179
+     - The SRAM's clock to ``B_DOUT`` is 6.909 ns with the 5% derate, the
+       scan flop's setup 0.322 ns and the uncertainty 0.25 ns, which leaves
+       0.21 ns, plus 0.05 ns of common-path credit, for wire and skew. The
+       register sits at the pin (0.000 ns of wire) and its clock arrives
+       0.083 ns before the SRAM's. The registers stay within 60 um of their
+       pins, as in the release, and no logic may enter the path. The
+       register's clock must not arrive earlier than its SRAM's: if this
+       class reads under +0.1 ns after the tree, the read-data registers'
+       leaf nets get a delay buffer (useful skew), once the read-modify-write
+       below has the room to give.
+   * - Read-modify-write: read data and forwarding into the next word
+     - +1.081
+     - +0.078
+     - About 30 gates of the forwarding select and the 32-bit accumulate,
+       from ``read_data`` or ``older_hit`` to ``newer_word``. The released
+       cells are the smallest that met 8.695 ns: an ``o21ai_1`` with eight
+       loads takes 0.79 ns and the last ``a21oi_1`` 0.63 ns, and the flop's
+       setup is 0.51 ns. Setup repair at 7.692 ns sizes and buffers this
+       chain; the flow repairs to a margin of 0.15 ns in place of 0.05 ns,
+       to cover the gap between the flow's extraction and the sign-off's.
+   * - Into SRAM port A (write data, address, enables)
+     - +1.898
+     - +0.895
+     - ``older_hit`` to ``A_DIN``: repair only if needed.
+   * - Divider stages (``u_normalizer``)
+     - +1.032
+     - +0.029
+     - One restoring stage of the divider, ``dividend_1`` to
+       ``remainder_2``: a subtract and select between registers that sit
+       together. Setup repair (sizing); the stage's registers stay in one
+       place by the timing-driven placement.
+   * - Overlap areas (``u_overlap``)
+     - +1.356
+     - +0.353
+     - The area products; repair.
+   * - Coordinates (``u_coord_gen``)
+     - +1.595
+     - +0.592
+     - No action.
+   * - Crossbar (``u_crossbar``)
+     - +3.913
+     - +2.910
+     - No action.
+   * - SRAM port B address and enables
+     - +6.240
+     - +5.237
+     - No action.
+   * - Partition inputs ``in_*``, inside share 60%
+     - +3.791
+     - +3.189
+     - No action: the first register sits near the west edge.
+   * - Partition outputs ``out_*``, inside share 60%
+     - +3.674
+     - +3.072
+     - No action: the outputs leave from registers.
+   * - Reset recovery from the synchronizer
+     - +2.201
+     - +1.198
+     - A buffered reset tree of about 5.8 ns to 2,300 flops; no action.
+
+.. list-table:: Worst setup slack by class of path, slow corner, release 1.1's top
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Class
+     - 8.695 ns
+     - 7.692 ns
+     - What sets it, and what the plan does
+   * - West pins into the sequencer and stream input
+     - +2.444
+     - +1.441
+     - ``s_axis_tuser`` to ``row_remaining``: 3.7 ns outside, the rest
+       inside. The input registers stay in the west column's facing
+       regions; no action.
+   * - ``s_axis_tready``
+     - +3.474
+     - +2.471
+     - No action.
+   * - East pins ``m_axis_*``
+     - +3.875
+     - +2.872
+     - Output registers in the east facing regions; no action.
+   * - Top registers into the partitions (top's share 40%)
+     - +6.270
+     - +5.267
+     - Timed through the partition's model; no action.
+   * - Partitions into top registers (top's share 40%)
+     - +6.132
+     - +5.129
+     - No action.
+   * - Scan pins to the partitions, functional mode
+     - +4.926
+     - +4.023
+     - No action.
+   * - Register file, sequencer counters
+     - +4.155
+     - +3.152
+     - No action.
+   * - Reset recovery
+     - +3.456
+     - +2.453
+     - No action.
+
+Hold and shift mode do not depend on the core period: hold is repaired to
+0.1 ns at both corners as in the release, and shift runs at 25 MHz.
+
+The top's clock trunk drives the partitions' clock pins and its own
+registers. A path between a top register and a partition register sees the
+partition's internal latency (1.38 ns at slow in the release) against the
+top tree's; the port skew across the hierarchy stays within the sign-off's
+bound as in the release (0.276 ns), and the flat timing of both levels
+together is checked on the 130 MHz layouts as on the released ones.
+
+What the plan changes for 130 MHz
+---------------------------------
+
+1. The 130 MHz constraints, and the partition's views written from the
+   130 MHz layout, each corner in a session of its own.
+2. The partition's setup repair margin rises from 0.05 to 0.15 ns; the rest
+   of its settings stay.
+3. If the SRAM read class reads under +0.1 ns after the clock tree, the
+   read-data registers' leaf nets get a delay buffer, ahead of repair.
+4. The top keeps its settings and is laid out on the 130 MHz partition's
+   views.
+
+Each step is judged at placement or global routing against this budget, and
+each deciding run is recorded in ``runs/``.
+
 Planned and measured figures
 ============================
 
