@@ -19,6 +19,7 @@ include flow/grid_checks.mk
 include flow/handoff.mk
 include tools/compare.mk
 include flow/eco.mk
+include flow/grade130.mk
 include tools/eco.mk
 include tools/regress.mk
 

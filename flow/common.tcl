@@ -5,7 +5,12 @@ set flow_dir $::env(FLOW_DIR)
 set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir
 
-source $flow_dir/$design/settings.tcl
+# A speed grade names its own settings, which start from the release's
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source $flow_dir/$design/settings.tcl
+}
 
 set_thread_count $thread_count
 
