@@ -200,6 +200,72 @@ follows the fixed plan.
        clock net that also drives the clock gates, which the script now
        leaves out. Bench: aborts run (ring reset alone, and aborts with no read
        near them).
+   * - DR-19
+     - Release 1.2, SRAM read. The budget took the SRAM's clock to read data
+       at one point of the kit's table (6.58 ns before derate), which holds
+       only with a clock slew of about 0.1 ns at ``B_CLK`` and about 10 fF
+       on the read data. At a clock slew of 0.35 ns the read loses about
+       0.08 ns, and at the model's 0.595 ns it fails by up to 0.07 ns, with
+       no logic on the path to repair.
+     - Moderate
+     - The plan states the conditions, and ``flow/path_classes.tcl`` prints
+       the clock slew at ``B_CLK``, the load on the read data and the
+       read-data register's clock against its SRAM's beside the slack. The
+       tree gives each SRAM clock pin a leaf of its own.
+     - R24: 0.040 ns, 4.9 fF, register clocked 0.005 ns after its SRAM,
+       slack +0.178 ns at the flow's extraction; the partition's sign-off,
+       setup at slow.
+   * - DR-20
+     - Release 1.2, drop-in. The plan kept resynthesis at 7.692 ns as the
+       fallback for a path that repair cannot close, but the partition's
+       floorplan sizes the core from the netlist's area, so 1% of area moves
+       the east edge and its pins by about 7 um, and the frozen outline and
+       pins fail.
+     - Moderate
+     - The plan says that resynthesis would first need release 1.0's die and
+       core fixed in the grade's settings. It was not needed.
+     - The partition's sign-off, frozen outline, pins and pin order (R24).
+   * - DR-21
+     - Release 1.2, port budgets. The partition's SDC gives 0.4 x 7.692 =
+       3.0768 ns on every ``in_*``, ``out_*`` and scan pin, where the
+       configuration declared 3.077 ns.
+     - Minor
+     - The configuration declares 3.0768 ns.
+     - The partition's sign-off, sdc.
+   * - DR-22
+     - Release 1.2, useful skew. Step 3 of the plan had no stage in the flow,
+       and the read-data registers share their clock leaves with about 147
+       other flops of each bank. A delay there is lost on every path that
+       leaves ``read_data``: the read-modify-write, the write data at port
+       A, the overflow flop and the normalizers' first stage.
+     - Minor
+     - The plan makes it a stage of its own with leaf buffers for the
+       read-data registers alone, and ``flow/path_classes.tcl`` reports the
+       paths from ``read_data`` as one class. The step was not needed: the
+       SRAM read stayed above +0.1 ns.
+     - R24: paths from ``read_data`` at +0.661 ns, SRAM read at +0.178 ns
+       (flow's extraction).
+   * - DR-23
+     - Release 1.2, scan. Both levels are placed and stitched anew, so the
+       chains' order and the top's chain lengths change, and the chip's scan
+       patterns and chain tables for release 1.1 no longer apply. The top's
+       scan pin budget in func and the bound on ``rst_n`` also change to
+       7.692 ns.
+     - Minor
+     - The plan and the hand-off's integration notes say so, and the
+       hand-off gives release 1.2's own chain table.
+     - Scan shift of the 130 MHz layouts, and the hand-off of release 1.2.
+   * - DR-24
+     - Release 1.2, repair margin. The plan raised the partition's setup
+       margin to 0.15 ns to cover a gap between the flow's extraction and
+       the sign-off's, but the flow reads less slack than the sign-off, so
+       there is no such gap to cover.
+     - Minor
+     - The margin is kept against the spread of the sign-off's slack between
+       nearly equal layouts (+1.041 and +1.134 ns in R12 and R14), and the
+       plan and settings say so.
+     - R24: the partition's slack at the flow's final stage, by class and at
+       sign-off, side by side.
 
 Several budgets and cases were recomputed without finding a fault: the SRAM
 read at the slow corner with each read-data register within about 100 um of
@@ -221,3 +287,11 @@ chains stay near 234 flops, and the incrementer's carry chain of about 3 ns
 fits the period. Whether the new flops found enough free leaf loads, and
 hold on the released flops whose leaves gain a load, were left to the
 layout.
+
+Release 1.2 (DR-19 to DR-24) was reviewed against the specification, the
+speed grade's budget and plan and its constraints. The tile time at 130 MHz,
+every slack shift in the budget, the SRAM read at the released operating
+point, the 130 MHz constraint files line by line against the released ones,
+the outline from an unchanged netlist, utilization, IR drop scaled to the
+new frequency (an estimate), the port skew bound, hold and the scan links,
+and the top's classes all held.

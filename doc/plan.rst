@@ -1127,8 +1127,11 @@ The layouts start from the released netlists: release 1.0's partition
 (whose RTL release 1.1 did not change) and release 1.1's top, synthesized
 from the patched RTL. The floorplan scripts size the partition's core from
 the netlist's cell area, so the same netlist and settings give the released
-outline and pins; resynthesis at 7.692 ns would change the area and is kept
-for a class of path that placement and repair cannot close. The 130 MHz
+outline and pins. Resynthesis at 7.692 ns would change the area, and with
+it the core's width by about 7 um for each 1% of area, so it is kept for a
+class of path that placement and repair cannot close, and it would need the
+grade's settings to fix release 1.0's die and core first, which the
+floorplan script does not yet take. The 130 MHz
 constraints are files of their own beside the released ones, with the same
 shares of the period: each partition ``in_*`` and ``out_*`` path gives 40%
 (3.077 ns) to the top and keeps 60% (4.615 ns), the scan pins keep 40% of
@@ -1177,8 +1180,11 @@ the released partition (worst +1.03 ns against +1.13 ns at 8.695 ns).
        cells are the smallest that met 8.695 ns: an ``o21ai_1`` with eight
        loads takes 0.79 ns and the last ``a21oi_1`` 0.63 ns, and the flop's
        setup is 0.51 ns. Setup repair at 7.692 ns sizes and buffers this
-       chain; the flow repairs to a margin of 0.15 ns in place of 0.05 ns,
-       to cover the gap between the flow's extraction and the sign-off's.
+       chain, to a margin of 0.15 ns in place of 0.05 ns. The margin is kept
+       against the spread between layouts, since the sign-off read +1.041
+       and +1.134 ns on two nearly equal releases of the partition (R12,
+       R14). The flow's extraction reads less slack than the sign-off's, so
+       none of the margin goes to extraction.
    * - Into SRAM port A (write data, address, enables)
      - +1.898
      - +0.895
@@ -1262,6 +1268,15 @@ the released partition (worst +1.03 ns against +1.13 ns at 8.695 ns).
      - +2.453
      - No action.
 
+The SRAM read holds only while its clock pin sees a fast edge and its read
+data a light load. The kit's model gives 6.556 ns at the smallest clock
+slew and load of its table and 6.864 ns at 0.595 ns and 64 fF, and a clock
+slew of 0.35 ns alone would cost about 0.08 ns. The tree builder gives each
+SRAM clock pin a leaf of its own (8 of 8 in the partition's 130 MHz layout,
+R24), and ``flow/path_classes.tcl`` prints
+the clock slew at ``B_CLK``, the load on the read data and the read-data
+register's clock arrival against its SRAM's beside the class's slack.
+
 Hold and shift mode do not depend on the core period: hold is repaired to
 0.1 ns at both corners as in the release, and shift runs at 25 MHz.
 
@@ -1280,9 +1295,19 @@ What the plan changes for 130 MHz
 2. The partition's setup repair margin rises from 0.05 to 0.15 ns; the rest
    of its settings stay.
 3. If the SRAM read class reads under +0.1 ns after the clock tree, the
-   read-data registers' leaf nets get a delay buffer, ahead of repair.
+   read-data registers get leaf buffers of their own with a delay, in a
+   stage of its own between the tree and repair. Their leaves are shared
+   with about 147 other flops of each bank, and the delay is lost on every
+   path that leaves ``read_data`` (the read-modify-write, the write data at
+   port A, the overflow flop and the normalizers' first stage), which
+   ``flow/path_classes.tcl`` reports as one class.
 4. The top keeps its settings and is laid out on the 130 MHz partition's
    views.
+5. Both levels are placed and stitched anew, so the scan chains' order and
+   the top's chain lengths differ from release 1.1's. The chip needs new
+   scan patterns for release 1.2, and its hand-off gives its own chain
+   table. The chip also sees the top's scan pin budget in func and the
+   bound on ``rst_n`` and the crossings at 7.692 ns.
 
 Each step is judged at placement or global routing against this budget, and
 each deciding run is recorded in ``runs/``.

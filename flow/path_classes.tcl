@@ -48,6 +48,7 @@ switch $level {
   band {
     set classes [list \
       sram_read_b      [list -from [sram_pins B_DOUT*]] \
+      from_read_data   [list -from [register_pins {g_bank*u_bank_acc.read_data*} CLK]] \
       sram_port_a_in   [list -to [sram_pins A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN]] \
       sram_port_b_in   [list -to [sram_pins B_ADDR* B_MEN B_WEN B_REN]] \
       bank_registers   [list -to [register_pins {g_bank*u_bank_acc*} D]] \
@@ -91,5 +92,21 @@ foreach {class selection} $classes {
   set start [get_full_name [get_property $worst startpoint]]
   puts [format "PATHS %-16s %8.3f  %s -> %s" $class [get_property $worst slack] $start \
     [get_full_name [get_property $worst endpoint]]]
+
+  # The SRAM read has no logic to repair, so what sets it is printed too:
+  # the clock's slew at the SRAM, the load on its read data and how much
+  # earlier than the SRAM the read-data register is clocked.
+  if {$class eq "sram_read_b"} {
+    set data_pin [get_pins $start]
+    set sram [get_cells -of_objects $data_pin]
+    set clock_pin [get_pins -of_objects $sram -filter "name == B_CLK"]
+    set register_clock [get_pins -of_objects [get_cells -of_objects [get_property $worst endpoint]] -filter "name == CLK"]
+    set clock_slew [get_property $clock_pin slew_max]
+    set load [expr {1000.0 * [get_property [get_nets -of_objects $data_pin] capacitance]}]
+    set sram_arrival [get_property $clock_pin arrival_max]
+    set register_arrival [get_property $register_clock arrival_max]
+    puts [format "PATHS %-16s clock slew %.3f ns at B_CLK, %.1f fF on the read data, register clocked %.3f ns after the SRAM" \
+      sram_read_b $clock_slew $load [expr {$register_arrival - $sram_arrival}]]
+  }
 }
 puts "PATHS done"

@@ -37,22 +37,22 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [0.0, 3.077]
+input_ns = [0.0, 3.0768]
 
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
-output_ns = [0.0, 3.077]
+output_ns = [0.0, 3.0768]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 3.077]
+input_ns = [0.0, 3.0768]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 3.077]
+output_ns = [0.0, 3.0768]
 
 [[timing.port]]
 name = "in_*"
