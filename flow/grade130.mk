@@ -191,6 +191,28 @@ signoff-band-130: band-130-final band-130-views eco-src
 signoff-top-130: top-130-final band-130-final band-130-views eco-src
 	$(SIGNOFF) run signoff/drz_top_130.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_top_130
 
-function-130: eco-src
+# The patched copy must exist: CI makes it once, ahead of the runs that
+# read it side by side.
+function-130:
+	@[ -f $(ECO_SRC)/patched ] || { echo "no patched copy in $(ECO_SRC): make eco-src first"; exit 1; }
 	$(SIGNOFF) run signoff/drz_band_130.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-band-130
 	$(SIGNOFF) run signoff/drz_top_130.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function-top-130
+
+# The project's own checks on release 1.2, each the release's check run on
+# the 130 MHz files, into folders of their own
+G130_SIGNOFF_BAND = $(BUILD)/signoff/drz_band_130
+G130_SIGNOFF_TOP = $(BUILD)/signoff/drz_top_130
+G130_CHECK_VARS = LAYOUT_CHECKS_DIR=$(BUILD)/layout_checks_130 CHECKS_DIR=$(BUILD)/checks_130 \
+  CHECKS_RTL=$(ECO_SRC)/rtl \
+  SCAN_BAND_DATABASE=$(G130_BAND_OUT)/final.odb SCAN_TOP_DATABASE=$(G130_TOP_OUT)/final.odb \
+  FLAT_BAND_DIR=$(G130_SIGNOFF_BAND) FLAT_TOP_DIR=$(G130_SIGNOFF_TOP) \
+  FLAT_SDC_func=constraints/drz_top_130_func.sdc FLAT_SDC_shift=constraints/drz_top_130_shift.sdc \
+  SIGNOFF_BAND_OUT=$(G130_SIGNOFF_BAND) SIGNOFF_TOP_OUT=$(G130_SIGNOFF_TOP) \
+  TM2_GDS=$(G130_TOP_OUT)/final.gds GRID_BAND_LEF=$(G130_BAND_OUT)/drz_band.lef
+G130_CHECKS = check-latency check-xcheck check-scan-band check-scan-top check-flat check-port-skew \
+  check-port-skew-bad check-tm2 check-ir-sum check-em-band check-em-top
+
+.PHONY: $(addsuffix -130,$(G130_CHECKS))
+
+$(addsuffix -130,$(G130_CHECKS)): %-130: eco-src
+	$(MAKE) --no-print-directory $* $(G130_CHECK_VARS)

@@ -24,6 +24,14 @@ echo "=== $eco_name: make eco-function, in the background ($eco_log)"
 make eco-function > "$eco_log" 2>&1 &
 eco_pid=$!
 
+# Release 1.2's function sign-off of both levels reads the same copy and
+# runs in the background as well.
+g130_name="function sign-off, release 1.2 partition and top"
+g130_log=build/function_130.log
+echo "=== $g130_name: make function-130, in the background ($g130_log)"
+make function-130 > "$g130_log" 2>&1 &
+g130_pid=$!
+
 steps=(
   "unit tests|make unit"
   "unit tests, release 1.1|make eco-unit"
@@ -74,6 +82,16 @@ else
   echo "=== $eco_name: FAIL ($((SECONDS - background_start)) s)"
 fi
 tail -n 3 "$eco_log"
+
+if wait "$g130_pid"; then
+  passed=$((passed + 1))
+  echo "=== $g130_name: pass ($((SECONDS - background_start)) s)"
+else
+  failed=$((failed + 1))
+  missed+=("$g130_name")
+  echo "=== $g130_name: FAIL ($((SECONDS - background_start)) s)"
+fi
+tail -n 3 "$g130_log"
 
 for name in "${missed[@]}"; do
   echo "failed: $name"
