@@ -64,7 +64,8 @@ def compare_ring(first, second, names, node, registers):
                           f"  {describe(names[0], a)}\n  {describe(names[1], b)}")
         if a[1] != b[1]:
             if index not in free:
-                return None, (f"COMPARE FAIL ring byte {index}: bytes differ outside the data of a free read\n"
+                where = "outside the data of a free read" if registers else "and no register is free"
+                return None, (f"COMPARE FAIL ring byte {index}: bytes differ {where}\n"
                               f"  {describe(names[0], a)}\n  {describe(names[1], b)}")
             differ += 1
     if len(first) != len(second):
@@ -81,8 +82,8 @@ def main():
     parser.add_argument("second", help="log of the second run")
     parser.add_argument("--names", nargs=2, default=["first", "second"], metavar="NAME")
     parser.add_argument("--node", type=lambda text: int(text, 0), default=0x3A, help="ring address of the design")
-    parser.add_argument("--free-registers", type=int, nargs="+", default=[0, 7], metavar="ADDRESS",
-                        help="registers whose read data may differ")
+    parser.add_argument("--free-registers", type=int, nargs="*", default=[0, 7], metavar="ADDRESS",
+                        help="registers whose read data may differ; given with no address, none may")
     args = parser.parse_args()
 
     try:
@@ -103,8 +104,12 @@ def main():
         print(difference)
         return 1
 
-    registers = " and ".join(str(address) for address in args.free_registers)
     ring_bytes, free, differ = figures
+    if not args.free_registers:
+        print(f"COMPARE beats {len(first)} identical, ring bytes {ring_bytes} compared, "
+              f"none free (no register's read data may differ), all identical")
+        return 0
+    registers = " and ".join(str(address) for address in args.free_registers)
     print(f"COMPARE beats {len(first)} identical, ring bytes {ring_bytes} compared, "
           f"{free} of them free (read data of registers {registers}), {differ} differ")
     return 0

@@ -70,9 +70,8 @@ def other_read_data(first, second):
     set_ring_byte(second, packet[2], ring_byte(second[packet[2]]) ^ 0x01)
 
 
-# The released bench reads neither register 0 nor 7 in these tests, so a
-# reply to a read of STATUS is turned into a read of the free register in
-# both copies.
+# Not every test reads register 0 or 7, so a reply to a read of STATUS is
+# turned into a read of the register in both copies.
 def as_read_of(address, first, second):
     for lines in (first, second):
         packet = read_reply(lines, {STATUS})
@@ -108,22 +107,27 @@ def no_pass(first, second):
     second[:] = [line for line in second if line.strip() != "BENCH PASS"]
 
 
-CASES = [
-    (beat_data, "fail"),
-    (beat_late, "fail"),
-    (other_read_data, "fail"),
-    (read_7_data, "pass"),
-    (read_0_data, "pass"),
-    (read_7_status, "fail"),
-    (ring_unknown, "fail"),
-    (no_ring, "fail"),
-    (no_pass, "fail"),
-]
+# The read data of a free register may differ, and that of any other
+# register must not.
+def cases(free):
+    return [
+        (beat_data, "fail"),
+        (beat_late, "fail"),
+        (other_read_data, "fail"),
+        (read_7_data, "pass" if 7 in free else "fail"),
+        (read_0_data, "pass" if 0 in free else "fail"),
+        (read_7_status, "fail"),
+        (ring_unknown, "fail"),
+        (no_ring, "fail"),
+        (no_pass, "fail"),
+    ]
 
 
-def run(first, second):
-    result = subprocess.run([sys.executable, str(COMPARER), str(first), str(second), "--names", "1.0", "1.1"],
-                            capture_output=True, text=True)
+def run(first, second, names, free):
+    command = [sys.executable, str(COMPARER), str(first), str(second), "--names", *names]
+    if free is not None:
+        command += ["--free-registers", *(str(address) for address in free)]
+    result = subprocess.run(command, capture_output=True, text=True)
     output = result.stdout.strip().splitlines()
     verdict = "pass" if result.returncode == 0 and output and output[0].startswith("COMPARE beats") else "fail"
     if result.returncode not in (0, 1):
@@ -133,22 +137,27 @@ def run(first, second):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("first", type=pathlib.Path, help="log of release 1.0")
-    parser.add_argument("second", type=pathlib.Path, help="log of release 1.1")
+    parser.add_argument("first", type=pathlib.Path, help="log of the older release")
+    parser.add_argument("second", type=pathlib.Path, help="log of the newer release")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="folder for the altered copies")
+    parser.add_argument("--names", nargs=2, default=["1.0", "1.1"], metavar="NAME")
+    parser.add_argument("--free-registers", type=int, nargs="*", metavar="ADDRESS",
+                        help="passed on to the comparison; given with no address, no register is free")
     args = parser.parse_args()
+    free = [0, 7] if args.free_registers is None else args.free_registers
+    checks = cases(free)
 
     args.out.mkdir(parents=True, exist_ok=True)
     first_lines = args.first.read_text(errors="replace").splitlines(keepends=True)
     second_lines = args.second.read_text(errors="replace").splitlines(keepends=True)
 
     missed = 0
-    verdict, line = run(args.first, args.second)
+    verdict, line = run(args.first, args.second, args.names, args.free_registers)
     print(f"good logs: {verdict} ({line})")
     if verdict != "pass":
         missed += 1
 
-    for alter, expected in CASES:
+    for alter, expected in checks:
         first, second = list(first_lines), list(second_lines)
         try:
             alter(first, second)
@@ -156,22 +165,22 @@ def main():
             print(f"{alter.__name__}: MISS, no copy made ({error})")
             missed += 1
             continue
-        first_copy = args.out / f"{alter.__name__}_1.0.log"
-        second_copy = args.out / f"{alter.__name__}_1.1.log"
+        first_copy = args.out / f"{alter.__name__}_{args.names[0]}.log"
+        second_copy = args.out / f"{alter.__name__}_{args.names[1]}.log"
         first_copy.write_text("".join(first))
         second_copy.write_text("".join(second))
         if first == first_lines and second == second_lines:
             print(f"{alter.__name__}: MISS, the copies are unchanged")
             missed += 1
             continue
-        verdict, line = run(first_copy, second_copy)
+        verdict, line = run(first_copy, second_copy, args.names, args.free_registers)
         if verdict == expected:
             print(f"{alter.__name__}: {verdict} as it must ({line})")
         else:
             print(f"{alter.__name__}: MISS, {verdict} where it must {expected} ({line})")
             missed += 1
 
-    print(f"{args.second.parent.name}: {len(CASES) + 1 - missed} of {len(CASES) + 1} cases as expected")
+    print(f"{args.second.parent.name}: {len(checks) + 1 - missed} of {len(checks) + 1} cases as expected")
     return 0 if missed == 0 else 1
 
 
