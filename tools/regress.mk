@@ -139,4 +139,61 @@ regress-eco-sky130: $(REGRESS_SKY130_NETLIST) $(REGRESS_ECO_BENCH) tests/compare
 	  --out $(REGRESS_DIR)/eco_sky130/quiet.sv
 	$(call regress_run,eco_sky130,$(COMPARE_SKY130_DEFINES),$(COMPARE_SKY130_MODELS),$(REGRESS_ECO_BENCH) $(REGRESS_SKY130_NETLIST) $(REGRESS_DIR)/eco_sky130/quiet.sv,drz_tb $(COMPARE_QUIET_TOP),$(REGRESS_WORKLOAD))
 
+# Release 1.2 against release 1.1
+#
+# The 130 MHz grade is a new layout of release 1.1's netlists, so every
+# beat and every ring byte must match, the read data of ABORT_COUNT and ID
+# included. Both releases run release 1.1's patched bench with the ring
+# monitor, into folders of their own.
+REGRESS_130_DIR = $(REGRESS_DIR)/grade130
+REGRESS_1_2_NETLISTS = $(BUILD)/drz_band_130/final.v $(BUILD)/drz_top_130/final.v
+REGRESS_ABORTS = +test=aborts +seed=13
+
+define release_130_run
+	$(call regress_run,grade130/$(1)/$(2),$(COMPARE_IHP_DEFINES),$(COMPARE_IHP_MODELS),$(REGRESS_ECO_BENCH) $(REGRESS_MONITOR) $(3),drz_tb $(REGRESS_MONITOR_TOP),$(4))
+endef
+
+define release_130_compare
+	$(PYTHON) tests/compare/compare_release.py $(REGRESS_130_DIR)/1.1/$(1)/sim.log $(REGRESS_130_DIR)/1.2/$(1)/sim.log \
+	  --names 1.1 1.2 --node 0x3A --free-registers
+endef
+
+.PHONY: regress-130 regress-130-bad regress-130-1.1-workload regress-130-1.2-workload
+.PHONY: regress-130-1.1-aborts regress-130-1.2-aborts compare-sky130-130 regress-130-ihp
+.NOTPARALLEL: regress-130 compare-sky130-130
+
+regress-130: regress-130-1.1-workload regress-130-1.2-workload regress-130-1.1-aborts regress-130-1.2-aborts
+	$(call release_130_compare,workload)
+	$(call release_130_compare,aborts)
+
+regress-130-1.1-workload: $(REGRESS_ECO_BENCH)
+	$(call release_130_run,1.1,workload,$(REGRESS_1_1_NETLISTS),$(REGRESS_WORKLOAD))
+
+regress-130-1.2-workload: $(REGRESS_ECO_BENCH)
+	$(call release_130_run,1.2,workload,$(REGRESS_1_2_NETLISTS),$(REGRESS_WORKLOAD))
+
+regress-130-1.1-aborts: $(REGRESS_ECO_BENCH)
+	$(call release_130_run,1.1,aborts,$(REGRESS_1_1_NETLISTS),$(REGRESS_ABORTS))
+
+regress-130-1.2-aborts: $(REGRESS_ECO_BENCH)
+	$(call release_130_run,1.2,aborts,$(REGRESS_1_2_NETLISTS),$(REGRESS_ABORTS))
+
+# The strict comparison on bad copies of the last regress-130's logs, in
+# which a changed read data byte of register 7 must now fail too
+regress-130-bad:
+	@for log in $(foreach release,1.1 1.2,$(foreach test,workload aborts,$(REGRESS_130_DIR)/$(release)/$(test)/sim.log)); do \
+	  [ -f $$log ] || { echo "REGRESS FAIL: no $$log, run regress-130 first"; exit 1; }; \
+	done
+	$(foreach test,workload aborts,$(PYTHON) tests/compare/test_release.py $(REGRESS_130_DIR)/1.1/$(test)/sim.log \
+	  $(REGRESS_130_DIR)/1.2/$(test)/sim.log --out $(REGRESS_130_DIR)/bad/$(test) --names 1.1 1.2 --free-registers &&) true
+
+# The sky130 reference of release 1.1's RTL against release 1.2's netlists
+compare-sky130-130: regress-130-ihp regress-eco-sky130
+	$(PYTHON) tests/compare/compare_traces.py $(REGRESS_130_DIR)/ihp_1.2/sim.log $(REGRESS_DIR)/eco_sky130/sim.log \
+	  --names ihp_1.2 sky130_1.1
+
+regress-130-ihp: $(REGRESS_ECO_BENCH)
+	@echo "REGRESS bench: $(REGRESS_ECO_BENCH)"
+	$(call regress_run,grade130/ihp_1.2,$(COMPARE_IHP_DEFINES),$(COMPARE_IHP_MODELS),$(REGRESS_ECO_BENCH) $(REGRESS_1_2_NETLISTS),drz_tb,$(REGRESS_WORKLOAD))
+
 .DEFAULT_GOAL := $(regress_default_goal)
