@@ -115,3 +115,10 @@ doc-pictures: $(BAND_OUT)/final.def $(TOP_OUT)/final.def
 	  PICTURE_WIDTH=600 PICTURE_POWER=false PICTURE_BLOCK_LEF=$(BAND_OUT)/drz_band.lef \
 	  openroad -exit -no_init flow/final_picture.tcl > $(TOP_OUT)/doc_picture.log 2>&1
 
+
+# The sequencer's bench and proof for the mutants that the sign-off's draw
+# left alive in release 1.1
+.PHONY: mutant-survivors
+
+mutant-survivors:
+	bash tests/mutants/run.sh

@@ -201,8 +201,149 @@ sequencer:
        during the least reset of four cycles, so it is 0 before release,
        while STATUS[0] and ABORT_COUNT are held in reset.
 
-Both were worked through by hand and not proved. None of the ECO's own
-logic survived, but few of the 50 mutants fell in it.
+We took both sequencer survivors to a bench of the sequencer alone
+(``tests/mutants/drz_sequencer_tb.sv``). Release 1.1 does not change the
+sequencer, so ``tests/mutants/run.sh`` runs the bench on
+``rtl/drz_sequencer.sv`` as it is, and then on a copy with the second
+survivor made by a small text edit. The first survivor is proved
+equivalent instead, as described below. The bench drives the
+sequencer's reset as the core reset after its synchronizer. It checks
+only what "Drizzle stacker ports" fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Checked at the sequencer's ports
+     - Fixed by
+   * - ``s_axis_tready`` falls on the edge that takes a tile's last pixel
+       beat or a breaking beat, and rises 512 cycles later
+     - Sections Tiles and Framing
+   * - ``s_axis_tready`` stays low for 510 to 528 cycles after the
+       sequencer's reset ends, which is 512 to 530 less the synchronizer's
+       two edges, and a waiting beat is taken on the first edge with ready
+       high
+     - Section Resets
+   * - Step search drops beats without a frame start, takes no pixel,
+       flags no error and starts no tile from a header without the
+       tile-start bit
+     - Section Framing
+   * - Each of four breaks (tile-start bit in a later frame, early
+       ``s_axis_tlast``, ``s_axis_tuser`` on a pixel, ``s_axis_tuser``
+       missing) drops the beat and gives exactly one
+       ``framing_error_event``, in the cycle after the edge that took the
+       beat, and no drained tile
+     - Section Registers, with the plan's section Release 1.1, in which
+       that flop sets STATUS[0] and counts ABORT_COUNT
+   * - One ``frame_done_event`` per frame, one ``tile_drained_event`` per
+       drained tile, ``tile_in_progress`` high during a tile and low after
+       it
+     - Section Registers (FRAME_COUNT, TILE_COUNT, STATUS[8])
+   * - Header beat n gives header command n, and each pixel beat one
+       pixel command, on the edge that takes the beat
+     - Section Input stream, and the sequencer's opening description
+   * - ``s_axis_tready``, ``tile_in_progress``, every command valid and
+       every event read 0 while ``rst_n`` is low, also 1 ns after
+       ``rst_n`` falls in mid-cycle
+     - Sections Ports and Resets (the reset is asserted asynchronously
+       and clears the sequencer)
+
+The payload fields of a command (header index, first column and row,
+drain address and emit) are never checked while their valid is low. The
+clean run makes 121 checks, and the whole script, proofs included, takes
+just under a minute on four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Outcome
+   * - ``header_position[1]`` stuck at 1 on the search state's branch
+       where no header is expected
+     - Equivalent at the sequencer's ports, proved by the miter below,
+       and not visible at the top's. The mutant changes the position only on a beat taken in step search
+       while no header is expected. Every way of expecting a header sets
+       the position first (a beat with ``s_axis_tuser`` sets 1, a frame's
+       last pixel sets 0), and the framing check, the step and the end of
+       the header read it only while a header is expected. The command
+       register alone copies it on every edge, so the two designs differ
+       only in ``command_header_index`` while ``command_header_valid`` is
+       low, which no document fixes. At the top the stream input and the
+       partition carry the index beside its valid, and the coordinate
+       generator enables a header register only on a valid with a
+       matching index.
+   * - ``framing_error_event`` never reset
+     - Killed by the sequencer bench:
+       ``framing_error_reset killed, ... MISS reset at abort, at
+       assertion: framing_error_event low in reset``. The mutant flop
+       keeps a pending event from the assertion of ``rst_n`` to the next
+       rising edge. At the top's ports it still cannot be seen, for the
+       reason given above, because the register file is held in reset
+       over that edge.
+
+The proof of the first survivor is a miter (``tests/mutants/miter.sv``)
+of two copies of the sequencer on the same inputs. ``run.sh`` makes both
+from ``rtl/drz_sequencer.sv`` at run time, in its build folder, with the
+same exact text edits as for the bench (the module is renamed
+``drz_sequencer_gold`` in the clean copy and ``drz_sequencer_gate`` in
+the mutant), and stops if an edit does not find its text. Every input,
+the configuration included, is free in every cycle. The first cycle is
+assumed to be in reset, and ``rst_n`` is free after it. From the second
+cycle on, the miter asserts the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Output
+     - Asserted equal
+   * - ``s_axis_tready``, ``command_pixel_valid``,
+       ``command_first_column``, ``command_first_row``,
+       ``command_header_valid``, ``command_drain_valid``,
+       ``command_drain_emit``, ``command_drain_address``,
+       ``tile_in_progress``, ``framing_error_event``,
+       ``frame_done_event``, ``tile_drained_event``
+     - In every cycle
+   * - ``command_header_index``
+     - In every cycle in which ``command_header_valid`` is high
+
+So the proof covers every port of the sequencer except
+``command_header_index`` while ``command_header_valid`` is low. The
+asynchronous reset is modelled at cycle resolution (Yosys
+``async2sync``), which is enough here because the mutant does not touch
+the reset. ``tests/mutants/sequencer_miter.sby`` runs three SymbiYosys
+tasks on the engine abc pdr, each with a limit of 120 s, and ``run.sh``
+fails on any result other than the one required:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 14 26
+
+   * - Task
+     - Second copy and assertions
+     - Required
+     - Result
+   * - ``equivalent``
+     - First survivor, the assertions above
+     - PASS
+     - PASS (35 s to 39 s)
+   * - ``reach``
+     - First survivor, with ``command_header_index`` also asserted equal
+       while ``command_header_valid`` is low
+     - FAIL
+     - FAIL at step 519 on that assertion
+   * - ``bad``
+     - Second survivor, the assertions above
+     - FAIL
+     - FAIL at step 525 on ``framing_error_event``
+
+The ``reach`` task shows that the mutant's change does reach the index,
+so the proof holds only because of the qualification by its valid. The
+``bad`` task shows that the miter fails on a sequencer that differs.
+
+``make mutant-survivors`` runs the script, and CI runs it. None of the
+ECO's own logic survived, but few of the 50 mutants fell in it.
 
 Release 1.1 is also run against release 1.0 on the layout netlists (``make
 regress-release``). The released bench's workload and framing runs, with

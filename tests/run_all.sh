@@ -35,6 +35,7 @@ g130_pid=$!
 steps=(
   "unit tests|make unit"
   "unit tests, release 1.1|make eco-unit"
+  "sequencer bench and proof for two mutant survivors|make mutant-survivors"
   "latency at the SRAM pins|make check-latency"
   "four-state reset check|make check-xcheck"
   "function sign-off, top, with coverage and mutants|make function-top FUNCTION_CHECKS=lock,design,bench,coverage,mutants"
