@@ -13,6 +13,20 @@ drz_band,setup_slack_ns,1.04072
 drz_band,synth_cells,14499
 drz_band,timed_endpoints,10103
 drz_band,wire_length_um,708927
+drz_band_130,bench_tile_cycles,10416
+drz_band_130,cell_area_um2,298235
+drz_band_130,core_area_um2,1.72016e+06
+drz_band_130,die_area_um2,1.74436e+06
+drz_band_130,excepted_endpoints,278
+drz_band_130,exceptions,6
+drz_band_130,hold_slack_ns,0.065442
+drz_band_130,max_delays_ns,47.692
+drz_band_130,period_ns,7.692
+drz_band_130,power_mw,39.29
+drz_band_130,setup_slack_ns,0.178824
+drz_band_130,synth_cells,14499
+drz_band_130,timed_endpoints,10103
+drz_band_130,wire_length_um,717607
 drz_top,bench_tile_cycles,10416
 drz_top,cell_area_um2,76812.6
 drz_top,core_area_um2,1.1173e+07
@@ -27,6 +41,20 @@ drz_top,setup_slack_ns,2.45758
 drz_top,synth_cells,1474
 drz_top,timed_endpoints,5227
 drz_top,wire_length_um,667591
+drz_top_130,bench_tile_cycles,10416
+drz_top_130,cell_area_um2,77119.3
+drz_top_130,core_area_um2,1.1173e+07
+drz_top_130,die_area_um2,1.13134e+07
+drz_top_130,excepted_endpoints,1420
+drz_top_130,exceptions,10
+drz_top_130,hold_slack_ns,0.11361
+drz_top_130,max_delays_ns,47.692
+drz_top_130,period_ns,7.692
+drz_top_130,power_mw,162.133
+drz_top_130,setup_slack_ns,1.30327
+drz_top_130,synth_cells,1538
+drz_top_130,timed_endpoints,5323
+drz_top_130,wire_length_um,660897
 drz_top_eco,bench_tile_cycles,10416
 drz_top_eco,cell_area_um2,78492.8
 drz_top_eco,core_area_um2,1.1173e+07
