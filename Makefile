@@ -20,6 +20,7 @@ include flow/handoff.mk
 include tools/compare.mk
 include flow/eco.mk
 include flow/grade130.mk
+include flow/handoff_130.mk
 include tools/eco.mk
 include tools/regress.mk
 

@@ -14,9 +14,14 @@ HANDOFF_VARS_drz_band = FLOW_DESIGN=drz_band FLOW_DIR=flow FLOW_OUT=$(BAND_OUT) 
 HANDOFF_VARS_drz_top = FLOW_DESIGN=drz_top FLOW_DIR=flow FLOW_OUT=$(TOP_OUT) $(TOP_VARS)
 .PHONY: handoff
 
+# A speed grade sets these per target: the folder of a level's layout and
+# the committed SDC of a level and mode.
+handoff_from = $(or $(HANDOFF_FROM_$(1)),$(BUILD)/$(1))
+handoff_source_sdc = $(or $(HANDOFF_SOURCE_SDC_$(1)_$(2)),constraints/$(1)_$(2).sdc)
+
 # $(1) level, $(2) mode, $(3) session, $(4) standalone SDC, $(5) timer's SDC
 define handoff_sdc_session
-	$(HANDOFF_VARS_$(1)) HANDOFF_MODE=$(2) HANDOFF_SDC=constraints/$(1)_$(2).sdc \
+	$(HANDOFF_VARS_$(1)) HANDOFF_MODE=$(2) HANDOFF_SDC=$(call handoff_source_sdc,$(1),$(2)) \
 	  HANDOFF_OUT=$(4) HANDOFF_SESSION=$(3) HANDOFF_TIMER_SDC=$(5) \
 	  HANDOFF_SPEF_slow=$(HANDOFF)/$(1)_slow.spef HANDOFF_SPEF_typ=$(HANDOFF)/$(1)_typ.spef \
 	  HANDOFF_SPEF_fast=$(HANDOFF)/$(1)_fast.spef \
@@ -40,14 +45,14 @@ define handoff_sdc
 endef
 
 define handoff_level
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1).gds
-	cp $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typ.lib \
-	  $(BUILD)/$(1)/$(1)_fast.lib $(HANDOFF)/
-	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1).v
+	cp $(call handoff_from,$(1))/final.gds $(HANDOFF)/$(1).gds
+	cp $(call handoff_from,$(1))/$(1).lef $(call handoff_from,$(1))/$(1)_slow.lib $(call handoff_from,$(1))/$(1)_typ.lib \
+	  $(call handoff_from,$(1))/$(1)_fast.lib $(HANDOFF)/
+	cp $(call handoff_from,$(1))/final.v $(HANDOFF)/$(1).v
 	$(HANDOFF_VARS_$(1)) HANDOFF_OUT=$(HANDOFF)/$(1)_pg.v \
 	  $(PNR) -exit -no_init flow/handoff_netlist.tcl > $(HANDOFF_WORK)/$(1)_pg.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/$(1)_pg.log; exit 1; }
-	$(foreach corner,slow typ fast,cp $(BUILD)/$(1)/final_$(corner).spef $(HANDOFF)/$(1)_$(corner).spef;)
+	$(foreach corner,slow typ fast,cp $(call handoff_from,$(1))/final_$(corner).spef $(HANDOFF)/$(1)_$(corner).spef;)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode)))
 endef
 
