@@ -67,3 +67,15 @@ eq-eco-bad: $(TOP_OUT)/final.v $(ECO_SRC)/patched $(ECO_EQ_JOB)
 	$(call eco_eq_run,release_1_0,drz_top_1_0.v,0) \
 	[ $$status -eq 1 ] || { echo "CHECK FAIL: release 1.0's top was not found different (exit $$status)"; exit 1; }; \
 	echo "CHECK PASS: release 1.0's top differs from the patched RTL"
+
+# Equivalence of release 1.2's routed top with the same patched RTL
+.PHONY: eq-130
+
+eq-130: $(G130_TOP_OUT)/final.v $(ECO_SRC)/patched $(ECO_EQ_JOB)
+	@set -e; \
+	$(eco_eq_inputs) \
+	python3 flow/strip_port.py --top drz_top --port scan_out $(G130_TOP_OUT)/final.v $$dir/in/drz_top.v; \
+	for mode in 0 1; do \
+	  $(call eco_eq_run,grade130_test_mode$$mode,drz_top.v,$$mode) \
+	  [ $$status -eq 0 ] || exit $$status; \
+	done
