@@ -22,7 +22,7 @@ Ports
    * - ``clk``
      - in
      - south
-     - Core clock, 115 MHz (8.695 ns).
+     - Core clock, 115 MHz (8.695 ns), or 130 MHz (7.692 ns) in release 1.2.
    * - ``rst_n``
      - in
      - south
@@ -490,3 +490,8 @@ from 1 to 2. Nothing else is changed. The ports, the stream, the tile
 period, both latencies, the ring's timing and every other register behave
 exactly as in release 1.0. In release 1.0, ID reads 0x445A0001 and register
 7 reads 0 and ignores writes, like registers 8 to 127.
+
+Release 1.2 is release 1.1 at a core clock of 130 MHz (7.692 ns). Its
+registers, ID included, and every cycle at its ports are release 1.1's, so
+software and the stream see no difference but time: a tile of 10,416
+cycles takes 80.1 us in place of 90.6 us.

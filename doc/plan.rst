@@ -1312,6 +1312,15 @@ What the plan changes for 130 MHz
 Each step is judged at placement or global routing against this budget, and
 each deciding run is recorded in ``runs/``.
 
+The first 130 MHz layouts closed without a further step (run R24). Repair
+took the read-modify-write from +0.078 to +0.661 ns and the divider from
++0.029 to +0.146 ns, and the SRAM read stayed at +0.178 ns, with a clock
+slew of 0.040 ns at ``B_CLK`` and 4.9 fF on the read data, so the useful
+skew of step 3 was not needed. At sign-off the partition reads +0.179 ns,
+set by the SRAM read, and the top +1.303 ns, set by ``s_axis_tuser`` into
+the sequencer. The partition gained 227 cells (17,964) and stays at 52.4%
+utilization.
+
 Planned and measured figures
 ============================
 

@@ -216,3 +216,15 @@ G130_CHECKS = check-latency check-xcheck check-scan-band check-scan-top check-fl
 
 $(addsuffix -130,$(G130_CHECKS)): %-130: eco-src
 	$(MAKE) --no-print-directory $* $(G130_CHECK_VARS)
+
+# Pictures of the 130 MHz layouts for the README
+.PHONY: doc-pictures-130
+
+doc-pictures-130: $(G130_BAND_OUT)/final.def $(G130_TOP_OUT)/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(G130_BAND_OUT)/final.def PICTURE_FILE=doc/images/drz_band_130.png \
+	  PICTURE_WIDTH=800 PICTURE_POWER=false \
+	  $(OPENROAD) -exit -no_init flow/final_picture.tcl > $(G130_BAND_OUT)/doc_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(G130_TOP_OUT)/final.def PICTURE_FILE=doc/images/drz_top_130.png \
+	  PICTURE_WIDTH=600 PICTURE_POWER=false PICTURE_BLOCK_LEF=$(G130_BAND_OUT)/drz_band.lef \
+	  $(OPENROAD) -exit -no_init flow/final_picture.tcl > $(G130_TOP_OUT)/doc_picture.log 2>&1

@@ -298,3 +298,36 @@ column.
      - 0
      - as R14, R16 and R21
      - `R23 <r23_make_signoff.rst>`_
+   * - R24
+     - 91e55cc
+     - partition, release 1.2
+     - first 130 MHz layout, whole sign-off with --record, SIGNOFF PASS
+     - +0.179
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 298,235
+     - `R24 <r24_grade130.rst>`_
+   * - R24
+     - 91e55cc
+     - top, release 1.2
+     - first 130 MHz layout, whole sign-off with --record, SIGNOFF PASS
+     - +1.303
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 77,119
+     - `R24 <r24_grade130.rst>`_
+   * - R25
+     - 91e55cc
+     - both, release 1.2
+     - release sign-off at 130 MHz, SIGNOFF PASS at both levels
+     - +0.179, +1.303
+     - 0
+     - +0.065, +0.114
+     - 0
+     - 0
+     - as R24
+     - `R25 <r25_release_130.rst>`_
