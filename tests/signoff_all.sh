@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Builds every level to GDS, and release 1.1's top by its ECO, runs the
-# whole sign-off of each and the project's own checks, goes on after a
-# failure and ends with the count.
+# Builds every level to GDS, release 1.1's top by its ECO and release 1.2's
+# two levels at 130 MHz, runs the whole sign-off of each and the project's
+# own checks, goes on after a failure and ends with the count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -39,6 +39,31 @@ steps=(
   "release 1.1 against 1.0 on netlists|make regress-release"
   "release 1.1 comparison fails on bad logs|make regress-release-bad"
   "release 1.1: sky130 reference against the IHP netlist|make compare-sky130-eco"
+  "release 1.2: both levels to GDS at 130 MHz|make layout-130"
+  "release 1.2: sign-off, partition|make signoff-band-130"
+  "release 1.2: sign-off, top|make signoff-top-130"
+  "release 1.2: routed top equals the patched RTL|make eq-130"
+  "release 1.2: latency at the SRAM pins|make check-latency-130"
+  "release 1.2: four-state reset check|make check-xcheck-130"
+  "release 1.2: scan shift, partition|make check-scan-band-130"
+  "release 1.2: scan shift, top|make check-scan-top-130"
+  "release 1.2: flat timing across the hierarchy|make check-flat-130"
+  "release 1.2: skew at port registers across the hierarchy|make check-port-skew-130"
+  "release 1.2: port skew check fails on a tightened bound|make check-port-skew-bad-130"
+  "release 1.2: floorplan and scan targets, partition|make band-130-check"
+  "release 1.2: floorplan and scan targets, top|make top-130-check"
+  "release 1.2: TopMetal2 spacing TM2.bR|make check-tm2-130"
+  "release 1.2: IR drop of both levels added|make check-ir-sum-130"
+  "release 1.2: grid current density, partition|make check-em-band-130"
+  "release 1.2: grid current density, top|make check-em-top-130"
+  "release 1.2 against 1.1 on netlists|make regress-130"
+  "release 1.2 comparison fails on bad logs|make regress-130-bad"
+  "release 1.2: sky130 reference of release 1.1 against the IHP netlist|make compare-sky130-130"
+  "release 1.1 hand-off|make handoff-1-1"
+  "release 1.2 hand-off|make handoff-1-2"
+  "release 1.2: pins and outline equal to release 1.1's|make handoff-1-2-compare"
+  "release 1.2: the pin comparison fails on a moved pin|make handoff-1-2-compare-bad"
+  "release 1.2: top timed from its hand-off alone|make handoff-1-2-sta"
 )
 
 passed=0
