@@ -429,7 +429,34 @@ Own checks
        scan targets of its placement (``eco-check``), all in
        ``make signoff``.
 
+   * - The ``-130`` targets, ``band-130-check``, ``top-130-check``
+     - The checks above, run on release 1.2's two levels: latency and reset
+       on the patched RTL, scan shift of both levels, flat timing and port
+       skew with the 130 MHz constraints, TopMetal2 spacing, the summed IR
+       drop, grid current density of both levels, and the floorplan and
+       scan targets, all in ``make signoff``.
+   * - ``make regress-130``
+     - Release 1.1's patched bench, workload and aborts runs, on release
+       1.1's and release 1.2's netlists with the ring monitor: beats and
+       ring bytes must be identical, read data included. ``make
+       regress-130-bad`` alters copies of the logs as for release 1.1, and
+       a changed read of register 7 or 0 must now fail too.
+   * - ``make eq-130``
+     - Release 1.2's routed top against the patched RTL, with release 1.1's
+       job.
+   * - ``make handoff-1-2-compare``
+     - Release 1.2's abstracts against release 1.1's: outline, pin
+       direction, use and shapes. ``make handoff-1-2-compare-bad`` moves a
+       pin by 0.42 um and widens the outline by 2 um, and each must fail.
+
 Each was seen to fail once on a bad input: an altered copy of the RTL or
 netlist, a tightened limit, or a small case under ``tests/cases``. The
-``-eco`` targets are the same checks with release 1.1's files, and their
-bad cases were not run again on those files.
+``-eco`` and ``-130`` targets are the same checks with release 1.1's and
+release 1.2's files. Of their bad cases, only the port skew check's was run
+again on release 1.2's files (``check-port-skew-bad-130``), and
+``eq-eco-bad`` stands for the equivalence job of both.
+
+Release 1.2 changes no RTL and no test. Its function sign-off runs release
+1.1's bench on both 130 MHz configurations (lock, design and bench in CI,
+and coverage and mutants in the whole runs), with the same coverage and
+survivors as release 1.1's top and release 1.0's partition (R24).
