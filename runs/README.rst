@@ -331,3 +331,14 @@ column.
      - 0
      - as R24
      - `R25 <r25_release_130.rst>`_
+   * - R26
+     - 1c2afa2
+     - all, releases 1.0, 1.1 and 1.2
+     - make signoff from a clean checkout, 58 of 58 steps pass
+     - as R14, R16, R21, R25
+     - 0
+     - as R14, R16, R21, R25
+     - 0
+     - 0
+     - as R14, R16, R21 and R24
+     - `R26 <r26_make_signoff.rst>`_
