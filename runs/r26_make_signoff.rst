@@ -62,5 +62,5 @@ fast), within 0.028 ns of the sign-off.
 A CI rehearsal (``.ci/run`` in a fresh clone of the same commit, with an
 empty home folder, at the same time as this run) passed 14 of 14 steps in
 16 min 13 s, with release 1.2's function sign-off of both levels and the
-sequencer's bench and proof among them. Without ``../shared`` beside it,
-the lock check is not applicable there.
+sequencer's bench and proof among them. The locked copies are not beside
+that clone, so its lock check was not applicable.
