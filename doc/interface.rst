@@ -340,10 +340,10 @@ return either.
    * - 0
      - ID
      - RO
-     - 0x445A0002
+     - 0x445A0003
      - [31:16] block identifier 0x445A, [15:0] release: 1 for release 1.0,
-       2 for release 1.1. Software reads it to learn whether ABORT_COUNT
-       is present.
+       2 for releases 1.1 and 1.2, 3 for release 1.3. Software reads it to
+       learn whether ABORT_COUNT is present and whether it saturates.
    * - 1
      - CONTROL
      - RW
@@ -385,10 +385,11 @@ return either.
      - ABORT_COUNT
      - RO
      - 0
-     - [15:0] tiles aborted by a framing error since ``rst_n``, wrapping from
-       0xFFFF to 0. Counts on the same event that sets STATUS[0], so each
-       aborted tile counts once. A drained tile never counts. Release 1.1
-       only.
+     - [15:0] tiles aborted by a framing error since ``rst_n``, held at
+       0xFFFF: an abort while it reads 0xFFFF leaves it at 0xFFFF. Counts on
+       the same event that sets STATUS[0], so each aborted tile counts once.
+       A drained tile never counts. From release 1.1 on; releases 1.1 and
+       1.2 wrap from 0xFFFF to 0.
 
 Resets
 ======
@@ -478,7 +479,10 @@ Order of competing events
      - ABORT_COUNT reads 0 after the reset, whatever it held.
    * - ``rst_ring_n`` alone
      - ABORT_COUNT keeps its value, and aborts during the ring reset are
-       counted.
+       counted, up to 0xFFFF.
+   * - Abort while ABORT_COUNT reads 0xFFFF
+     - ABORT_COUNT stays at 0xFFFF, and STATUS[0] is set as for any abort.
+       In releases 1.1 and 1.2 the count wraps to 0.
    * - Write to ABORT_COUNT
      - Ignored, and answered as done.
 
@@ -495,3 +499,10 @@ Release 1.2 is release 1.1 at a core clock of 130 MHz (7.692 ns). Its
 registers, ID included, and every cycle at its ports are release 1.1's, so
 software and the stream see no difference but time: a tile of 10,416
 cycles takes 80.1 us in place of 90.6 us.
+
+Release 1.3 is release 1.2 with one change: ABORT_COUNT holds at 0xFFFF
+in place of wrapping to 0, and ID reads 0x445A0003. TILE_COUNT and
+FRAME_COUNT still wrap. The ports, the stream, every cycle and the other
+registers are those of releases 1.1 and 1.2, at 130 MHz. Software that
+reads 0x445A0002 must allow for a count that wraps, and software that reads
+0x445A0003 can take 0xFFFF as 65,535 aborts or more.

@@ -1271,7 +1271,13 @@ the released partition (worst +1.03 ns against +1.13 ns at 8.695 ns).
 The SRAM read holds only while its clock pin sees a fast edge and its read
 data a light load. The kit's model gives 6.556 ns at the smallest clock
 slew and load of its table and 6.864 ns at 0.595 ns and 64 fF, and a clock
-slew of 0.35 ns alone would cost about 0.08 ns. The tree builder gives each
+slew of 0.35 ns alone would cost about 0.08 ns. The budget therefore
+assumes at most 0.10 ns of slew at every SRAM clock pin (``A_CLK`` and
+``B_CLK``) and at most 10 fF on each read-data net. At that corner of the
+table the read takes 6.620 ns in place of about 6.579 ns, 0.043 ns more
+with the derate, which leaves the class above +0.13 ns. The 130 MHz flows
+stop after the clock tree when any SRAM pin is over either figure
+(``flow/sram_check.tcl``), before routing starts. The tree builder gives each
 SRAM clock pin a leaf of its own (8 of 8 in the partition's 130 MHz layout,
 R24), and ``flow/path_classes.tcl`` prints
 the clock slew at ``B_CLK``, the load on the read data and the read-data
@@ -1320,6 +1326,225 @@ skew of step 3 was not needed. At sign-off the partition reads +0.179 ns,
 set by the SRAM read, and the top +1.303 ns, set by ``s_axis_tuser`` into
 the sequencer. The partition gained 227 cells (17,964) and stays at 52.4%
 utilization.
+
+Spare cells and metal-only changes
+==================================
+
+No layout up to release 1.2 carries spare cells, so any change to a
+released layout needs new masks from the diffusion up. Release 1.3 lays
+both levels out once more as a new base of the 130 MHz grade, with spare
+cells spread where changes are likeliest, and then makes one change on
+that base's routed top with metal and via edits alone. The base has
+release 1.2's function, netlists, outline, pins and settings. Only the
+spares are new.
+
+Spare groups
+------------
+
+Spares come in groups. A group holds enough for a small change of control
+logic, and each group carries its own tie cells.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - Two-input gates and, with one input tied, inverters
+   * - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
+     - 1 each
+     - Decodes and all-ones or all-zeros detection on a 4-bit field
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR and OR-AND terms, such as adding a term to a select
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - 1 each
+     - Polarity, and a driver for a longer new wire
+   * - ``sg13g2_mux2_1``
+     - 1
+     - A select between an old and a new value, or a gated enable
+   * - ``sg13g2_xor2_1``
+     - 1
+     - A counter bit or a compare
+   * - ``sg13g2_dfrbpq_1``
+     - 2
+     - One register with its reset held and one without reset
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - The group's tie cells
+
+That is 12 spare cells and 5 tie cells, 237.7 um2 of cells in all.
+
+Every spare input is tied low, with at most eight inputs on one tie cell
+(the kit's fanout limit), so no gate input floats. The one exception is the
+reset of the flop without reset, which is tied high. Outputs are left
+unconnected. A NAND or AOI input that a change leaves unused must be moved
+to the group's tie-high, and a NOR or OAI input stays tied low.
+
+The spare flops take the core clock from the clock port's net before the
+tree is built, so the tree builder balances them with the other registers
+and a later change never has to reach into the clock tree. The flop with a
+held reset has ``RESET_B`` tied low and holds 0, and the flop without reset
+has ``D`` tied low. Neither toggles, so each costs only its clock pin's
+load. ``sg13g2_dfrbpq_1`` has no scan input, so the spare flops are outside
+the scan chains by construction, and the chains of release 1.2 are
+unchanged in order and length.
+
+The spare logic cells and the tie cells are marked so that repair neither
+removes, sizes nor buffers them, and their tie nets are held the same way.
+The flops stay free, because the tree builder stops on a register that it
+may not touch.
+
+How many and where
+------------------
+
+.. list-table:: Spare groups by unit
+   :header-rows: 1
+   :widths: 14 38 10 38
+
+   * - Level
+     - Unit (registers queried)
+     - Groups
+     - Reason
+   * - Partition
+     - Normalizers (``g_bank[b].u_normalizer``)
+     - 4
+     - One per bank: the division and rounding are the likeliest to change
+   * - Partition
+     - Overlap unit (``u_overlap``)
+     - 4
+     - Clip and weight logic, spread over the unit's width
+   * - Partition
+     - Crossbar (``u_crossbar``)
+     - 3
+     - Bank selection and drain control
+   * - Partition
+     - Bank accumulators (``g_bank[b].u_bank_acc``)
+     - 2
+     - Forwarding control, kept out of the read-data keep-outs
+   * - Partition
+     - Coordinate generator (``u_coord_gen``)
+     - 2
+     - Start and step logic
+   * - Top
+     - Register file (``u_regs``)
+     - 4
+     - Software-visible behaviour, the most likely change
+   * - Top
+     - Sequencer (``u_sequencer``)
+     - 2
+     - Framing and tile control
+   * - Top
+     - Output registers (``u_out``)
+     - 2
+     - Output framing
+   * - Top
+     - Stream input (``u_stream_in.input_data``)
+     - 1
+     - Input handling at the west edge
+
+The partition gets 15 groups, 180 spare cells and 75 tie cells. Against
+release 1.2's 17,964 placed cells that is 1.0% spares (1.4% with their
+ties). The top gets 9 groups, 108 spare cells and 45 tie cells, 3.1% of
+release 1.2's 3,498 top cells (4.4% with ties).
+
+The places are found by query from release 1.2's legal placement, so that
+each group lies among the logic that it may join. The spare stage takes
+each unit's registers by name, sorts them along the longer side of their
+spread, cuts them into as many equal slices as the unit has groups, and
+puts a group at the median register of each slice. The twelve cells and
+their ties go down in two rows there, and the legalizer then finds them
+sites, moving other cells by a few microns at most.
+
+The partition's margin at 130 MHz is the SRAM read into the read-data
+registers, which sit within 60 um of their pins. No spare may add wire or
+load there, so each SRAM's read-data pins get a keep-out that reaches 60 um
+from the pins in every direction along the channel. A group whose place
+falls inside it moves to the keep-out's edge away from the SRAM, and the
+stage stops if a spare still lies inside a keep-out after legalization.
+
+The spares count in utilization. They add 3,565 um2 to the partition (0.2
+points) and 2,139 um2 to the top, so the partition stays at 52% within the
+floorplan check's tolerance of 2 points. The cell-count tables list the
+spares and their ties on rows of their own, apart from the cells of the
+function, since they serve later changes.
+
+The base is judged at placement, class by class of path as in the Speed
+grades budget, against release 1.2's placement timed the same way, and is
+routed only if no class has lost more than 0.02 ns there.
+
+Metal-only changes
+------------------
+
+A change on a routed base goes as follows.
+
+1. The change is made in the RTL as a patch, synthesized, and proved equal
+   to the routed result afterwards, as for release 1.1.
+2. The logic that the change joins is found by query on the routed base:
+   registers by their RTL names, and the gates between them by tracing
+   their pins.
+3. For each new gate, the free spare of that kind nearest to the logic it
+   joins is taken. A spare is free while its output drives nothing.
+4. The spare's inputs are moved from their ties to the design's nets, its
+   output drives a new net, and the loads that the change moves are
+   reconnected.
+5. Each net whose pins changed loses its wires, and only those nets are
+   routed again. Every other net is held, so that the router neither
+   reroutes nor moves it. No cell is added, removed, moved or sized, and
+   the fill stays.
+6. An antenna fault on a rerouted net is mended with metal jumpers only,
+   since a diode is a base-layer change.
+7. The GDS is streamed, and the layers that differ from the base's must be
+   metal and via layers alone. These are the masks that the change would
+   cut again.
+
+Timing is not repaired after a metal-only change, because repair adds and
+sizes cells. The change must meet timing as built, so a change on a path
+with little slack needs a spare buffer or a shorter route planned in.
+
+Release 1.3's change
+--------------------
+
+Release 1.3 makes ABORT_COUNT saturate at 0xFFFF and moves ID to
+0x445A0003. In release 1.2's top netlist the count is a ripple
+incrementer: bit 0 is the XOR of the count's bit 0 with the abort event,
+and a carry chain of NAND and NOR gates takes the event up to bit 15. The
+event comes from the register ``u_sequencer.framing_error_event``. Bit 0
+of ID comes from the read-data register ``u_regs.ring_read_data[0]``,
+whose D input is a NAND4 of the other registers' select terms and is 0 at
+address 0.
+
+The change uses ten spares of the register file's four groups:
+
+- Four NAND4 gates, one on each nibble of the count, and a NOR4 on their
+  outputs, give a signal that is high while the count is 0xFFFF.
+- A MUX2 gives the counter the event while that signal is low, and its
+  tied-low A1 input while it is high. The two loads of the event that
+  belong to the counter (found by tracing each load forward to the
+  registers that it reaches) move to the MUX2's output, and the event's
+  other loads stay.
+- Two NOR4 gates decode address 0 from ``u_ring_node.core_address[6:0]``
+  (the second NOR4's fourth input stays on its tie-low).
+- An AOI21 and an inverter give the read-data register's bit 0 the OR of
+  its old input and the address-0 decode.
+
+The nets whose pins change are the 16 count bits, the event, the four
+nibble outputs, the full signal, the counter's new event, the seven
+address bits, the two decodes, the old and new read-data inputs and the
+AOI21's output (35 nets), and the tie-low nets that lose pins, at most
+13 over the four groups. ``nets_rerouted`` is therefore bounded at 48
+for this change, and the configuration of the change holds it there,
+with no cell added, removed, moved or resized.
+
+The new paths run from the count registers and the address registers
+through three or four spares into the counter and the read-data register.
+The counter's paths had over 3 ns of slack at 7.692 ns in release 1.2's
+top (class Register file, sequencer counters), and the read path is timed
+across the ring crossing by its bound of one period, so neither is near
+the margin.
 
 Planned and measured figures
 ============================
