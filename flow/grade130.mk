@@ -112,6 +112,37 @@ $(G130_TOP_OUT)/drz_top_typ.lib: $(G130_TOP_OUT)/abstract_typ.sha
 $(G130_TOP_OUT)/drz_top_fast.lib: $(G130_TOP_OUT)/abstract_fast.sha
 	$(call g130_stage,$(G130_TOP_OUT),flow/abstract.tcl,abstract_fast,$(G130_TOP_VARS) FLOW_CORNER=fast)
 
+# SRAM clock slew and read-data load, checked after the clock tree
+#
+# Routing starts only once the partition's SRAM pins are within the plan's
+# figures. sram-check-bad gives the check a tree with one SRAM's clock leaf
+# weakened and one read-data register moved away, which it must stop on.
+define sram_check
+$(1)/sram_check.sha: flow/sram_check.tcl $(1)/cts.odb $(3) FLOW_ALWAYS
+	$$(flow_stamp)
+$(1)/sram_check.ok: $(1)/sram_check.sha
+	$$(call g130_stage,$(1),flow/sram_check.tcl,sram_check,$(2) SRAM_CHECK_DB=$(1)/cts.odb SRAM_CHECK_REPORT=$(1)/sram_check.rpt)
+	@grep -h '^sram check:' $(1)/sram_check.log
+	@touch $$@
+$(1)/global_route.odb: | $(1)/sram_check.ok
+endef
+
+$(eval $(call sram_check,$(G130_BAND_OUT),$(G130_BAND_VARS),$(G130_BAND_INPUTS)))
+
+.PHONY: sram-check-bad
+
+sram-check-bad: $(G130_BAND_OUT)/cts.odb
+	@mkdir -p $(BUILD)/sram_check_bad
+	$(call g130_stage,$(BUILD)/sram_check_bad,flow/sram_check_bad.tcl,bad_input,$(G130_BAND_VARS) \
+	  FLOW_OUT=$(BUILD)/sram_check_bad SRAM_CHECK_DB=$< SRAM_CHECK_BAD_DB=$(BUILD)/sram_check_bad/cts.odb)
+	! $(G130_BAND_VARS) FLOW_OUT=$(BUILD)/sram_check_bad FLOW_DIR=flow SRAM_CHECK_DB=$(BUILD)/sram_check_bad/cts.odb \
+	  SRAM_CHECK_REPORT=$(BUILD)/sram_check_bad/sram_check.rpt \
+	  $(PNR) -exit -no_init flow/sram_check.tcl > $(BUILD)/sram_check_bad/sram_check.log 2>&1
+	grep -q '^FAIL .*B_CLK clock slew' $(BUILD)/sram_check_bad/sram_check.rpt
+	grep -q '^FAIL .*B_DOUT.0. read-data load' $(BUILD)/sram_check_bad/sram_check.rpt
+	@grep -h '^FAIL' $(BUILD)/sram_check_bad/sram_check.rpt
+	@echo "CHECK PASS: the SRAM check stopped on the weakened clock and the far register"
+
 # GDS, the partition's own first in the top's
 $(G130_BAND_OUT)/final.gds: $(G130_BAND_OUT)/final.def flow/gds_merge.py $(KIT_GDS) $(KIT_LEFS)
 	$(GDS_PYTHON) flow/gds_merge.py --def $< --lef $(KIT_LEFS) --gds $(KIT_GDS) \
