@@ -3,7 +3,8 @@
 #
 #   PATHS_LEVEL   band or top (which classes)
 #   PATHS_DB      routed database (final.odb)
-#   PATHS_SPEF    its slow-corner parasitics
+#   PATHS_SPEF    its slow-corner parasitics, or "placement" for a placed
+#                 database with ideal clocks and estimated wires
 #   PATHS_SDC     the constraints to time it with
 #   PATHS_BLOCK   the partition's slow timing model (top only)
 #
@@ -21,13 +22,21 @@ if {$level eq "top"} {
   read_liberty -corner slow $::env(PATHS_BLOCK)
 }
 read_db $::env(PATHS_DB)
-read_spef $::env(PATHS_SPEF)
+set placed [expr {$::env(PATHS_SPEF) eq "placement"}]
+if {!$placed} {
+  read_spef $::env(PATHS_SPEF)
+}
+
 # The port budgets count from the registers' mean clock arrival, which the
 # SDC reads from the built tree.
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$placed}]
 read_sdc $::env(PATHS_SDC)
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
+if {$placed} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+}
 
 proc sram_pins {args} {
   set srams [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *]

@@ -1,0 +1,82 @@
+{
+  "top": "drz_band",
+  "files": [
+    "rtl/drz_pkg.sv",
+    "rtl/drz_reset_sync.sv",
+    "rtl/drz_booth_mul.sv",
+    "rtl/drz_coord_gen.sv",
+    "rtl/drz_overlap.sv",
+    "rtl/drz_crossbar.sv",
+    "rtl/drz_bank_acc.sv",
+    "rtl/drz_normalizer.sv",
+    "rtl/ihp/drz_clock_gate.sv",
+    "rtl/ihp/drz_sram_512x32.sv",
+    "rtl/drz_band.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.692,
+      "target_ns": 7.692
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "drz_tb",
+    "files": [
+      "rtl/drz_sync.sv",
+      "rtl/drz_stream_in.sv",
+      "rtl/drz_sequencer.sv",
+      "rtl/drz_ring_node.sv",
+      "build/eco/src/rtl/drz_regs.sv",
+      "rtl/drz_out.sv",
+      "rtl/drz_top.sv",
+      "build/eco/src/tb/drz_model.sv",
+      "build/eco/src/tb/drz_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_band0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=stalls +seed=7",
+      "+test=stalls +seed=12",
+      "+test=forwarding +seed=3",
+      "+test=edges +seed=4",
+      "+test=framing +seed=5",
+      "+test=ring +seed=6",
+      "+test=resets +seed=8",
+      "+test=reset_pulses +seed=9",
+      "+test=reset_pulses +seed=10",
+      "+test=aborts +seed=13"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco/src/tb/drz_model.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/release_1_3.mk",
+    "sdc": [
+      "constraints/drz_band_130_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Approximate signed multipliers for multiply-accumulate circuits"
+    ]
+  }
+}
