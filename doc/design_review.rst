@@ -266,6 +266,92 @@ follows the fixed plan.
        plan and settings say so.
      - R24: the partition's slack at the flow's final stage, by class and at
        sign-off, side by side.
+   * - DR-25
+     - Release 1.3, spare use. The plan moved every unused NAND or AOI input
+       to the tie-high. An AOI21 used as a NAND2 on A1 and A2 then has B1
+       high and gives 0 for every input, and an OAI21 used as a NOR2 with B1
+       left low gives 1 for every input.
+     - Moderate
+     - The plan gives the rule by term: an input of an AND term goes high,
+       an input of an OR term stays low. Release 1.3's change uses all
+       inputs of its AOI21.
+     - Equivalence of the ECO'd top with the 1.3 RTL (eq-1-3).
+   * - DR-26
+     - Release 1.3, scan. The spare flops were ``sg13g2_dfrbpq_1``, without
+       a scan input. A change that used one could never stitch it into a
+       chain in metal, and the floorplan and scan check counted only flops
+       with a scan input, so the lost coverage would have passed unseen.
+     - Moderate
+     - The spare flops are ``sg13g2_sdfrbpq_1`` with ``SCE`` and ``SCD``
+       tied low. The check now fails on any register without a scan input
+       and on a spare flop that drives logic or is scan-enabled off the
+       chains. It failed on the first base, whose 30 spare flops had no
+       scan input.
+     - Floorplan and scan targets of both base levels and of the ECO'd top.
+   * - DR-27
+     - Release 1.3, SRAM figures. A read-data register 60 um from its pin
+       carries 2.6 + 60 x 0.173 = 13.0 fF, over the 10 fF that the SRAM
+       check allows, although placement allows 60 um.
+     - Minor
+     - The plan says that 10 fF allows about 43 um, and the check holds the
+       load, not the distance. The registers sit within 28.4 um of their
+       pins.
+     - SRAM check after the partition's tree (1.2 and 1.3), floorplan
+       check of the base's partition.
+   * - DR-28
+     - Release 1.3, timing of the change. The plan quoted the counter's
+       slack from release 1.2's top (+3.031 ns), not from the base on which
+       the change is made.
+     - Minor
+     - The plan quotes the base's figure and the change's estimated cost of
+       about 1 ns.
+     - The ECO stage's timing of the changed paths, and the sign-off of the
+       ECO'd top.
+   * - DR-29
+     - Release 1.3, SRAM clock. The plan said that each SRAM clock pin gets
+       a leaf of its own. In the first base each SRAM's two clock pins
+       shared one leaf and the slew rose from 0.040 to 0.075 ns.
+     - Minor
+     - Nothing holds the leaves, so the plan says so, and the SRAM check
+       reads the slew itself. In the base of record each pin has a leaf of
+       its own again (0.054 ns at ``B_CLK``).
+     - SRAM check after the base's tree, and ``flow/path_classes.tcl``.
+   * - DR-30
+     - Release 1.3, legalization. The plan said that legalizing the spares
+       moves other cells by a few microns, but the first base moved cells by
+       up to 11.4 um in the partition and 19.1 um at the top, and nothing
+       bounded it.
+     - Minor
+     - The spare stage stops if a released cell moves more than 30 um or an
+       SRAM read-data register moves at all. The base of record moved
+       cells by 11.94 and 12.42 um at most and no read-data register.
+     - The spare stage of both levels.
+   * - DR-31
+     - Release 1.3, keep-outs. The spare stage tested two corners of each
+       cell against the keep-outs, so a cell across a keep-out's other
+       corners passed, and a group moved out of a keep-out could land on
+       the SRAM's side.
+     - Minor
+     - The stage tests the whole cell against each keep-out and moves a
+       group past the edge away from the SRAM. No group needed to move.
+     - The spare stage of the partition.
+   * - DR-32
+     - Release 1.3, ring clock. Every spare flop is on ``clk``, so a change
+       in the ring node that needs a register must move a spare flop's clock
+       onto a ``clk_ring`` leaf, an edit of that tree, which the plan said a
+       change never needs.
+     - Minor
+     - The plan states the limit. No ring-node change is planned.
+     - None: stated as a limit of the spare plan.
+   * - DR-33
+     - Release 1.3, spare reserve. With four groups, release 1.3's change
+       used every NAND4 of the register file. A second saturating counter
+       would find three NAND4 gates 170 to 340 um away and the fourth about
+       3 mm away, about 533 fF on a cell whose limit is 0.3 pF.
+     - Minor
+     - The register file has a fifth group, and the plan says what it keeps
+       after the change.
+     - The spare table of the hand-off (handoff-1-3-spares).
 
 Several budgets and cases were recomputed without finding a fault: the SRAM
 read at the slow corner with each read-data register within about 100 um of
@@ -295,3 +381,14 @@ point, the 130 MHz constraint files line by line against the released ones,
 the outline from an unchanged netlist, utilization, IR drop scaled to the
 new frequency (an estimate), the port skew bound, hold and the scan links,
 and the top's classes all held.
+
+Release 1.3 (DR-25 to DR-33) was reviewed against the specification, the
+spare plan and the change's plan, with the base's first layout at hand.
+The group's area and count, the utilization with spares, the tie fanout
+(8, 8, 8 and 4 inputs on the tie-low cells of the first group mix), the
+spare flops' clock and reset, the change's logic (exactly two loads of the
+abort event in the counter, and ID bit 0's old input at 0 at address 0
+over 3,000 random register states), the bound of 48 rerouted nets (45 by
+the base's tie order) and the SRAM figures against the kit's tables all
+held. Hold on the count registers' scan links and the timing of the changed
+paths were left to the layout.

@@ -1275,11 +1275,16 @@ slew of 0.35 ns alone would cost about 0.08 ns. The budget therefore
 assumes at most 0.10 ns of slew at every SRAM clock pin (``A_CLK`` and
 ``B_CLK``) and at most 10 fF on each read-data net. At that corner of the
 table the read takes 6.620 ns in place of about 6.579 ns, 0.043 ns more
-with the derate, which leaves the class above +0.13 ns. The 130 MHz flows
+with the derate, which leaves the class above +0.13 ns. With the
+register's 2.6 fF of input and about 0.17 fF per um of wire, 10 fF allows
+about 43 um from pin to register, within the 60 um that placement allows. The 130 MHz flows
 stop after the clock tree when any SRAM pin is over either figure
-(``flow/sram_check.tcl``), before routing starts. The tree builder gives each
-SRAM clock pin a leaf of its own (8 of 8 in the partition's 130 MHz layout,
-R24), and ``flow/path_classes.tcl`` prints
+(``flow/sram_check.tcl``), before routing starts. The tree builder puts each
+SRAM clock pin on a leaf of its own, shared with flops but not with the
+SRAM's other clock pin (8 of 8 in the partition's 130 MHz layout, R24, and
+in release 1.3's base). That is not held by any setting, and the base's
+slew at ``B_CLK`` is 0.054 ns against 0.040 ns in R24, so the check below
+reads the slew itself. ``flow/path_classes.tcl`` prints
 the clock slew at ``B_CLK``, the load on the read data and the read-data
 register's clock arrival against its SRAM's beside the class's slack.
 
@@ -1369,29 +1374,40 @@ logic, and each group carries its own tie cells.
    * - ``sg13g2_xor2_1``
      - 1
      - A counter bit or a compare
-   * - ``sg13g2_dfrbpq_1``
+   * - ``sg13g2_sdfrbpq_1``
      - 2
      - One register with its reset held and one without reset
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
      - 4 and 1
      - The group's tie cells
 
-That is 12 spare cells and 5 tie cells, 237.7 um2 of cells in all.
+That is 12 spare cells and 5 tie cells, 266.7 um2 of cells in all.
 
-Every spare input is tied low, with at most eight inputs on one tie cell
+Every spare input is tied low, 32 inputs on four tie cells of eight each
 (the kit's fanout limit), so no gate input floats. The one exception is the
 reset of the flop without reset, which is tied high. Outputs are left
-unconnected. A NAND or AOI input that a change leaves unused must be moved
-to the group's tie-high, and a NOR or OAI input stays tied low.
+unconnected. An input that a change leaves unused is set by the term it
+sits in: an input of an AND term goes to the group's tie-high (a NAND
+input, A1 or A2 of an AOI21, B1 of an OAI21), and an input of an OR term
+stays tied low (a NOR input, B1 of an AOI21, A1 or A2 of an OAI21, an XOR
+input). An AOI21 used as a NAND2 with B1 on the tie-high would give a
+constant 0.
 
 The spare flops take the core clock from the clock port's net before the
 tree is built, so the tree builder balances them with the other registers
-and a later change never has to reach into the clock tree. The flop with a
-held reset has ``RESET_B`` tied low and holds 0, and the flop without reset
-has ``D`` tied low. Neither toggles, so each costs only its clock pin's
-load. ``sg13g2_dfrbpq_1`` has no scan input, so the spare flops are outside
-the scan chains by construction, and the chains of release 1.2 are
-unchanged in order and length.
+and a change in the core clock's domain never has to reach into the clock
+tree. The flop with a held reset has ``RESET_B`` tied low and holds 0, and
+the flop without reset has ``D`` tied low. Neither toggles, so each costs
+only its clock pin's load. They are scan flops with ``SCE`` and ``SCD``
+tied low, outside the chains, so release 1.2's chains keep their order
+and length. A change that uses a spare flop must stitch it into the
+nearest chain in metal (``SCD`` from one flop's output, its output to the
+next flop's ``SCD``, ``SCE`` onto the scan enable), and the floorplan and
+scan check fails on a spare flop that drives logic or has its scan enable
+untied while it is off the chains, and on any register without a scan
+input. No spare flop is on ``clk_ring``, so a change in the ring node that
+needs a register has to move a spare flop's clock onto a ``clk_ring``
+leaf, which is an edit of that clock's tree.
 
 The spare logic cells and the tie cells are marked so that repair neither
 removes, sizes nor buffers them, and their tie nets are held the same way.
@@ -1431,7 +1447,7 @@ How many and where
      - Start and step logic
    * - Top
      - Register file (``u_regs``)
-     - 4
+     - 5
      - Software-visible behaviour, the most likely change
    * - Top
      - Sequencer (``u_sequencer``)
@@ -1448,8 +1464,11 @@ How many and where
 
 The partition gets 15 groups, 180 spare cells and 75 tie cells. Against
 release 1.2's 17,964 placed cells that is 1.0% spares (1.4% with their
-ties). The top gets 9 groups, 108 spare cells and 45 tie cells, 3.1% of
-release 1.2's 3,498 top cells (4.4% with ties).
+ties). The top gets 10 groups, 120 spare cells and 50 tie cells, 3.4% of
+release 1.2's 3,498 top cells (4.9% with ties). The register file's fifth
+group is there because release 1.3's change takes four of its NAND4
+gates, and a second counter change of the same kind would need four more
+within reach.
 
 The places are found by query from release 1.2's legal placement, so that
 each group lies among the logic that it may join. The spare stage takes
@@ -1457,17 +1476,19 @@ each unit's registers by name, sorts them along the longer side of their
 spread, cuts them into as many equal slices as the unit has groups, and
 puts a group at the median register of each slice. The twelve cells and
 their ties go down in two rows there, and the legalizer then finds them
-sites, moving other cells by a few microns at most.
+sites. A released cell may move by at most 30 um, and an SRAM read-data
+register not at all, or the stage stops.
 
 The partition's margin at 130 MHz is the SRAM read into the read-data
-registers, which sit within 60 um of their pins. No spare may add wire or
-load there, so each SRAM's read-data pins get a keep-out that reaches 60 um
-from the pins in every direction along the channel. A group whose place
-falls inside it moves to the keep-out's edge away from the SRAM, and the
-stage stops if a spare still lies inside a keep-out after legalization.
+registers, which placement keeps within 60 um of their pins (28.4 um at
+most in release 1.2). No spare may add wire or load there, so each SRAM's
+read-data pins get a keep-out that reaches 60 um from the pins in every
+direction along the channel. A group whose place falls inside it moves
+past the keep-out's edge away from the SRAM, and the stage stops if any
+part of a spare still lies inside a keep-out after legalization.
 
-The spares count in utilization. They add 3,565 um2 to the partition (0.2
-points) and 2,139 um2 to the top, so the partition stays at 52% within the
+The spares count in utilization. They add 4,001 um2 to the partition (0.2
+points) and 2,667 um2 to the top, so the partition stays at 52% within the
 floorplan check's tolerance of 2 points. The cell-count tables list the
 spares and their ties on rows of their own, apart from the cells of the
 function, since they serve later changes.
@@ -1517,7 +1538,7 @@ of ID comes from the read-data register ``u_regs.ring_read_data[0]``,
 whose D input is a NAND4 of the other registers' select terms and is 0 at
 address 0.
 
-The change uses ten spares of the register file's four groups:
+The change uses ten spares of the register file's five groups:
 
 - Four NAND4 gates, one on each nibble of the count, and a NOR4 on their
   outputs, give a signal that is high while the count is 0xFFFF.
@@ -1535,16 +1556,19 @@ The nets whose pins change are the 16 count bits, the event, the four
 nibble outputs, the full signal, the counter's new event, the seven
 address bits, the two decodes, the old and new read-data inputs and the
 AOI21's output (35 nets), and the tie-low nets that lose pins, at most
-13 over the four groups. ``nets_rerouted`` is therefore bounded at 48
+13 over the groups used. ``nets_rerouted`` is therefore bounded at 48
 for this change, and the configuration of the change holds it there,
-with no cell added, removed, moved or resized.
+with no cell added, removed, moved or resized. After the change the
+register file keeps one NAND4, two NOR4 and one AOI21 of its five
+groups, and every other spare kind five times over.
 
 The new paths run from the count registers and the address registers
 through three or four spares into the counter and the read-data register.
-The counter's paths had over 3 ns of slack at 7.692 ns in release 1.2's
-top (class Register file, sequencer counters), and the read path is timed
-across the ring crossing by its bound of one period, so neither is near
-the margin.
+The counter's worst path, from the abort event to ``abort_count[15]``,
+has about 3 ns of slack at 7.692 ns on the base's top (+2.975 ns by
+``flow/path_classes.tcl``, class register file), and the NAND4, NOR4 and
+MUX2 with their wires add about 1 ns to it. The read path is timed across
+the ring crossing by its bound of one period. Neither is near the margin.
 
 Planned and measured figures
 ============================

@@ -651,10 +651,38 @@ class Checker:
                 ", " + error if error else ""))
         scan_flops = [name for name in self.design.components
                       if self.lef.cls.get(self.design.components[name]["master"]) == "CORE" and self.is_scan_flop(name)]
-        off_chain = [name for name in scan_flops if name not in on_chain]
+        spares = [name for name in scan_flops if name.startswith("spare_")]
+        off_chain = [name for name in scan_flops if name not in on_chain and name not in spares]
         self.result("scan coverage", not off_chain and scan_flops,
-                    "%d scan flops, %d on no chain %s" % (len(scan_flops), len(off_chain), off_chain[:3]))
+                    "%d scan flops, %d on no chain %s" % (len(scan_flops) - len(spares), len(off_chain), off_chain[:3]))
+
+        # Every other register must be a scan flop
+        plain = [name for name, component in self.design.components.items()
+                 if self.lef.cls.get(component["master"]) == "CORE" and not self.is_scan_flop(name)
+                 and {"CLK", "Q"} <= set(self.lef.direction.get(component["master"], {}))]
+        self.result("registers", not plain, "%d registers without a scan input %s" % (len(plain), plain[:3]))
+
+        # Spare flops stay off the chains only while unused: Q drives
+        # nothing and the scan enable is tied low. A used spare must be
+        # stitched into a chain.
+        if spares:
+            faults = [name for name in spares
+                      if name not in on_chain and (self.loaded(name, "Q") or not self.tied_low(name, "SCE"))]
+            self.result("spare flops", not faults, "%d spare flops, %d on a chain, %d used or enabled off the chains %s" % (
+                len(spares), len([name for name in spares if name in on_chain]), len(faults), faults[:3]))
         return domains_used
+
+    def loaded(self, inst, pin):
+        net = self.design.members_of_pin.get((inst, pin))
+        return net is not None and len(self.design.nets[net]) > 1
+
+    def tied_low(self, inst, pin):
+        net = self.design.members_of_pin.get((inst, pin))
+        if net is None:
+            return False
+        drivers = [member for member in self.design.nets[net]
+                   if member[0] != "PIN" and self.design.components.get(member[0], {}).get("master") == "sg13g2_tielo"]
+        return len(drivers) == 1
 
     def check_partition_chains(self):
         partitions = self.settings["partitions"]

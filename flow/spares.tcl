@@ -44,9 +44,9 @@ foreach sram [insts_of_master $sram_master] {
   set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set reach [dbu $spare_sram_keepout]
   if {$pin_y < $middle_y} {
-    lappend keepouts [list [expr {$x0 - $reach}] [expr {$pin_y - $reach}] [expr {$x1 + $reach}] $pin_y]
+    lappend keepouts [list [expr {$x0 - $reach}] [expr {$pin_y - $reach}] [expr {$x1 + $reach}] $pin_y below]
   } else {
-    lappend keepouts [list [expr {$x0 - $reach}] $pin_y [expr {$x1 + $reach}] [expr {$pin_y + $reach}]]
+    lappend keepouts [list [expr {$x0 - $reach}] $pin_y [expr {$x1 + $reach}] [expr {$pin_y + $reach}] above]
   }
 }
 if {[llength $keepouts] != $spare_keepouts} {
@@ -55,9 +55,13 @@ if {[llength $keepouts] != $spare_keepouts} {
 puts "spares: [llength $keepouts] read-data keep-outs"
 
 proc in_keepout {x y} {
+  return [overlaps_keepout $x $y $x $y]
+}
+
+proc overlaps_keepout {x0 y0 x1 y1} {
   foreach box $::keepouts {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+    lassign $box keep_x0 keep_y0 keep_x1 keep_y1
+    if {$x1 >= $keep_x0 && $x0 <= $keep_x1 && $y1 >= $keep_y0 && $y0 <= $keep_y1} {
       return $box
     }
   }
@@ -69,12 +73,13 @@ proc in_keepout {x y} {
 # Each unit's registers are sorted along the longer side of their spread and
 # cut into as many equal slices as the unit has groups. A group goes to the
 # median of its slice, which lies among the unit's own logic. A place in a
-# keep-out moves to the keep-out's far edge from the SRAM.
+# keep-out moves past the keep-out's edge away from the SRAM.
 proc median {values} {
   set sorted [lsort -integer $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+set row_height [[master sg13g2_inv_2] getHeight]
 set places {}
 foreach {unit pattern groups} $spare_units {
   set flops {}
@@ -99,9 +104,8 @@ foreach {unit pattern groups} $spare_units {
     set y [median [lmap f $slice {lindex $f 1}]]
     set box [in_keepout $x $y]
     if {$box ne ""} {
-      lassign $box x0 y0 x1 y1
-      set sram_side_low [expr {[in_keepout $x [expr {$y0 - 1}]] eq "" && $y - $y0 < $y1 - $y}]
-      set y [expr {$sram_side_low ? $y0 - [dbu 8] : $y1 + [dbu 8]}]
+      lassign $box x0 y0 x1 y1 side
+      set y [expr {$side eq "below" ? $y0 - [dbu 8] - 2 * $row_height : $y1 + [dbu 8]}]
       puts "spares: $unit group $group moved out of a read-data keep-out"
     }
     lappend places [list $unit $group $x $y]
@@ -117,7 +121,6 @@ foreach {unit pattern groups} $spare_units {
 set clock_net [[[block] findBTerm clk] getNet]
 set lo_master [master sg13g2_tielo]
 set hi_master [master sg13g2_tiehi]
-set row_height [[master sg13g2_inv_2] getHeight]
 set spares {}
 
 foreach place $places {
@@ -201,8 +204,52 @@ global_connect
 puts "spares: [llength $places] groups, [llength $spares] cells"
 
 # Legal placement
+#
+# Released cells may move aside by a bounded distance, and the SRAM
+# read-data registers may not move at all.
+set read_registers {}
+foreach sram [insts_of_master $sram_master] {
+  foreach iterm [$sram getITerms] {
+    if {[string match "B_DOUT*" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+          dict set read_registers [[$load getInst] getName] 1
+        }
+      }
+    }
+  }
+}
+set released_places [dict create]
+foreach inst [[block] getInsts] {
+  if {![string match "spare_*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    dict set released_places [$inst getName] [$inst getLocation]
+  }
+}
+
 detailed_placement
 check_placement -verbose
+
+set farthest 0
+set farthest_name ""
+set moved_registers 0
+dict for {name place} $released_places {
+  lassign $place old_x old_y
+  lassign [[[block] findInst $name] getLocation] x y
+  set moved [expr {abs($x - $old_x) + abs($y - $old_y)}]
+  if {$moved > $farthest} {
+    set farthest $moved
+    set farthest_name $name
+  }
+  if {$moved > 0 && [dict exists $read_registers $name]} {
+    incr moved_registers
+    puts "spares: read-data register $name moved"
+  }
+}
+puts [format "spares: released cells moved %.2f um at most (%s), %d read-data registers moved" \
+  [microns $farthest] $farthest_name $moved_registers]
+if {[microns $farthest] > $spare_max_displacement || $moved_registers} {
+  error "spares: legalization moved released cells too far"
+}
 
 # Spare cells by unit and kind, and none left in a keep-out
 set report [open $out_dir/spares.rpt w]
@@ -210,18 +257,16 @@ set misplaced 0
 foreach inst $spares {
   lassign [$inst getLocation] x y
   set box [$inst getBBox]
-  foreach corner [list [list [$box xMin] [$box yMin]] [list [$box xMax] [$box yMax]]] {
-    if {[in_keepout {*}$corner] ne ""} {
-      incr misplaced
-      puts "spares: [$inst getName] lies in a read-data keep-out"
-    }
+  if {[overlaps_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne ""} {
+    incr misplaced
+    puts "spares: [$inst getName] lies in a read-data keep-out"
   }
   puts $report [format "%-32s %-16s %10.2f %10.2f" [$inst getName] [[$inst getMaster] getName] \
     [microns $x] [microns $y]]
 }
 close $report
 if {$misplaced} {
-  error "spares: $misplaced spare cell corners in read-data keep-outs"
+  error "spares: $misplaced spare cells in read-data keep-outs"
 }
 
 # Placement timing with the spares in place

@@ -6,10 +6,10 @@ source flow/grade130/drz_top/settings.tcl
 #
 # The register file, the sequencer and the output stage are where
 # software-visible changes land, and the register file takes the most:
-# 108 spare cells, about 3% of the top's own.
+# 120 spare cells, about 3.4% of the top's own.
 source flow/release_1_3/spare_group.tcl
 set spare_units {
-  regs u_regs.* 4
+  regs u_regs.* 5
   sequencer u_sequencer.* 2
   out u_out.* 2
   stream_in u_stream_in.input_data* 1
