@@ -47,8 +47,9 @@ def main():
         if name == "sram_read_conditions":
             continue
         print("%-16s %9.3f %9.3f %+8.3f" % (name, before[name], after[name], after[name] - before[name]))
-    print("SRAM read, %s: %s" % (args.labels[0], before["sram_read_conditions"]))
-    print("SRAM read, %s: %s" % (args.labels[1], after["sram_read_conditions"]))
+    if "sram_read_conditions" in before:
+        print("SRAM read, %s: %s" % (args.labels[0], before["sram_read_conditions"]))
+        print("SRAM read, %s: %s" % (args.labels[1], after["sram_read_conditions"]))
 
 
 if __name__ == "__main__":

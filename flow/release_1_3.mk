@@ -228,3 +228,82 @@ $(R13_ECO_OUT)/final.png: $(R13_ECO_OUT)/final.def $(R13_BAND_OUT)/drz_band.lef 
 eco-1-3-layout: $(R13_ECO_OUT)/final.def $(R13_ECO_OUT)/final.gds $(R13_ECO_OUT)/final.v $(R13_ECO_OUT)/final.png
 eco-1-3-views: $(R13_ECO_VIEWS)
 eco-1-3: src-1-3 $(R13)/synth/drz_top.v eco-1-3-layout eco-1-3-views
+
+# Sign-off of the base's two levels and of the change, and the function
+# checks that CI runs
+.PHONY: signoff-band-1-3 signoff-top-1-3 signoff-eco-1-3 function-1-3
+
+signoff-band-1-3: band-1-3-final band-1-3-views eco-src
+	$(SIGNOFF) run signoff/drz_band_1_3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_band_1_3
+
+signoff-top-1-3: top-1-3-final band-1-3-final band-1-3-views eco-src
+	$(SIGNOFF) run signoff/drz_top_1_3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_top_1_3
+
+signoff-eco-1-3: eco-1-3 band-1-3-final band-1-3-views
+	$(SIGNOFF) run signoff/drz_top_1_3_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_top_1_3_eco
+
+# The patched copies must exist: CI makes them once, ahead of the runs that
+# read them side by side.
+function-1-3:
+	@[ -f $(ECO_SRC)/patched ] || { echo "no patched copy in $(ECO_SRC): make eco-src first"; exit 1; }
+	@[ -f $(R13_SRC)/patched ] || { echo "no patched copy in $(R13_SRC): make src-1-3 first"; exit 1; }
+	$(SIGNOFF) run signoff/drz_band_1_3.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-band-1-3
+	$(SIGNOFF) run signoff/drz_top_1_3.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function-top-1-3
+	$(SIGNOFF) run signoff/drz_top_1_3_eco.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function-eco-1-3
+
+# The project's own checks on release 1.3 (the base's partition and the
+# ECO'd top), each the release's check run on the 1.3 files, into folders of
+# their own. The -1-3-base checks run the top's own checks on the base's top.
+R13_SIGNOFF_BAND = $(BUILD)/signoff/drz_band_1_3
+R13_SIGNOFF_TOP = $(BUILD)/signoff/drz_top_1_3
+R13_SIGNOFF_ECO = $(BUILD)/signoff/drz_top_1_3_eco
+R13_CHECK_VARS = LAYOUT_CHECKS_DIR=$(BUILD)/layout_checks_1_3 CHECKS_DIR=$(BUILD)/checks_1_3 \
+  CHECKS_RTL=$(R13_SRC)/rtl \
+  SCAN_BAND_DATABASE=$(R13_BAND_OUT)/final.odb SCAN_TOP_DATABASE=$(R13_ECO_OUT)/final.odb \
+  FLAT_BAND_DIR=$(R13_SIGNOFF_BAND) FLAT_TOP_DIR=$(R13_SIGNOFF_ECO) \
+  FLAT_SDC_func=constraints/drz_top_130_func.sdc FLAT_SDC_shift=constraints/drz_top_130_shift.sdc \
+  SIGNOFF_BAND_OUT=$(R13_SIGNOFF_BAND) SIGNOFF_TOP_OUT=$(R13_SIGNOFF_ECO) \
+  TM2_GDS=$(R13_ECO_OUT)/final.gds GRID_BAND_LEF=$(R13_BAND_OUT)/drz_band.lef
+R13_BASE_CHECK_VARS = LAYOUT_CHECKS_DIR=$(BUILD)/layout_checks_1_3_base CHECKS_DIR=$(BUILD)/checks_1_3_base \
+  CHECKS_RTL=$(ECO_SRC)/rtl \
+  SCAN_BAND_DATABASE=$(R13_BAND_OUT)/final.odb SCAN_TOP_DATABASE=$(R13_TOP_OUT)/final.odb \
+  FLAT_BAND_DIR=$(R13_SIGNOFF_BAND) FLAT_TOP_DIR=$(R13_SIGNOFF_TOP) \
+  FLAT_SDC_func=constraints/drz_top_130_func.sdc FLAT_SDC_shift=constraints/drz_top_130_shift.sdc \
+  SIGNOFF_BAND_OUT=$(R13_SIGNOFF_BAND) SIGNOFF_TOP_OUT=$(R13_SIGNOFF_TOP) \
+  TM2_GDS=$(R13_TOP_OUT)/final.gds GRID_BAND_LEF=$(R13_BAND_OUT)/drz_band.lef
+R13_CHECKS = $(G130_CHECKS)
+R13_BASE_CHECKS = check-scan-top check-flat check-port-skew check-tm2 check-ir-sum check-em-top
+
+.PHONY: $(addsuffix -1-3,$(R13_CHECKS)) $(addsuffix -1-3-base,$(R13_BASE_CHECKS))
+
+$(addsuffix -1-3,$(R13_CHECKS)): %-1-3: src-1-3
+	$(MAKE) --no-print-directory $* $(R13_CHECK_VARS)
+
+$(addsuffix -1-3-base,$(R13_BASE_CHECKS)): %-1-3-base: eco-src
+	$(MAKE) --no-print-directory $* $(R13_BASE_CHECK_VARS)
+
+# Pictures of release 1.3 for the README: the partition, the ECO'd top and
+# a close-up of the register file's spare groups after the change
+.PHONY: doc-pictures-1-3
+
+doc-pictures-1-3: $(R13_BAND_OUT)/final.def $(R13_ECO_OUT)/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R13_BAND_OUT)/final.def PICTURE_FILE=doc/images/drz_band_1_3.png \
+	  PICTURE_WIDTH=800 PICTURE_POWER=false \
+	  $(OPENROAD) -exit -no_init flow/final_picture.tcl > $(R13_BAND_OUT)/doc_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R13_ECO_OUT)/final.def PICTURE_FILE=doc/images/drz_top_1_3.png \
+	  PICTURE_WIDTH=600 PICTURE_POWER=false PICTURE_BLOCK_LEF=$(R13_BAND_OUT)/drz_band.lef \
+	  $(OPENROAD) -exit -no_init flow/final_picture.tcl > $(R13_ECO_OUT)/doc_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R13_ECO_OUT)/final.def PICTURE_FILE=doc/images/drz_top_1_3_spares.png \
+	  PICTURE_WIDTH=480 PICTURE_BLOCK_LEF=$(R13_BAND_OUT)/drz_band.lef PICTURE_PREFIX=spare_regs_ \
+	  $(OPENROAD) -exit -no_init flow/eco/picture.tcl > $(R13_ECO_OUT)/spare_picture.log 2>&1 \
+	  || { tail -20 $(R13_ECO_OUT)/spare_picture.log; exit 1; }
+
+# Worst path of each class on the routed base, beside release 1.2's layout
+.PHONY: paths-1-3-compare
+
+paths-1-3-compare: band-1-3-paths top-1-3-paths band-130-paths top-130-paths
+	$(PYTHON) flow/compare_path_classes.py --before $(G130_BAND_OUT)/path_classes.log \
+	  --after $(R13_BAND_OUT)/path_classes.log --labels 1.2 1.3
+	$(PYTHON) flow/compare_path_classes.py --before $(G130_TOP_OUT)/path_classes.log \
+	  --after $(R13_TOP_OUT)/path_classes.log --labels 1.2 1.3
