@@ -307,3 +307,18 @@ paths-1-3-compare: band-1-3-paths top-1-3-paths band-130-paths top-130-paths
 	  --after $(R13_BAND_OUT)/path_classes.log --labels 1.2 1.3
 	$(PYTHON) flow/compare_path_classes.py --before $(G130_TOP_OUT)/path_classes.log \
 	  --after $(R13_TOP_OUT)/path_classes.log --labels 1.2 1.3
+
+# Release 1.3's register file: the unit benches of the 1.3 copy, and the
+# proof that ABORT_COUNT holds at 0xFFFF and still counts below it. The bad
+# case gives the proof release 1.1's register file, which wraps, and passes
+# only when the proof fails on it with a counterexample.
+.PHONY: regs-1-3-unit regs-1-3-proof regs-1-3-proof-bad
+
+regs-1-3-unit: src-1-3
+	BUILD_DIR=$(abspath $(R13))/unit/top bash $(R13_SRC)/tests/unit/top/run.sh
+
+regs-1-3-proof: src-1-3
+	BUILD_DIR=$(abspath $(R13))/proof bash tests/regs_1_3/run.sh $(R13_SRC)/rtl
+
+regs-1-3-proof-bad: eco-src
+	BUILD_DIR=$(abspath $(R13))/proof_bad bash tests/regs_1_3/run.sh --expect-fail $(ECO_SRC)/rtl
