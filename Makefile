@@ -22,6 +22,7 @@ include flow/eco.mk
 include flow/grade130.mk
 include flow/handoff_130.mk
 include flow/release_1_3.mk
+include flow/handoff_1_3.mk
 include tools/eco.mk
 include tools/regress.mk
 
