@@ -1559,8 +1559,9 @@ AOI21's output (35 nets), and the tie-low nets that lose pins, at most
 13 over the groups used. ``nets_rerouted`` is therefore bounded at 48
 for this change, and the configuration of the change holds it there,
 with no cell added, removed, moved or resized. After the change the
-register file keeps one NAND4, two NOR4 and one AOI21 of its five
-groups, and every other spare kind five times over.
+register file keeps one NAND4, two NOR4 and four each of the AOI21,
+MUX2 and inverter of its five groups, and every other spare kind five
+times over.
 
 The new paths run from the count registers and the address registers
 through three or four spares into the counter and the read-data register.
