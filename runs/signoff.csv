@@ -27,6 +27,20 @@ drz_band_130,setup_slack_ns,0.178824
 drz_band_130,synth_cells,14499
 drz_band_130,timed_endpoints,10103
 drz_band_130,wire_length_um,717607
+drz_band_1_3,bench_tile_cycles,10416
+drz_band_1_3,cell_area_um2,301842
+drz_band_1_3,core_area_um2,1.72016e+06
+drz_band_1_3,die_area_um2,1.74436e+06
+drz_band_1_3,excepted_endpoints,278
+drz_band_1_3,exceptions,6
+drz_band_1_3,hold_slack_ns,0.070804
+drz_band_1_3,max_delays_ns,47.692
+drz_band_1_3,period_ns,7.692
+drz_band_1_3,power_mw,39.1976
+drz_band_1_3,setup_slack_ns,0.158519
+drz_band_1_3,synth_cells,14499
+drz_band_1_3,timed_endpoints,10103
+drz_band_1_3,wire_length_um,721302
 drz_top,bench_tile_cycles,10416
 drz_top,cell_area_um2,76812.6
 drz_top,core_area_um2,1.1173e+07
@@ -55,6 +69,34 @@ drz_top_130,setup_slack_ns,1.30327
 drz_top_130,synth_cells,1538
 drz_top_130,timed_endpoints,5323
 drz_top_130,wire_length_um,660897
+drz_top_1_3,bench_tile_cycles,10416
+drz_top_1_3,cell_area_um2,77787
+drz_top_1_3,core_area_um2,1.1173e+07
+drz_top_1_3,die_area_um2,1.13134e+07
+drz_top_1_3,excepted_endpoints,1420
+drz_top_1_3,exceptions,10
+drz_top_1_3,hold_slack_ns,0.077902
+drz_top_1_3,max_delays_ns,47.692
+drz_top_1_3,period_ns,7.692
+drz_top_1_3,power_mw,161.557
+drz_top_1_3,setup_slack_ns,1.22663
+drz_top_1_3,synth_cells,1538
+drz_top_1_3,timed_endpoints,5323
+drz_top_1_3,wire_length_um,660536
+drz_top_1_3_eco,bench_tile_cycles,10416
+drz_top_1_3_eco,cell_area_um2,77787
+drz_top_1_3_eco,core_area_um2,1.1173e+07
+drz_top_1_3_eco,die_area_um2,1.13134e+07
+drz_top_1_3_eco,excepted_endpoints,1420
+drz_top_1_3_eco,exceptions,10
+drz_top_1_3_eco,hold_slack_ns,0.077771
+drz_top_1_3_eco,max_delays_ns,47.692
+drz_top_1_3_eco,period_ns,7.692
+drz_top_1_3_eco,power_mw,161.558
+drz_top_1_3_eco,setup_slack_ns,1.22658
+drz_top_1_3_eco,synth_cells,1544
+drz_top_1_3_eco,timed_endpoints,5323
+drz_top_1_3_eco,wire_length_um,662971
 drz_top_eco,bench_tile_cycles,10416
 drz_top_eco,cell_area_um2,78492.8
 drz_top_eco,core_area_um2,1.1173e+07
