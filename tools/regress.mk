@@ -372,3 +372,15 @@ regress-1-3-sky130: $(REGRESS_1_3_SKY130_NETLIST) $(REGRESS_1_3_COPY_BENCH) test
 	$(call regress_run,release_1_3/sky130,$(COMPARE_SKY130_DEFINES),$(COMPARE_SKY130_MODELS),$(REGRESS_1_3_COPY_BENCH) $(REGRESS_1_3_SKY130_NETLIST) $(REGRESS_1_3_DIR)/sky130/quiet.sv,drz_tb $(COMPARE_QUIET_TOP),$(REGRESS_1_3_WORKLOAD))
 
 .DEFAULT_GOAL := $(regress_default_goal)
+
+# Release 1.3's bench run to ABORT_COUNT's limit, on the 1.3 RTL
+#
+# +test=abort_limit drives 65,535 aborts through the stream and then checks
+# the count at 0xFFFF, during the ring reset and after rst_n. It takes
+# minutes, so it runs here and not in the sign-off's list of bench runs.
+REGRESS_1_3_RTL = $(addprefix $(R13_SRC)/,$(RTL_IHP))
+
+.PHONY: abort-limit-1-3
+
+abort-limit-1-3: src-1-3
+	$(call regress_run,release_1_3/rtl/abort_limit,$(COMPARE_IHP_DEFINES),$(COMPARE_IHP_MODELS),$(REGRESS_1_3_RTL) $(R13_SRC)/tb/drz_model.sv $(R13_SRC)/tb/drz_tb.sv,drz_tb,+test=abort_limit +seed=14 +period_ns=7.692)
