@@ -119,6 +119,23 @@ doc-pictures: $(BAND_OUT)/final.def $(TOP_OUT)/final.def
 	  openroad -exit -no_init flow/final_picture.tcl > $(TOP_OUT)/doc_picture.log 2>&1
 
 
+# GDS of every release against its recorded checksum
+#
+# runs/gds_sha256.txt holds the sha256 of each released level's GDS as
+# signed off. release-gds-bad checks a copy of the record with one figure
+# changed, which must fail.
+.PHONY: release-gds release-gds-bad
+
+release-gds:
+	sha256sum --check --strict runs/gds_sha256.txt
+
+release-gds-bad:
+	@mkdir -p $(BUILD)/release_gds_bad
+	sed '1s/^./0/; 1s/^00/01/' runs/gds_sha256.txt > $(BUILD)/release_gds_bad/gds_sha256.txt
+	! cmp -s runs/gds_sha256.txt $(BUILD)/release_gds_bad/gds_sha256.txt
+	! sha256sum --check --strict --quiet $(BUILD)/release_gds_bad/gds_sha256.txt
+	@echo "CHECK PASS: a changed checksum was found"
+
 # The sequencer's bench and proof for the mutants that the sign-off's draw
 # left alive in release 1.1
 .PHONY: mutant-survivors

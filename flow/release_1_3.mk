@@ -322,3 +322,14 @@ regs-1-3-proof: src-1-3
 
 regs-1-3-proof-bad: eco-src
 	BUILD_DIR=$(abspath $(R13))/proof_bad bash tests/regs_1_3/run.sh --expect-fail $(ECO_SRC)/rtl
+
+# Floorplan and scan targets of the ECO'd top, on its placement without
+# wires, as for release 1.1
+$(R13_ECO_OUT)/placed.def: $(R13_ECO_OUT)/final.odb flow/eco/placed_def.tcl
+	$(call g130_stage,$(R13_ECO_OUT),flow/eco/placed_def.tcl,placed_def,$(R13_ECO_VARS))
+
+.PHONY: eco-1-3-check
+
+eco-1-3-check: $(R13_ECO_OUT)/placed.def
+	$(PYTHON) flow/check_floorplan.py --level top --def $< --settings flow/drz_top/settings.tcl \
+	  --lef $(KIT_LEFS) $(R13_BAND_OUT)/drz_band.lef

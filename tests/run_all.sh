@@ -32,10 +32,22 @@ echo "=== $g130_name: make function-130, in the background ($g130_log)"
 make function-130 > "$g130_log" 2>&1 &
 g130_pid=$!
 
+# Release 1.3's function sign-off of its three configurations reads its own
+# copy, made here once, and runs in the background too.
+make src-1-3 > /dev/null
+r13_name="function sign-off, release 1.3 base partition, base top and changed top"
+r13_log=build/function_1_3.log
+echo "=== $r13_name: make function-1-3, in the background ($r13_log)"
+make function-1-3 > "$r13_log" 2>&1 &
+r13_pid=$!
+
 steps=(
   "unit tests|make unit"
   "unit tests, release 1.1|make eco-unit"
   "sequencer bench and proof for two mutant survivors|make mutant-survivors"
+  "register file unit benches, release 1.3|make regs-1-3-unit"
+  "ABORT_COUNT proof, release 1.3|make regs-1-3-proof"
+  "the ABORT_COUNT proof fails on a count that wraps|make regs-1-3-proof-bad"
   "latency at the SRAM pins|make check-latency"
   "four-state reset check|make check-xcheck"
   "function sign-off, top, with coverage and mutants|make function-top FUNCTION_CHECKS=lock,design,bench,coverage,mutants"
@@ -93,6 +105,16 @@ else
   echo "=== $g130_name: FAIL ($((SECONDS - background_start)) s)"
 fi
 tail -n 3 "$g130_log"
+
+if wait "$r13_pid"; then
+  passed=$((passed + 1))
+  echo "=== $r13_name: pass ($((SECONDS - background_start)) s)"
+else
+  failed=$((failed + 1))
+  missed+=("$r13_name")
+  echo "=== $r13_name: FAIL ($((SECONDS - background_start)) s)"
+fi
+tail -n 3 "$r13_log"
 
 for name in "${missed[@]}"; do
   echo "failed: $name"

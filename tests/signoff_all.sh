@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Builds every level to GDS, release 1.1's top by its ECO and release 1.2's
-# two levels at 130 MHz, runs the whole sign-off of each and the project's
-# own checks, goes on after a failure and ends with the count.
+# Builds every level to GDS, release 1.1's top by its ECO, release 1.2's
+# two levels at 130 MHz and release 1.3's base and metal-only change, runs
+# the whole sign-off of each and the project's own checks, goes on after a
+# failure and ends with the count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -64,6 +65,53 @@ steps=(
   "release 1.2: pins and outline equal to release 1.1's|make handoff-1-2-compare"
   "release 1.2: the pin comparison fails on a moved pin|make handoff-1-2-compare-bad"
   "release 1.2: top timed from its hand-off alone|make handoff-1-2-sta"
+  "releases 1.0 to 1.2: GDS equal to the recorded checksums|make release-gds"
+  "recorded checksum check fails on a changed figure|make release-gds-bad"
+  "release 1.2: the SRAM check stops on a weakened tree|make sram-check-bad"
+  "release 1.3: base of both levels to GDS with spares|make layout-1-3"
+  "release 1.3: sign-off, base partition|make signoff-band-1-3"
+  "release 1.3: sign-off, base top|make signoff-top-1-3"
+  "release 1.3: metal-only change of the base's top|make eco-1-3"
+  "release 1.3: sign-off, changed top|make signoff-eco-1-3"
+  "release 1.3: changed top equals the 1.3 RTL|make eq-1-3"
+  "release 1.3: the base's top differs from the 1.3 RTL|make eq-1-3-bad"
+  "release 1.3: register file unit benches|make regs-1-3-unit"
+  "release 1.3: ABORT_COUNT proof|make regs-1-3-proof"
+  "release 1.3: the proof fails on a count that wraps|make regs-1-3-proof-bad"
+  "release 1.3: bench run to ABORT_COUNT's limit|make abort-limit-1-3"
+  "release 1.3: latency at the SRAM pins|make check-latency-1-3"
+  "release 1.3: four-state reset check|make check-xcheck-1-3"
+  "release 1.3: scan shift, partition|make check-scan-band-1-3"
+  "release 1.3: scan shift, changed top|make check-scan-top-1-3"
+  "release 1.3: flat timing across the hierarchy|make check-flat-1-3"
+  "release 1.3: skew at port registers across the hierarchy|make check-port-skew-1-3"
+  "release 1.3: port skew check fails on a tightened bound|make check-port-skew-bad-1-3"
+  "release 1.3: TopMetal2 spacing TM2.bR|make check-tm2-1-3"
+  "release 1.3: IR drop of both levels added|make check-ir-sum-1-3"
+  "release 1.3: grid current density, partition|make check-em-band-1-3"
+  "release 1.3: grid current density, changed top|make check-em-top-1-3"
+  "release 1.3: scan shift, base top|make check-scan-top-1-3-base"
+  "release 1.3: flat timing, base top|make check-flat-1-3-base"
+  "release 1.3: skew at port registers, base top|make check-port-skew-1-3-base"
+  "release 1.3: TopMetal2 spacing, base top|make check-tm2-1-3-base"
+  "release 1.3: IR drop added, base top|make check-ir-sum-1-3-base"
+  "release 1.3: grid current density, base top|make check-em-top-1-3-base"
+  "release 1.3: floorplan and scan targets, partition|make band-1-3-check"
+  "release 1.3: floorplan and scan targets, base top|make top-1-3-check"
+  "release 1.3: floorplan and scan targets, changed top|make eco-1-3-check"
+  "release 1.3 base against 1.2 on netlists|make regress-1-3"
+  "release 1.3 base comparison fails on bad logs|make regress-1-3-bad"
+  "release 1.3 change against the base on netlists|make regress-1-3-eco"
+  "release 1.3 change comparison fails on bad logs|make regress-1-3-eco-bad"
+  "release 1.3: sky130 reference against the IHP netlists|make compare-sky130-1-3"
+  "release 1.3 hand-off|make handoff-1-3"
+  "release 1.3: pins and outline equal to release 1.2's|make handoff-1-3-compare"
+  "release 1.3: layers that the change re-cuts, metal and via only|make handoff-1-3-layers"
+  "release 1.3: the layer check fails on moved cells|make handoff-1-3-layers-bad"
+  "release 1.3: spares left by kind and group|make handoff-1-3-spares"
+  "release 1.3: scan chains in release 1.2's order|make handoff-1-3-chains"
+  "release 1.3: the chain order check fails on another order|make handoff-1-3-chains-bad"
+  "release 1.3: top timed from its hand-off alone|make handoff-1-3-sta"
 )
 
 passed=0
