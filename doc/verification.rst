@@ -460,3 +460,90 @@ Release 1.2 changes no RTL and no test. Its function sign-off runs release
 1.1's bench on both 130 MHz configurations (lock, design and bench in CI,
 and coverage and mutants in the whole runs), with the same coverage and
 survivors as release 1.1's top and release 1.0's partition (R24).
+
+Release 1.3
+===========
+
+Release 1.3 changes ABORT_COUNT to hold at 0xFFFF and ID to 0x445A0003.
+Its RTL is ``eco/rtl_1_3.patch`` on release 1.1's patch, and its tests are
+``eco/bench_1_3.patch`` on release 1.1's bench patch, both applied to
+``build/release_1_3/src`` by ``make src-1-3``. The tests were written from
+"Drizzle stacker ports", sections Registers and Releases, apart from the
+RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test
+     - What it does
+   * - ``make regs-1-3-unit``
+     - The register file's unit bench on the 1.3 copy, 1,295 checks: the
+       count run to 0xFFFF and past it (single aborts, a burst of 100,
+       spaced aborts, each read back as 0xFFFF with STATUS[0] set), an
+       abort in every cycle around a read of ABORT_COUNT at 0xFFFF, at a
+       low count and from 0xFFFE, six ring resets with aborts during them
+       (one from 0xFFFD past the limit), TILE_COUNT and FRAME_COUNT still
+       wrapping, and ``rst_n`` at 0xFFFF giving 0 and then 1 and 2.
+   * - ``make regs-1-3-proof``
+     - SymbiYosys proves on the register file that the count is 0 in
+       ``rst_n``, never goes from 0xFFFF to 0, holds at 0xFFFF on an abort,
+       adds exactly one below it and is otherwise unchanged (five
+       assertions, abc pdr), and reaches each case (four covers).
+   * - ``make regs-1-3-proof-bad``
+     - The same proof on release 1.1's register file, which wraps. It passes
+       only when the proof fails with a counterexample on the hold or the
+       wrap.
+   * - ``make abort-limit-1-3``
+     - The top's bench with ``+test=abort_limit`` on the 1.3 RTL: 65,535
+       aborts through the stream, then aborts at 0xFFFF, an abort during
+       ``rst_ring_n`` at 0xFFFF, a drained tile, and ``rst_n`` clearing the
+       count (65,540 aborts, BENCH PASS in 684 s).
+   * - Sign-off bench
+     - The twelve runs of the sign-off's list on the 1.3 RTL and netlists,
+       with ID 0x445A0003 expected.
+   * - ``make eq-1-3``
+     - The ECO'd top against the 1.3 RTL at ``test_mode`` 0 and 1.
+       ``make eq-1-3-bad`` gives it the base's top, found different at
+       ``ring_out_data[0]``.
+   * - ``make regress-1-3``, ``regress-1-3-eco``
+     - The base's netlists against release 1.2's, identical in every beat
+       and ring byte, and the ECO'd top against the base, identical but for
+       ID[7:0] in the two ID reads of the aborts run. Their bad cases alter
+       copies of the logs, and each must fail.
+
+A mutant of the register file that wraps again fails the proof (release
+1.1's file), and the unit bench caught nine hand-made mutants
+of the register file: release 1.1's file, 1.1 with ID 3, a hold at 0xFFFE
+or 0x7FFF, STATUS[0] not set at 0xFFFF, a saturating TILE_COUNT, an abort
+lost when it meets a read, counting only while a request is up, and a wrap
+only while the acknowledge is high. Those mutants were run by hand, once,
+and are not kept as targets.
+
+The sign-off's draw on the ECO'd top caught 27 of 30 mutants and 18 of 20
+in control logic (R28). Its survivors are the five of release 1.0 and 1.1
+listed above, and the sequencer's ``header_position[1]`` mutant is proved
+equivalent by the sign-off in this draw. The base's two configurations draw
+as release 1.2's do, with the same figures.
+
+The layout's own checks gained three for release 1.3, each seen to fail:
+
+- the SRAM check after the partition's tree stops on a tree with one
+  SRAM's clock leaf weakened and a read-data register moved 400 um
+  (``make sram-check-bad``: 0.505 ns and 74.0 fF);
+- the floorplan and scan check fails on a register without a scan input
+  and on a used or enabled spare flop off the chains (it failed on the
+  first base's 30 plain spare flops, R27);
+- ``make handoff-1-3-layers`` fails when a base layer differs (the base's
+  top against release 1.2's, 8 base layers).
+
+Weaknesses that stay: the sign-off's bench runs count aborts only up to
+256, so the hold at 0xFFFF is seen by the unit bench, the proof and
+``abort-limit-1-3`` alone, and by the equivalence of the routed top. The
+proof starts from any state and checks the stored count, not the value
+read over the ring; the read path is checked by simulation only, and the
+proof replaces the kit's clock gate by a latch model of its own. No
+regression run reaches 0xFFFF. ``flow/gds_layer_diff.py`` compares merged
+geometry, so a change in how shapes are split is not seen, and its bad
+case is a large difference. ``flow/spare_table.py`` is a report with no
+bad case.

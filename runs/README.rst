@@ -342,3 +342,47 @@ column.
      - 0
      - as R14, R16, R21 and R24
      - `R26 <r26_make_signoff.rst>`_
+   * - R27
+     - afa84eb
+     - both, release 1.3 first base
+     - spares, routed; replaced after the plan's review
+     - +0.207, +1.423 (flow)
+     - 0
+     - +0.095, +0.086 (flow)
+     - 0
+     - 0
+     - not signed off
+     - `R27 <r27_base_1_3.rst>`_
+   * - R27
+     - d4f8cc1
+     - partition, release 1.3 base
+     - spares, whole sign-off with --record, SIGNOFF PASS
+     - +0.159
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 301,842
+     - `R27 <r27_base_1_3.rst>`_
+   * - R27
+     - 229e8a6
+     - top, release 1.3 base
+     - spares, whole sign-off with --record, SIGNOFF PASS
+     - +1.227
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 77,787
+     - `R27 <r27_base_1_3.rst>`_
+   * - R28
+     - f782bb9
+     - top, release 1.3 change
+     - metal-only ECO, whole sign-off with --record, SIGNOFF PASS
+     - +1.227
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 77,787
+     - `R28 <r28_change_1_3.rst>`_

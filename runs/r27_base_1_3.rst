@@ -10,8 +10,10 @@ about 25 s on four threads.
 First base
 ==========
 
-The first base (commit afa84eb) had plain ``sg13g2_dfrbpq_1`` spare flops
-and four groups in the register file. It routed clean at both levels, and
+The first base was laid out while the spare stage's script was being
+written, before the plan was committed (611a0bc), with the settings that
+then went into commit afa84eb. It had plain ``sg13g2_dfrbpq_1`` spare
+flops and four groups in the register file, as the plan first had them. It routed clean at both levels, and
 a partial sign-off of its partition (structure, placement, equiv, frozen,
 rtl, electrical) passed, which showed that the spares need no entry in the
 configuration. The change of R28 was made on it too. The review of the plan
@@ -28,8 +30,11 @@ It was replaced by the base of record below.
 Base of record
 ==============
 
-Commit cc43168: scan spare flops with their scan pins tied low, five groups
-in the register file, and legalization bounded. The spare stage reports::
+Commit cc43168, after the plan and its review: scan spare flops with their
+scan pins tied low, five groups in the register file, and legalization
+bounded. The whole sign-offs below ran on the inputs of commits d4f8cc1
+(partition) and 229e8a6 (top), which add no change to the layouts. The
+spare stage reports::
 
     spares: 15 groups, 255 cells
     spares: released cells moved 11.94 um at most (rebuffer1050), 0 read-data registers moved

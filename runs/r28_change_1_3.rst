@@ -3,7 +3,8 @@ R28: release 1.3's change, made in metal on the base
 =====================================================
 
 ``flow/eco/release_1_3.tcl`` made release 1.3's change on R27's routed
-top (``make eco-1-3``, commit 6845dba's inputs). It found the counter's two
+top (``make eco-1-3``, the scripts of commit cc43168; the sign-off below
+ran on the inputs of commit f782bb9). It found the counter's two
 loads of the abort event by tracing each load forward to the registers it
 reaches, took the nearest free spares of the register file, rewired them,
 and routed the 44 nets whose pins changed with the other 3,324 signal nets
