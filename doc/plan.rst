@@ -1491,7 +1491,30 @@ The spares count in utilization. They add 4,001 um2 to the partition (0.2
 points) and 2,667 um2 to the top, so the partition stays at 52% within the
 floorplan check's tolerance of 2 points. The cell-count tables list the
 spares and their ties on rows of their own, apart from the cells of the
-function, since they serve later changes.
+function, since they serve later changes. A spare that a change wires into
+the design, and a tie that holds one of its inputs, move to a row of spares
+in use (``make cell-counts-1-3``, from the layouts of runs R27 and R28):
+
+.. list-table:: Spare rows of release 1.3's cell counts
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Layout
+     - Free spares and ties
+     - Spares in use
+     - Of placed cells
+   * - Base partition
+     - 255 (30 flops), 4,001 um2
+     - 0
+     - 18,203
+   * - Base top
+     - 170 (20 flops), 2,667 um2
+     - 0
+     - 3,586
+   * - Changed top
+     - 158 (20 flops), 2,542 um2
+     - 12 (10 spares, 2 ties), 125 um2
+     - 3,586
 
 The base is judged at placement, class by class of path as in the Speed
 grades budget, against release 1.2's placement timed the same way, and is

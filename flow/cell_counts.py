@@ -45,6 +45,8 @@ HOLD_BUFFERS = "Hold buffers"
 ANTENNA_DIODES = "Antenna diodes"
 TIE_CELLS = "Tie cells"
 UNLOADED = "Unloaded buffers and ties"
+SPARES = "Spare cells, free, and their ties"
+SPARES_USED = "Spare cells in use"
 
 FLOW_NAMES = [
     (CLOCK_TREE, r"clk(buf|load|inv)_"),
@@ -52,14 +54,19 @@ FLOW_NAMES = [
     (REPAIR_BUFFERS, r"(rebuffer|fanout|load_slew|max_cap|max_length|wire|split)\d+$"),
     (HOLD_BUFFERS, r"hold\d+$"),
 ]
-FLOW_ROWS = [CLOCK_TREE, PORT_BUFFERS, REPAIR_BUFFERS, HOLD_BUFFERS, ANTENNA_DIODES, TIE_CELLS, UNLOADED]
+FLOW_ROWS = [CLOCK_TREE, PORT_BUFFERS, REPAIR_BUFFERS, HOLD_BUFFERS, ANTENNA_DIODES, TIE_CELLS, UNLOADED,
+             SPARES, SPARES_USED]
+
+# Spare cells and their ties, which serve later changes and are counted
+# apart from the function's cells
+SPARE_NAMES = r"spare_"
 
 # Logic whose name says nothing of its unit: synthesized gates, and gates
 # that timing repair rebuilt. Each goes to the unit that its fan-out reaches.
 TRACED_NAMES = r"(_\d+_|remap\d+)$"
 
 # Cells that a trace passes through
-PASSING = (PORT_BUFFERS, REPAIR_BUFFERS, HOLD_BUFFERS)
+PASSING = (PORT_BUFFERS, REPAIR_BUFFERS, HOLD_BUFFERS, SPARES_USED)
 
 # The scan chain joins registers of different units, so a trace ignores it
 SCAN_PINS = {"SCD", "SCE"}
@@ -151,6 +158,8 @@ def classify(name, master, macro, units):
         return "excluded", "macro"
     if not signals:
         return "excluded", "fill"
+    if re.match(SPARE_NAMES, name):
+        return "flow", SPARES
     if kind == "CORE ANTENNACELL":
         return "flow", ANTENNA_DIODES
     if all(data["direction"] == "OUTPUT" for data in signals.values()):
@@ -262,6 +271,20 @@ def main():
         reason[name] = "no load"
     traced = [name for name in traced if name not in unloaded]
     traced_set -= unloaded
+
+    # A spare that a change has wired drives the design's logic, or a spare
+    # that does; a tie that holds only free spares stays free
+    spare_cells = {name for name, row in row_of.items() if row == SPARES}
+    used = {name for name in spare_cells if any(load not in spare_cells for load in loads[name])}
+    changed = True
+    while changed:
+        changed = False
+        for name in spare_cells - used:
+            if any(load in used for load in loads[name]):
+                used.add(name)
+                changed = True
+    for name in used:
+        row_of[name] = SPARES_USED
 
     # A trace ends at a register, clock gate or memory of a unit
     unit_names = {unit for unit, _ in units}

@@ -333,3 +333,16 @@ $(R13_ECO_OUT)/placed.def: $(R13_ECO_OUT)/final.odb flow/eco/placed_def.tcl
 eco-1-3-check: $(R13_ECO_OUT)/placed.def
 	$(PYTHON) flow/check_floorplan.py --level top --def $< --settings flow/drz_top/settings.tcl \
 	  --lef $(KIT_LEFS) $(R13_BAND_OUT)/drz_band.lef
+
+# Placed cells of release 1.3 by unit, spares on rows of their own, each
+# checked against its sign-off report
+.PHONY: cell-counts-1-3
+
+cell-counts-1-3: $(R13_BAND_OUT)/final.def $(R13_TOP_OUT)/final.def $(R13_ECO_OUT)/final.def
+	$(PYTHON) flow/cell_counts.py --def $(R13_BAND_OUT)/final.def --lef $(KIT_LEFS) \
+	  --report $(R13_SIGNOFF_BAND)/report.json > $(R13)/cell_counts_band.rst
+	$(PYTHON) flow/cell_counts.py --def $(R13_TOP_OUT)/final.def --lef $(KIT_LEFS) $(R13_BAND_OUT)/drz_band.lef \
+	  --report $(R13_SIGNOFF_TOP)/report.json > $(R13)/cell_counts_top.rst
+	$(PYTHON) flow/cell_counts.py --def $(R13_ECO_OUT)/final.def --lef $(KIT_LEFS) $(R13_BAND_OUT)/drz_band.lef \
+	  --report $(R13_SIGNOFF_ECO)/report.json > $(R13)/cell_counts_eco.rst
+	@grep -h -A3 'Spare' $(R13)/cell_counts_band.rst $(R13)/cell_counts_top.rst $(R13)/cell_counts_eco.rst
