@@ -386,3 +386,14 @@ column.
      - 0
      - 77,787
      - `R28 <r28_change_1_3.rst>`_
+   * - R29
+     - 5ea0442
+     - all three, release 1.3
+     - release sign-off, SIGNOFF PASS at the base's two levels and the change
+     - +0.159, +1.227, +1.227
+     - 0
+     - +0.071, +0.078, +0.078
+     - 0
+     - 0
+     - as R27, R28
+     - `R29 <r29_release_1_3.rst>`_
