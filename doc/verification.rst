@@ -517,7 +517,9 @@ A mutant of the register file that wraps again fails the proof (release
 of the register file: release 1.1's file, 1.1 with ID 3, a hold at 0xFFFE
 or 0x7FFF, STATUS[0] not set at 0xFFFF, a saturating TILE_COUNT, an abort
 lost when it meets a read, counting only while a request is up, and a wrap
-only while the acknowledge is high. Those mutants were run by hand, once,
+only while the acknowledge is high. The top's ``+test=abort_limit`` failed
+on a 1.3 build whose count wraps but whose ID reads 3 ("reads 00000000,
+expected 0000ffff"), in Verilator. Those mutants were run by hand, once,
 and are not kept as targets.
 
 The sign-off's draw on the ECO'd top caught 27 of 30 mutants and 18 of 20
