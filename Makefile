@@ -122,7 +122,7 @@ doc-pictures: $(BAND_OUT)/final.def $(TOP_OUT)/final.def
 # GDS of every release against its recorded checksum
 #
 # runs/gds_sha256.txt holds the sha256 of each released level's GDS as
-# signed off. release-gds-bad checks a copy of the record with one figure
+# signed off, release 1.3's base and change included. release-gds-bad checks a copy of the record with one figure
 # changed, which must fail.
 .PHONY: release-gds release-gds-bad
 

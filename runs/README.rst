@@ -397,3 +397,14 @@ column.
      - 0
      - as R27, R28
      - `R29 <r29_release_1_3.rst>`_
+   * - R30
+     - 4403f4c
+     - all, releases 1.0 to 1.3
+     - make signoff from a clean checkout, 105 of 105 steps pass
+     - as R14, R16, R21, R25, R29
+     - 0
+     - as R14, R16, R21, R25, R29
+     - 0
+     - 0
+     - as R14, R16, R21, R24, R27, R28
+     - `R30 <r30_make_signoff.rst>`_

@@ -65,8 +65,6 @@ steps=(
   "release 1.2: pins and outline equal to release 1.1's|make handoff-1-2-compare"
   "release 1.2: the pin comparison fails on a moved pin|make handoff-1-2-compare-bad"
   "release 1.2: top timed from its hand-off alone|make handoff-1-2-sta"
-  "releases 1.0 to 1.2: GDS equal to the recorded checksums|make release-gds"
-  "recorded checksum check fails on a changed figure|make release-gds-bad"
   "release 1.2: the SRAM check stops on a weakened tree|make sram-check-bad"
   "release 1.3: base of both levels to GDS with spares|make layout-1-3"
   "release 1.3: sign-off, base partition|make signoff-band-1-3"
@@ -112,6 +110,8 @@ steps=(
   "release 1.3: scan chains in release 1.2's order|make handoff-1-3-chains"
   "release 1.3: the chain order check fails on another order|make handoff-1-3-chains-bad"
   "release 1.3: top timed from its hand-off alone|make handoff-1-3-sta"
+  "releases 1.0 to 1.3: GDS equal to the recorded checksums|make release-gds"
+  "recorded checksum check fails on a changed figure|make release-gds-bad"
 )
 
 passed=0
