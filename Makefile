@@ -23,6 +23,7 @@ include flow/grade130.mk
 include flow/handoff_130.mk
 include flow/release_1_3.mk
 include flow/handoff_1_3.mk
+include flow/release_1_4.mk
 include tools/eco.mk
 include tools/regress.mk
 
