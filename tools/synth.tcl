@@ -1,7 +1,7 @@
 # Synthesis of one level for one kit, run from the project root:
-#   gatesyn tools/synth.tcl ihp|sky130 drz_band|drz_top NETLIST REPORT_DIR
+#   gatesyn tools/synth.tcl ihp|sky130 drz_band|drz_top NETLIST REPORT_DIR [IHP_MACRO]
 
-lassign $argv kit top netlist out
+lassign $argv kit top netlist out macro
 set pdk $::env(PDK_ROOT)
 
 # Kit views
@@ -9,7 +9,10 @@ switch $kit {
   ihp {
     set cells $pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell
     set sram $pdk/ihp-sg13g2/libs.ref/sg13g2_sram
-    set macro RM_IHPSG13_2P_512x32_c2_bm_bist
+    # The 64-row derivative names its 1024 x 32 bank macro
+    if {$macro eq ""} {
+      set macro RM_IHPSG13_2P_512x32_c2_bm_bist
+    }
     set libs [list $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram/lib/${macro}_slow_1p08V_125C.lib]
     set lefs [list $cells/lef/sg13g2_tech.lef $cells/lef/sg13g2_stdcell.lef $sram/lef/$macro.lef]
     set sdc constraints/${top}_func.sdc
