@@ -506,3 +506,77 @@ FRAME_COUNT still wrap. The ports, the stream, every cycle and the other
 registers are those of releases 1.1 and 1.2, at 130 MHz. Software that
 reads 0x445A0002 must allow for a count that wraps, and software that reads
 0x445A0003 can take 0xFFFF as 65,535 aborts or more.
+
+Release 1.4 is a derivative of release 1.3 with a 64 x 64 output tile, a
+block of its own beside releases 1.0 to 1.3. Its ports, the stream format,
+the ring and its timing, the latencies, the order of competing events and
+every register are those of release 1.3, at 115 MHz, except for what the
+tile height changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Behaviour
+     - Releases 1.0 to 1.3
+     - Release 1.4
+   * - Tile
+     - 64 x 32 cells
+     - 64 x 64 cells
+   * - w forced to 0 outside
+     - 0 <= x <= 63, 0 <= y <= 31
+     - 0 <= x <= 63, 0 <= y <= 63
+   * - Drain of a tile
+     - 512 output beats, k = {j[3:0], i[4:0]}
+     - 1,024 output beats, k = {j[4:0], i[4:0]}
+   * - ``m_axis_tvalid`` high after the last pixel beat, accepted on edge E
+     - E+19 to E+531
+     - E+19 to E+1043
+   * - ``s_axis_tready`` high again after a tile's last pixel beat or an
+       abort
+     - 512 cycles after it fell
+     - 1,024 cycles after it fell
+   * - ``s_axis_tready`` low after ``rst_n`` rises
+     - at least 512 and at most 530 cycles
+     - at least 1,024 and at most 1,042 cycles
+   * - Tile period, 16 frames of 34 x 34 (34 x 18 before)
+     - 16 x (7 + 612) + 512 = 10,416 cycles
+     - 16 x (7 + 1,156) + 1,024 = 19,632 cycles
+
+Output beat k of release 1.4 holds the quad of cells (2i+q, 2j+p) for k =
+{j[4:0], i[4:0]}, k = 0 to 1,023, in the same bit positions as before.
+Every clear sweeps 1,024 addresses, both the clear after ``rst_n`` and the
+clear of an aborted tile, and ring accesses are served during either as
+during the drain. Two registers read differently after reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 16 50
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields in release 1.4
+   * - 0
+     - ID
+     - RO
+     - 0x445A0104
+     - [31:16] block identifier 0x445A, [15:8] tile variant (0 for 64 x 32,
+       1 for 64 x 64), [7:0] release, 4.
+   * - 2
+     - FRAME_SIZE
+     - RW
+     - 0x00002222
+     - [7:0] width W, [15:8] height H, each 1 to 255, 34 x 34 after reset.
+       A field written as 0 is stored as 1.
+
+The IDs of releases 1.0 to 1.3 all have 0 in bits 15:8, so they read as
+tile variant 0 with releases 1 to 3 in bits 7:0. Note that software which
+compares bits 15:0 with a release number reads 260 (0x0104) in release
+1.4, so it must take bits 7:0 as the release and bits 15:8 as the tile.
+A patch of 34 x 34 has 1,024 new pixels and a halo of 132 (11.4%), against
+512 new of 612 (16.3%) for 34 x 18. FRAME_SIZE takes any size as before.
+With 34 x 18 patches written to it, output beats 0 to 511 (rows 0 to 31)
+equal release 1.3's, and beats 512 to 1,023 hold what lands in rows 32 to
+63, which release 1.3 clipped.

@@ -1594,6 +1594,422 @@ has about 3 ns of slack at 7.692 ns on the base's top (+2.975 ns by
 MUX2 with their wires add about 1 ns to it. The read path is timed across
 the ring crossing by its bound of one period. Neither is near the margin.
 
+The 64-row derivative
+=====================
+
+Release 1.4 is a derivative of release 1.3 with a 64 x 64 output tile, for
+a camera whose software cuts its frames into square 32 x 32 patches. It is
+built, laid out and signed off as a pair of levels of its own,
+``drz_band_t64`` under ``drz_top_t64``, beside the released levels, which
+keep rebuilding byte for byte. A bank of the taller tile holds 32 x 32 =
+1,024 cells, which the kit's two-port 1024 x 32 SRAM
+(``RM_IHPSG13_2P_1024x32_c2_bm_bist``) holds in one macro. The derivative
+therefore changes the memories and the counts that follow from their depth,
+and keeps the architecture, the pipeline, the 115 MHz clock and both
+latencies (11 and 9 cycles).
+
+Function
+--------
+
+Everything not listed below is release 1.3's function: ABORT_COUNT
+saturating, every register, the ring, the ports of the top, the stream
+format and the forwarding. The overlap-fraction precision stays F = 10.
+
+.. list-table:: What changes with the tile height
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Releases 1.0 to 1.3
+     - Release 1.4
+   * - Output tile
+     - 64 x 32
+     - 64 x 64
+   * - Overlap clip
+     - 0 <= x <= 63, 0 <= y <= 31
+     - 0 <= x <= 63, 0 <= y <= 63
+   * - Bank
+     - 512 cells, ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 1,024 cells, ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+   * - Bank address of cell (x, y)
+     - {y[4:1], x[5:1]}, 9 bits
+     - {y[5:1], x[5:1]}, 10 bits
+   * - Drain
+     - 512 beats, k = {j[3:0], i[4:0]}
+     - 1,024 beats, k = {j[4:0], i[4:0]}
+   * - ``s_axis_tready`` high again after ``rst_n``
+     - 512 to 530 cycles
+     - 1,024 to 1,042 cycles
+   * - ``s_axis_tready`` high again after an abort
+     - 512 cycles after it fell
+     - 1,024 cycles after it fell
+   * - FRAME_SIZE after reset
+     - 0x00001222 (34 x 18)
+     - 0x00002222 (34 x 34)
+   * - ID
+     - 0x445A0001 to 0x445A0003
+     - 0x445A0104
+   * - Tile period, 16 frames
+     - 10,416 cycles
+     - 19,632 cycles
+
+The ID keeps the block identifier 0x445A in bits 31:16 and splits the old
+release field. Bits 15:8 give the tile variant (0 for 64 x 32, which every
+earlier ID carries, and 1 for 64 x 64) and bits 7:0 the release, 4. Note
+that software which compares bits 15:0 with a release number reads 260.
+
+A 34 x 34 patch carries 1,024 new pixels of 1,156, so 11.4% of every input
+beat is halo, against 16.3% for 34 x 18. With ``s_axis_tvalid`` held high a
+tile of 16 frames takes
+
+   16 x (7 + 34 x 34) + 1,024 = 16 x 1,163 + 1,024 = 19,632 cycles,
+
+which is 170.7 us at 115 MHz. The limit of 19,648 cycles is the 18,496
+pixel beats and the 1,024-cycle drain, with the 112 header beats and 16
+cycles for flush and turnaround as in release 1.0. The drain and both
+clears sweep the 1,024 addresses one a cycle, so each takes twice as long
+as released.
+
+Sources
+-------
+
+The derivative's RTL is release 1.3's (``rtl/`` with ``eco/rtl.patch`` and
+``eco/rtl_1_3.patch``) with a patch of its own, ``eco/rtl_t64.patch``, on
+top, applied to a copy by ``make src-1-4``. In the patched tree
+``TILE_HEIGHT`` in ``drz_pkg`` sets the bank depth (TILE_WIDTH x
+TILE_HEIGHT / 4), the bank and drain address widths, the sequencer's drain
+count and the length of both clears, and the tree sets it to 64. The bank
+wrapper ``drz_sram_1024x32`` sits in the kit's RTL folder beside
+``drz_sram_512x32``.
+
+We keep this in a patch, not as a parameter of the released sources, so
+that the released sources stay byte for byte and releases 1.0 to 1.3
+rebuild unchanged, with netlists and GDS equal to ``runs/gds_sha256.txt``,
+with no new proof needed for any of them. The patch is held to the release
+the other way round: the patched tree built at ``TILE_HEIGHT`` = 32 is
+proven equal to release 1.3 (``make eq-1-4-param``), so the patch changes
+nothing but the sizes.
+
+The top's ports do not change. The partition's drain address widens from 9
+to 10 bits, so the partition has one more west pin (47) and each band's
+distribution registers in the top grow from 34 to 35 flops:
+
+.. list-table:: Changed ports of the partition
+   :header-rows: 1
+   :widths: 30 12 14 14 30
+
+   * - Port
+     - Edge
+     - Releases 1.0 to 1.3
+     - Release 1.4
+     - Driven by
+   * - ``in_drain_address``
+     - west
+     - [8:0]
+     - [9:0]
+     - The top's distribution register of the band
+
+Partition floorplan
+-------------------
+
+The floorplan keeps release 1.0's 2 x 2 SRAM block, with the north pair in
+R0 and the south pair in MX, so that every pin edge faces the channel
+between them. The 1024 x 32 has the same pins at the same places along its
+long edge as the 512 x 32 (``B_DOUT[0]`` 2.2 um and ``B_DOUT[31]`` 683.0 um
+from its west side, the clocks and addresses in the middle), and the
+accumulator of each bank again lies as a strip along its pin edge. Only the
+macro's height grows, from 219.77 to 385.37 um, which the decided sizes take
+up:
+
+.. list-table:: Floorplan settings of the derivative's partition
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Setting
+     - Release 1.4
+     - Release 1.0
+   * - SRAM (width x height)
+     - 685.49 x 385.37 um
+     - 685.49 x 219.77 um
+   * - Channel between the pin edges
+     - 140 um
+     - 280 um
+   * - SRAMs to the core's north and south edges
+     - 15 um
+     - 30 um (20 to 40)
+   * - Gap within a pair, keep-outs (x, y)
+     - 20 um, 10 and 15 um
+     - as 1.4
+   * - Utilization (cells and macros over the core)
+     - 52%
+     - 52%
+
+The core area follows from the cell area at synthesis, grown by 1.25 for
+scan, clock tree and repair as in release 1.0, and the four macros of
+685.49 x 385.37 = 264,167 um2. First synthesis gives 234,260 um2 of cells,
+so
+
+   (234,260 x 1.25 + 4 x 264,167) / 0.52 = (292,825 + 1,056,669) / 0.52
+   = 2.595 mm2.
+
+The height is set by the SRAM block:
+
+   2 x 385.37 + 140 + 2 x 15 = 940.74 um,
+
+which is 249 rows of 3.78 um, or 941.22 um. The SRAMs' pin edges snap to
+rows, which leaves a channel of 139.86 um and 15.31 um to each core edge.
+The width is 2.595 mm2 / 941.22 um = 2,757.6 um (5,745 sites), an aspect of
+2.93. With the released core margins of 4.8 and 3.78 um the partition is
+
+   2,767.2 x 948.78 um = 2,625,464 um2,
+
+1.3% under the locked 2,660,000 um2. At this height the die area reaches its
+limit at a core 2,794.0 um wide, that is at 248,650 um2 of synthesized
+cells, 6.1% above the first synthesis. The floorplan script computes these
+figures again from the netlist that it reads.
+
+Two other arrangements were rejected:
+
+- The released 280 um channel with 30 um margins gives a core 1,110.7 um
+  high and 2.595 mm2 / 1,111.3 um = 2,335 um wide, an aspect of 2.1 against
+  the specification's 3:1.
+- Four SRAMs in a row are 4 x 685.49 + 3 x 20 = 2,802 um wide, wider than
+  the whole core above. The crossbar's outputs would then run to banks up
+  to 2.7 mm apart, and the drained words of the western banks 2.7 mm east
+  to the normalizers, where the 2 x 2 block keeps every bank within about
+  700 um of the block's middle.
+
+The logic regions follow the data flow, as in release 1.0. Pins come in on
+the west edge and leave on the east. The coordinate generator, the overlap
+unit and the products fill the west region (about 670 um wide), and the
+crossbar sits at the west mouth of the channel, where its four outputs
+split to the banks. The bank accumulators and their read-data registers sit
+in the channel at the pins, and the normalizers and the partition output
+registers fill the east region. The channel keeps 139.86 - 2 x 15 = about
+110 um of rows between the SRAM keep-outs over the block's 1,391 um, or
+153,000 um2. Release 1.0's placed units (``make cell-counts``) show that
+this holds the accumulators with room:
+
+.. list-table:: Channel load, from release 1.0's placed areas
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Logic in the channel
+     - Area (um2)
+     - Of 153,000 um2
+   * - Bank accumulators, read-data registers included
+     - 57,415
+     - 37.5%
+   * - With the crossbar (11,966 um2)
+     - 69,381
+     - 45.3%
+   * - With the hold buffers at the write pins (3,210 um2)
+     - 72,591
+     - 47.4%
+
+Global placement aims at a density of 0.60, so the channel has room even
+with the crossbar in it. The channel's rows also continue east and west past
+the block. The west and east regions are sparse, with about 100,000 um2 of
+cells in the west and 95,000 um2 in the east, each in about 630,000 um2.
+
+Note that release 1.3's spare keep-outs reach 60 um from each SRAM's
+read-data pins. In a 140 um channel the two keep-outs leave a strip of
+139.86 - 2 x 60 = 19.9 um (five rows) between them over the whole block,
+and the bank accumulators' two spare groups are moved into it, a group of
+two rows at 8 um from the keep-out's edge. That fits with 4.3 um to spare,
+and the spare stage stops if legalization pushes a spare back into a
+keep-out.
+
+The power grid keeps release 1.0's pitches. The released IR drop was 0.037%
+in the partition (R14) and 0.145% in the top (R16), against 1.5% each, so
+the longer straps leave it far inside its budget.
+
+SRAM read
+---------
+
+The 1024 x 32 is slower to read than the 512 x 32 and has the same input
+constraints, so of the SRAM's paths only the read into the read-data
+register changes. The kit's slow Liberty gives clock-to-read-data (rise,
+the later edge) at ``B_CLK``:
+
+.. list-table:: SRAM read at the slow corner, from the kit's tables
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock slew, read-data load
+     - 512 x 32
+     - 1024 x 32
+     - Difference with 5% derate
+   * - Smallest of the table (0.008 ns, 0.8 fF)
+     - 6.555 ns
+     - 7.408 ns
+     - 0.895 ns
+   * - Release 1.2's layout, R24 (0.040 ns, 4.9 fF)
+     - 6.578 ns
+     - 7.440 ns
+     - 0.905 ns
+   * - The SRAM check's limits (0.10 ns, 10 fF)
+     - 6.617 ns
+     - 7.477 ns
+     - 0.903 ns
+
+The budget is taken from measured slacks, because these contain the
+register's setup (0.322 ns for ``sg13g2_sdfrbpq_1``), the 0.25 ns
+uncertainty, the derates on the clock paths and the clock arrival difference
+between the register and its SRAM, which a formula from the tables alone
+does not. The read into a register at its pin read +0.178 ns at 7.692 ns in
+R24 (flow's extraction), which is +1.181 ns at 8.695 ns, and release 1.0's
+partition sign-off read +1.134 ns (R14). With the same clock arrival and the
+register at its pin:
+
+.. list-table:: SRAM read slack of the derivative at 115 MHz, slow corner
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Operating point
+     - Flow's extraction (from R24)
+     - Sign-off (from R14)
+   * - As released (0.040 ns, 4.9 fF)
+     - 1.181 - 0.905 = +0.28 ns
+     - 1.134 - 0.905 = +0.23 ns
+   * - At the SRAM check's limits (0.10 ns, 10 fF)
+     - +0.28 - 0.038 = +0.24 ns
+     - +0.23 - 0.038 = +0.19 ns
+
+The read therefore closes with the read-data registers at their pins, as
+released, with about 0.19 ns at sign-off in the worst case that the SRAM
+check lets through. That is the partition's narrowest margin, and no logic
+may enter the path. The read-data registers sit at their pins in the
+channel (placement moves any register farther than 60 um back in front of
+its pin), and the SRAM check runs after the partition's clock tree with the
+same limits as at 130 MHz: at most 0.10 ns of slew at every ``A_CLK`` and
+``B_CLK``, and at most 10 fF on every read-data net, which with the
+register's 2.6 fF and about 0.17 fF per um allows about 43 um of wire. If
+the read still falls short at placement, the first remedy is the useful
+skew of section Speed grades (a delay on the read-data registers' own
+leaves), since the paths from ``read_data`` have about 1 ns to give at
+8.695 ns. A changed floorplan comes after that, with the function and the
+cycle behaviour kept.
+
+Top outline and pins
+--------------------
+
+The four partitions are stacked north to south with 30 um channels and a
+45 um margin above and below the stack, in a square die, as in release 1.0.
+With partitions of 948.78 um the stack is
+
+   4 x 948.78 + 3 x 30 = 3,885.1 um
+
+high. The side adds the two stack margins and the core margins of 11.34 um,
+3,885.1 + 90 + 22.7 = 3,997.8 um, and rounded to rows and sites the die is
+
+   3,997.9 x 3,999.2 um = 15,988,600 um2,
+
+4.8% under the locked 16,800,000 um2, at an aspect of 1.00. The side depends
+on the partition's height alone, which the SRAM block sets. The limit would
+be reached at partitions 974 um high. Beside the 2,767 um partitions the core
+leaves 1,212 um, split equally into a west column (input and distribution
+registers, sequencer, register file, and the ring node in the north-west
+corner) and an east column (output registers), about 606 um each inside the
+core against about 568 um in release 1.0. The top's own logic is about 3,600
+cells, so both columns are sparse.
+
+The ports of the top are release 1.1's, on the same edges and in the same
+order, at the larger outline, so the chip's bus routing carries over. The
+pin script places them as released: lane b of ``s_axis_tdata`` and band b's
+``m_axis_tdata`` and ``m_axis_tuser`` facing partition b, the stream
+controls in the middle of the west edge, the ring pins toward the north-west
+corner, and clock, resets and scan on the south edge. Band b's 68 east pins
+at 10.5 um take about 700 um of its 948.78 um. The sign-off's frozen table
+holds the ports and their order against release 1.1's routed top as make
+rebuilds it (``keep = ["ports", "pin_order"]``).
+
+Scan chains
+-----------
+
+Each partition keeps eight chains and the top keeps its 36 scan ports as
+released: chain c of band b on ``scan_in[8b+c]`` and ``scan_out[8b+c]``,
+the top's three ``clk`` chains on bits 34:32 and its ``clk_ring`` chain on
+bit 35. The lengths follow from the flop counts of first synthesis.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Flops
+     - Chains
+     - Flops a chain
+   * - Partition
+     - 2,328
+     - 8
+     - 291
+   * - Top, ``clk``
+     - 677
+     - 3
+     - 225 or 226
+   * - Top, ``clk_ring``
+     - 136
+     - 1
+     - 136
+
+Every chain is far under the limit of 600. The partition has 21 flops more
+than release 1.0 and the top's ``clk`` domain 6 more than release 1.3, all
+from the wider bank and drain addresses. The spare flops stay off
+the chains, as in release 1.3.
+
+Spare cells
+-----------
+
+Both levels carry release 1.3's spare groups (section Spare cells and
+metal-only changes): 15 groups in the partition (four in the normalizers,
+four in the overlap unit, three in the crossbar, two in the bank
+accumulators and two in the coordinate generator) and 10 in the top (five
+in the register file, two in the sequencer, two in the output registers and
+one in the stream input). The released spare stage places them after
+placement, by query on the derivative's own placement, with its bounds on
+movement and its read-data keep-outs. They add 4,001 um2 to the partition,
+0.15 points of utilization, and 2,667 um2 to the top.
+
+Size at first synthesis
+-----------------------
+
+.. list-table:: Synthesized cells of the derivative and of its base
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Cells, 1.4
+     - Area, 1.4 (um2)
+     - Cells, base
+     - Area, base (um2)
+   * - Partition (base: release 1.0's, unchanged in 1.3)
+     - 14,494
+     - 234,260
+     - 14,499
+     - 233,339
+   * - Top, own cells (base: release 1.3)
+     - 1,559
+     - 46,967
+     - 1,544
+     - 46,604
+
+The partition grows by 921 um2 (0.4%) and the top by 363 um2 (0.8%), the
+wider bank, drain and forwarding addresses and the longer sweep counter.
+Release 1.0's partition placed 17,737 cells from 14,499 synthesized, and
+release 1.3's base placed 18,203 with its spares and their ties, so the
+derivative's partition should place about 18,200 cells against the
+ceiling of 36,000. Its top should place about 3,600 against 20,000 (3,586
+in release 1.3's base), a little more if the longer wires of the larger
+die need more repair buffers.
+
+The worst path of the partition's synthesis is a divider stage
+(``divisor_4`` to ``remainder_5``) at -1.40 ns on the synthesis estimate,
+against -1.10 ns for the same class in release 1.0's synthesis, which
+placement repair closed at +1.03 ns. The divider is unchanged by the
+patch, so this is taken as a difference between two runs of synthesis and
+judged at placement with the other classes.
+
 Planned and measured figures
 ============================
 
