@@ -1678,17 +1678,19 @@ The derivative's RTL is release 1.3's (``rtl/`` with ``eco/rtl.patch`` and
 top, applied to a copy by ``make src-1-4``. In the patched tree
 ``TILE_HEIGHT`` in ``drz_pkg`` sets the bank depth (TILE_WIDTH x
 TILE_HEIGHT / 4), the bank and drain address widths, the sequencer's drain
-count and the length of both clears, and the tree sets it to 64. The bank
-wrapper ``drz_sram_1024x32`` sits in the kit's RTL folder beside
-``drz_sram_512x32``.
+count and the length of both clears, and the tree sets it to 64. The banks
+use a new wrapper, ``drz_sram_1024x32``, in place of ``drz_sram_512x32``
+in the kit's RTL folder.
 
 We keep this in a patch, not as a parameter of the released sources, so
 that the released sources stay byte for byte and releases 1.0 to 1.3
 rebuild unchanged, with netlists and GDS equal to ``runs/gds_sha256.txt``,
 with no new proof needed for any of them. The patch is held to the release
-the other way round: the patched tree built at ``TILE_HEIGHT`` = 32 is
-proven equal to release 1.3 (``make eq-1-4-param``), so the patch changes
-nothing but the sizes.
+the other way round: a copy of the patched tree with ``TILE_HEIGHT`` = 32
+and the 512 x 32 wrapper put back is proven equal to release 1.3 at both
+levels (``make eq-1-4-param``), so the patch changes nothing but the sizes.
+The 1024 x 32 wrapper itself is covered by the derivative's own
+equivalence and bench runs, not by that proof.
 
 The top's ports do not change. The partition's drain address widens from 9
 to 10 bits, so the partition has one more west pin (47) and each band's
