@@ -22,7 +22,11 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# A release's settings may name another SRAM of the kit
+if {![info exists sram_master]} {
+  set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+}
 set sram_lef $sram_ref/lef/$sram_master.lef
 set rc_script $platform/setRC.tcl
 

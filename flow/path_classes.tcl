@@ -7,13 +7,18 @@
 #                 database with ideal clocks and estimated wires
 #   PATHS_SDC     the constraints to time it with
 #   PATHS_BLOCK   the partition's slow timing model (top only)
+#   PATHS_SRAM    the kit's SRAM, if not the 512 x 32
 #
 # One line a class: PATHS class slack start end. A class that finds no
 # path is an error, so a renamed cell cannot drop a class unseen.
 
 set level $::env(PATHS_LEVEL)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(PATHS_SRAM)]} {
+  set sram_master $::env(PATHS_SRAM)
+}
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
 
 define_corners slow
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -39,7 +44,7 @@ if {$placed} {
 }
 
 proc sram_pins {args} {
-  set srams [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *]
+  set srams [get_cells -filter "ref_name == $::sram_master" *]
   set pins {}
   foreach pattern $args {
     lappend pins {*}[get_pins -of_objects $srams -filter "name =~ $pattern"]
