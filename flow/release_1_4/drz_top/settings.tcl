@@ -1,0 +1,27 @@
+# drz_top_t64 layout settings: the release's at 115 MHz, with these changes
+
+source flow/drz_top/settings.tcl
+
+set thread_count 8
+
+# Kit SRAM of the partitions
+set sram_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+# Floorplan
+#
+# The released stack and square die around partitions of about
+# 2,770 x 949 um: 4 x 949 + 3 x 30 = 3,885 um of stack and a side of about
+# 3,998 um, 16.0 mm2, which leaves about 1,200 um for the two columns. The
+# floorplan stage stops on a die over the locked 16,800,000 um2.
+set die_area_max 16800000.0
+
+# Spare cells, right after placement: release 1.3's 10 groups
+source flow/release_1_3/spare_group.tcl
+set spare_units {
+  regs u_regs.* 5
+  sequencer u_sequencer.* 2
+  out u_out.* 2
+  stream_in u_stream_in.input_data* 1
+}
+set spare_keepouts 0
+set spare_sram_keepout 60.0
