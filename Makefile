@@ -27,6 +27,7 @@ include flow/release_1_4.mk
 include tools/eco.mk
 include tools/regress.mk
 include tools/release_1_4.mk
+include tools/regress_1_4.mk
 
 .PHONY: help test place pictures unit function-band function-top early signoff signoff-band signoff-top own-checks
 
