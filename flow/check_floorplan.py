@@ -270,11 +270,12 @@ def layer_index(name):
 
 
 class Checker:
-    def __init__(self, level, design, lef, settings):
+    def __init__(self, level, design, lef, settings, sram_edge_margin=SRAM_EDGE_MARGIN):
         self.level = level
         self.design = design
         self.lef = lef
         self.settings = settings
+        self.sram_edge_margin = sram_edge_margin
         self.failures = 0
 
     def result(self, name, passed, detail):
@@ -396,7 +397,7 @@ class Checker:
         north_margin = core[3] - max(placed_box(self.design.components[name], self.lef)[3] for name in north)
         self.result("sram channel", north_bottom > south_top,
                     "%.1f um between the pin edges" % (north_bottom - south_top))
-        low, high = SRAM_EDGE_MARGIN
+        low, high = self.sram_edge_margin
         self.result("sram edge margin", low <= south_margin <= high and low <= north_margin <= high,
                     "south %.1f um, north %.1f um, %.0f to %.0f wanted" % (south_margin, north_margin, low, high))
         self.check_read_registers(srams, master)
@@ -706,23 +707,29 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=("partition", "top"), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="settings files, a later one overriding an earlier one")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--sram", default="RM_IHPSG13_2P_512x32_c2_bm_bist", help="the partition's bank memory")
+    parser.add_argument("--sram-edge-margin", nargs=2, type=float, default=SRAM_EDGE_MARGIN, metavar=("LOW", "HIGH"),
+                        help="um from the core's north and south edges to the SRAM pairs")
     arguments = parser.parse_args()
 
     lef = Lef()
     for path in arguments.lef:
         lef.read(path)
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     design = Def(arguments.def_file)
-    checker = Checker(arguments.level, design, lef, settings)
+    checker = Checker(arguments.level, design, lef, settings, tuple(arguments.sram_edge_margin))
 
     chains = [tuple(chain) for chain in settings["scan_chains"]]
     checker.check_placed()
     checker.check_aspect()
     checker.check_layers()
     if arguments.level == "partition":
-        sram = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+        sram = arguments.sram
         checker.check_utilization()
         checker.check_macro_grid(checker.macros(sram))
         checker.check_keepouts(checker.macros(sram), min(float(settings["sram_halo_x"]),

@@ -9,7 +9,7 @@ GRID_PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 GRID_TECH_LEF = $(GRID_PLATFORM_LEF)/sg13g2_tech.lef
 GRID_KIT_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 GRID_CELL_LEF = $(GRID_PLATFORM_LEF)/sg13g2_stdcell.lef
-GRID_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+GRID_SRAM_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 GRID_BAND_LEF ?= $(BUILD)/drz_band/drz_band.lef
 
 # TopMetal2 spacing, on the top's GDS (or a DEF: make check-tm2 TM2_DEF=...)

@@ -1,6 +1,10 @@
 // Latencies of band 0, measured at the pins of its bank memories
 `timescale 1ns/1ps
 
+`ifndef DRZ_SRAM_ADDRESS_BITS
+`define DRZ_SRAM_ADDRESS_BITS 9
+`endif
+
 module drz_latency_tb #(
   parameter int WRITE_LIMIT = 13,
   parameter int DRAIN_LIMIT = 11
@@ -13,6 +17,7 @@ module drz_latency_tb #(
   localparam int HEIGHT = 2;
   localparam int PIXELS = WIDTH * HEIGHT;
   localparam int FRAME_WEIGHT = 63;
+  localparam int ADDRESS_BITS = `DRZ_SRAM_ADDRESS_BITS;
 
   localparam logic [6:0] ADDRESS_FRAME_SIZE = 7'd2;
   localparam logic [6:0] ADDRESS_FRAMES = 7'd3;
@@ -84,7 +89,7 @@ module drz_latency_tb #(
 
   // Pixels sent and the write that each one expects
   realtime     accept_time [PIXELS];
-  logic [8:0]  expected_address [PIXELS];
+  logic [ADDRESS_BITS-1:0] expected_address [PIXELS];
   logic [31:0] expected_word [PIXELS];
   int          write_edges [PIXELS];
   int          sent = 0;
@@ -100,7 +105,7 @@ module drz_latency_tb #(
     $display("PROBE %s", path);
   endfunction
 
-  function automatic void note_write(realtime at, logic [8:0] address, logic [31:0] word);
+  function automatic void note_write(realtime at, logic [ADDRESS_BITS-1:0] address, logic [31:0] word);
     for (int pixel = 0; pixel < sent; pixel++) begin
       if (write_edges[pixel] < 0 && at > accept_time[pixel] && address === expected_address[pixel] && word === expected_word[pixel]) begin
         write_edges[pixel] = edges_between(accept_time[pixel], at);
@@ -111,8 +116,8 @@ module drz_latency_tb #(
 
   // The tile's pixels never read address 0, so the first read of it after
   // the last pixel is the drain's
-  function automatic void note_read(realtime at, logic [8:0] address);
-    if (last_pixel_time >= 0.0 && at > last_pixel_time && address === 9'd0 && drain_read_time < 0.0) begin
+  function automatic void note_read(realtime at, logic [ADDRESS_BITS-1:0] address);
+    if (last_pixel_time >= 0.0 && at > last_pixel_time && address === '0 && drain_read_time < 0.0) begin
       drain_read_time = at;
     end
   endfunction
@@ -199,7 +204,7 @@ module drz_latency_tb #(
         for (int lane = 0; lane < 4; lane++) begin
           beat[16*lane +: 16] = 16'(value + 7 * lane);
         end
-        expected_address[pixel] = {y[4:1], x[5:1]};
+        expected_address[pixel] = ADDRESS_BITS'({y[4:1], x[5:1]});
         expected_word[pixel] = {10'(FRAME_WEIGHT), 22'(value * FRAME_WEIGHT)};
         write_edges[pixel] = -1;
         send_beat(beat, 1'b0, pixel == PIXELS - 1, accepted);

@@ -1,16 +1,24 @@
 // Port monitor bound into every bank SRAM, reporting band 0's accesses
 `timescale 1ns/1ps
 
+// Bank memory
+`ifndef DRZ_SRAM_MASTER
+`define DRZ_SRAM_MASTER RM_IHPSG13_2P_512x32_c2_bm_bist
+`endif
+`ifndef DRZ_SRAM_ADDRESS_BITS
+`define DRZ_SRAM_ADDRESS_BITS 9
+`endif
+
 module drz_sram_probe (
   input logic        A_CLK,
   input logic        A_MEN,
   input logic        A_WEN,
-  input logic [8:0]  A_ADDR,
+  input logic [`DRZ_SRAM_ADDRESS_BITS-1:0] A_ADDR,
   input logic [31:0] A_DIN,
   input logic        B_CLK,
   input logic        B_MEN,
   input logic        B_REN,
-  input logic [8:0]  B_ADDR
+  input logic [`DRZ_SRAM_ADDRESS_BITS-1:0] B_ADDR
 );
 
   // The probe is bound by the memory's master name, so we keep only the
@@ -47,4 +55,4 @@ module drz_sram_probe (
 
 endmodule
 
-bind RM_IHPSG13_2P_512x32_c2_bm_bist drz_sram_probe u_latency_probe (.*);
+bind `DRZ_SRAM_MASTER drz_sram_probe u_latency_probe (.*);

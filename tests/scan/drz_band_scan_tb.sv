@@ -29,7 +29,7 @@ module drz_band_scan_tb;
     .in_header_index  (3'd0),
     .in_drain_valid   (1'b0),
     .in_drain_emit    (1'b0),
-    .in_drain_address (9'd0),
+    .in_drain_address ('0),
     .scan_en          (1'b1),
     .test_mode        (1'b1),
     .scan_in          (scan_in),

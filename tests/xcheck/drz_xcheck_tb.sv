@@ -1,7 +1,9 @@
 // Four-state reset check of drz_top from an unknown start
 `timescale 1ns/1ps
 
-module drz_xcheck_tb;
+module drz_xcheck_tb #(
+  parameter int DRAIN_BEATS = 512
+);
 
   localparam real CLK_PERIOD = 8.695;
   localparam real RING_PERIOD = 40.0;
@@ -249,7 +251,7 @@ module drz_xcheck_tb;
 
     send_tile();
     fork
-      wait (beat_count == 512);
+      wait (beat_count == DRAIN_BEATS);
       repeat (2000) @(posedge clk);
     join_any
     disable fork;
@@ -259,8 +261,8 @@ module drz_xcheck_tb;
     repeat (10) @(posedge clk);
 
     // The run must have reached the outputs, or the check proves nothing
-    if (beat_count != 512) begin
-      miss($sformatf("%0d output beats seen, expected 512", beat_count));
+    if (beat_count != DRAIN_BEATS) begin
+      miss($sformatf("%0d output beats seen, expected %0d", beat_count, DRAIN_BEATS));
     end
     if (tile_count !== 32'd1) begin
       miss($sformatf("TILE_COUNT read as %h, expected 1", tile_count));
