@@ -10,11 +10,12 @@ CHECKS_THREADS ?= 4
 CHECKS_SEED ?= 1
 
 CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_SRAM ?= RM_IHPSG13_2P_512x32_c2_bm_bist
 CHECKS_MODELS = \
   $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+  $(CHECKS_KIT)/sg13g2_sram/verilog/$(CHECKS_SRAM).v
 
 # Package first, then the units and the IHP wrappers
 CHECKS_SOURCES = $(CHECKS_RTL)/drz_pkg.sv \
@@ -25,6 +26,11 @@ CHECKS_SOURCES = $(CHECKS_RTL)/drz_pkg.sv \
 # specify blocks, whose delays would skew the gated clocks against clk.
 CHECKS_OPTIONS = +define+FUNCTIONAL -nospecify --timescale 1ns/1ps \
   --threads $(CHECKS_THREADS) --seed $(CHECKS_SEED)
+
+# Bench settings of another bank size: the probe's memory and address
+# width, and the drain's beat count
+CHECKS_LATENCY_OPTIONS ?=
+CHECKS_XCHECK_OPTIONS ?=
 
 # One check: name, top module, benches
 # A check passes only when the simulator exits 0 and the bench printed
@@ -55,7 +61,7 @@ endef
 checks: check-latency check-xcheck
 
 check-latency:
-	$(call run_check,latency,drz_latency_tb,tests/latency/drz_sram_probe.sv tests/latency/drz_latency_tb.sv)
+	$(call run_check,latency,drz_latency_tb,$(CHECKS_LATENCY_OPTIONS) tests/latency/drz_sram_probe.sv tests/latency/drz_latency_tb.sv)
 
 check-xcheck:
-	$(call run_check,xcheck,drz_xcheck_tb,tests/xcheck/drz_xcheck_tb.sv)
+	$(call run_check,xcheck,drz_xcheck_tb,$(CHECKS_XCHECK_OPTIONS) tests/xcheck/drz_xcheck_tb.sv)

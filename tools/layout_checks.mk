@@ -29,11 +29,12 @@ SCAN_TOP_NETLIST ?=
 SCAN_SEED ?= 1
 
 SCAN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LAYOUT_CHECKS_SRAM ?= RM_IHPSG13_2P_512x32_c2_bm_bist
 SCAN_MODELS = \
   $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+  $(SCAN_KIT)/sg13g2_sram/verilog/$(LAYOUT_CHECKS_SRAM).v
 
 SCAN_OPTIONS = +define+FUNCTIONAL -nospecify --timescale 1ns/1ps \
   --threads $(LAYOUT_CHECKS_THREADS) --seed $(SCAN_SEED)
@@ -110,7 +111,7 @@ FLAT_SDC_func ?= constraints/drz_top_func.sdc
 FLAT_SDC_shift ?= constraints/drz_top_shift.sdc
 
 FLAT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-FLAT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+FLAT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(LAYOUT_CHECKS_SRAM)
 FLAT_LIBS_slow = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLAT_SRAM)_slow_1p08V_125C.lib
 FLAT_LIBS_fast = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(FLAT_SRAM)_fast_1p32V_m55C.lib
 FLAT_SPEF_slow = slow_1p08V_125C.spef
