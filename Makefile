@@ -28,6 +28,8 @@ include tools/eco.mk
 include tools/regress.mk
 include tools/release_1_4.mk
 include tools/regress_1_4.mk
+include flow/release_1_4_checks.mk
+include tools/release_1_4_checks.mk
 
 .PHONY: help test place pictures unit function-band function-top early signoff signoff-band signoff-top own-checks
 
