@@ -27,6 +27,7 @@ include flow/release_1_4.mk
 include tools/eco.mk
 include tools/regress.mk
 include tools/release_1_4.mk
+include flow/release_1_4_tests.mk
 include tools/regress_1_4.mk
 include flow/release_1_4_checks.mk
 include tools/release_1_4_checks.mk
