@@ -352,6 +352,153 @@ follows the fixed plan.
      - The register file has a fifth group, and the plan says what it keeps
        after the change.
      - The spare table of the hand-off (handoff-1-3-spares).
+   * - DR-34
+     - Release 1.4, scope. The bank clears kept release 1.3's length. A
+       1,024-deep bank cleared one address a cycle takes 1,024 cycles, but
+       the interface and the model held ``s_axis_tready`` low 512 to 530
+       cycles after ``rst_n`` and 512 after an abort, so the resets run sees
+       ready still low at cycle 531.
+     - Serious
+     - The interface and the model give 1,024 to 1,042 cycles after
+       ``rst_n`` and 1,024 cycles after an abort.
+     - Bench of the derivative: resets run (the reset clear's length) and
+       framing run (the clear after an abort). To be run.
+   * - DR-35
+     - Release 1.4, scope. Two bench runs outlive their time limits. The
+       34 x 34 workload takes about 521 us and the abort_limit run about
+       590 ms of simulated time (65,535 aborts of 1,036 cycles), over the
+       released 400 us and 400 ms, so ``FIGURE tile_cycles`` is never
+       printed.
+     - Moderate
+     - The derivative's bench patch raises both limits.
+     - Bench of the derivative: workload run (``FIGURE tile_cycles``
+       against 19,648) and abort_limit run. To be run.
+   * - DR-36
+     - Release 1.4, scope. Aborts "during the drain" cannot happen.
+       ``s_axis_tready`` is low in the drain, so no beat is accepted and no
+       framing error can be raised there.
+     - Moderate
+     - The bench breaks the framing in a tile's last frame, so that the
+       1,024-cycle clear runs, and offers badly framed beats while
+       ``s_axis_tready`` is low in the drain and in the clears, checking
+       that none is accepted and nothing is flagged.
+     - Bench of the derivative: framing and aborts runs. To be run.
+   * - DR-37
+     - Release 1.4, scope. The read budget was optimistic. The 1024 x 32's
+       slow clock to read data is 7.408 ns against the 512 x 32's 6.555 ns.
+       With the 5% derate the released +1.134 ns becomes about +0.24 ns,
+       and about +0.17 ns at 0.10 ns of clock slew and 10 fF of load, not
+       the 0.3 ns first assumed.
+     - Moderate
+     - The plan uses these figures.
+     - SRAM check after the partition's tree, ``flow/path_classes.tcl``
+       (SRAM read first) and the partition's sign-off, setup at slow. To be
+       run.
+   * - DR-38
+     - Release 1.4, scope. The ID's release field is split. Bits 15:8
+       become the tile variant, so software that compares bits 15:0 with a
+       release number reads 260.
+     - Minor
+     - The interface says so, and that bits 7:0 give the release.
+     - Bench of the derivative: ring run (ID 0x445A0104 and FRAME_SIZE
+       0x2222 after reset). To be run.
+   * - DR-39
+     - Release 1.4, SRAM read. The plan's sign-off column takes R14's
+       +1.134 ns (the partition's worst path, whose clock slew and
+       read-data load were not recorded) as if it had been measured at
+       R24's 0.040 ns and 4.9 fF, and arrives at +0.19 ns at the SRAM
+       check's limits. Without that point, the kit's tables give
+       1.134 - 1.05 x (7.477 - 6.555) = +0.17 ns, the figure of DR-37,
+       which the plan does not use.
+     - Minor
+     - The plan quotes +0.24 ns and +0.17 ns at sign-off, and gives its
+       +0.28 and +0.24 ns as the flow's figures at R24's clock arrival
+       (register 0.005 ns after its SRAM). Release 1.0's register was
+       clocked 0.083 ns before its SRAM.
+     - SRAM check and ``flow/path_classes.tcl`` after the partition's
+       tree, and the partition's sign-off, setup at slow. To be run.
+   * - DR-40
+     - Release 1.4, spares. With 60 um read-data keep-outs the 139.86 um
+       channel leaves a strip of 19.86 um (five rows) between the facing
+       keep-outs, and the bank accumulators' groups go there, two rows
+       (7.56 um) at 8 um from one edge. In release 1.3's base partition the
+       spare stage legalized each accumulator group over four rows
+       (15.12 um). Spread so from 8 um, a group reaches 23.1 um, 3.3 um into
+       the facing keep-out, and the stage stops.
+     - Moderate
+     - The partition's read-data keep-outs reach 45 um from the pins. That
+       covers the 43 um of wire that the SRAM check's 10 fF allows (DR-27)
+       and leaves 49.86 um (13 rows) between them. The stage still stops on
+       any spare in a keep-out.
+     - The spare stage of the derivative's partition. To be run.
+   * - DR-41
+     - Release 1.4, channel load. The plan fills the channel's 153,000 um2
+       of rows with the accumulators, the crossbar and the hold buffers
+       alone (72,591 um2, 47.4%). It leaves out the SRAMs' tie cells, which
+       placement puts at the SRAM pins (7,461 um2 in R14, nearly all of it in
+       the channel), and the clock buffers of the accumulators' flops (5,775 um2
+       of tree in R14's channel). With them the channel holds about
+       85,800 um2, or 56%, against a global placement density of 0.60, so
+       little room is left in its middle for repair and spares (DR-40).
+     - Minor
+     - The plan counts them, and the channel's density is read at
+       placement. Above 0.60 the channel widens: at 150 um the core is
+       952.56 um high, the partition about 2.86:1 and the top about
+       16.35 mm2, inside both die limits.
+     - Placement of the derivative's partition (channel density and
+       congestion). To be run.
+   * - DR-42
+     - Release 1.4, edge margins. The SRAMs sit 15.31 um from the core's
+       north and south edges, below DR-10's 20 to 40 um, and the plan does
+       not say why DR-10 no longer applies. The released floorplan check
+       holds 20 to 40 um, so the derivative's first floorplan check fails
+       on the SRAM edge margin.
+     - Minor
+     - The margin itself is sound. It holds the SRAMs' 15 um keep-out and
+       no rows, since no logic needs rows beyond the block's outer edges,
+       and the strips over those edges are left to routing. The plan states
+       the derivative's range (10 to 20 um) with this reason, and the
+       floorplan check takes it for the derivative while releases 1.0 to
+       1.3 keep 20 to 40 um.
+     - Floorplan check of the derivative's partition. To be run.
+   * - DR-43
+     - Release 1.4, first synthesis. The plan takes the divider stage at
+       -1.40 ns (``divisor_4`` to ``remainder_5``, against -1.10 ns in
+       release 1.0's synthesis) for a difference between two runs of
+       synthesis. Synthesis repeats exactly: the 32-row copy of the
+       parameter proof gives release 1.0's 14,499 cells, 233,339 um2 and
+       -1.098 ns again. The divider's RTL is unchanged, so the 0.3 ns, and
+       the total negative slack of -197.6 ns against -120.6 ns, come from
+       synthesizing it inside the derivative and stay on every run.
+     - Minor
+     - The plan gives that cause and judges the divider class at placement
+       against release 1.0's +1.03 ns, with the bar of DR-44.
+     - ``flow/path_classes.tcl`` at the partition's placement (divider
+       class). To be run.
+   * - DR-44
+     - Release 1.4, placement bar. The plan sends a read that "still falls
+       short at placement" to useful skew and then to a changed floorplan,
+       but gives no figure for falling short and no bar for the other
+       classes. A read at +0.05 ns after repair, or a divider at -0.2 ns,
+       could be taken either way.
+     - Minor
+     - The plan gives the bar by class at placement, with scan flops, clock
+       gates, OCV and uncertainty in: every class within 5% of the period
+       (-0.43 ns or better) before routing, and the SRAM read at +0.1 ns or
+       more after the tree, as in section Speed grades (step 3), or the
+       useful-skew stage runs.
+     - The derivative's placement and tree, worst paths by class in
+       ``runs/``. To be run.
+   * - DR-45
+     - Release 1.4, partition bench. The partition's configuration
+       (``designs/drz_band_t64.json``) runs release 1.0's eleven bench runs
+       and leaves out ``+test=aborts``, which the partition configurations
+       of releases 1.2 and 1.3 run. The partition's sign-off then never
+       runs the 1,024-cycle clear of an aborted tile.
+     - Moderate
+     - The partition's configuration adds ``+test=aborts +seed=13``, as in
+       release 1.3.
+     - The partition's sign-off, bench and gate simulation. To be run.
 
 Several budgets and cases were recomputed without finding a fault: the SRAM
 read at the slow corner with each read-data register within about 100 um of
@@ -392,3 +539,38 @@ over 3,000 random register states), the bound of 48 rerouted nets (45 by
 the base's tie order) and the SRAM figures against the kit's tables all
 held. Hold on the count registers' scan links and the timing of the changed
 paths were left to the layout.
+
+Release 1.4 (DR-34 to DR-45) was reviewed in two steps. The scope (DR-34 to
+DR-38) was checked against the specification, the interface and the
+released floorplan before the work began. The plan's section on the
+derivative (DR-39 to DR-45) was then checked against the specification, the
+released sections it builds on, the locked limits, the sign-off
+configurations, the RTL patch and the kit's LEF and Liberty views of the
+1024 x 32, with every figure computed again. The die areas held: the
+partition at 2,767.2 x 948.78 um (249 rows, a 139.86 um channel, 15.31 um
+margins, 5,745 sites, 2.93:1) is 2,625,464 um2, 1.3% under its limit, and
+the top at 3,997.92 x 3,999.24 um is 15,988,600 um2, 4.8% under. The
+headroom is enough, because the floorplan sizes the die from the
+synthesized area, so placed growth moves only the utilization, and the
+partition's limit is reached only at 248,650 um2 of synthesized cells (6.1%
+more) and the top's at partitions 974 um high. The two rejected
+arrangements (2.1:1, and 2,802 um of SRAMs in a row) held too. In the kit's
+tables the 1024 x 32 reads 0.895 to 0.905 ns later with the derate at every
+point the plan quotes, its setup and hold on every input are those of the
+512 x 32 within 4 ps, and its pins lie at the same places, with the four
+tenth address pins added in the middle of the edge. The tile period (19,632
+cycles against 19,648), the halo (11.4% against 16.3%), the bank and drain
+addresses, the clip range, the ID fields and 260, the clear lengths, the
+chains (291, 225 or 226, and 136 flops), the spare counts (15 and 10
+groups, 0.15 points of utilization) and the top's pins (release 1.1's ports,
+edges and order, band b's 68 east pins in 714 um of 948.78 um) all held.
+About 140 long nets cross the block's middle in the channel, the crossbar's
+outputs to the eastern banks and the drained words of the western banks,
+against 333 Metal3 tracks alone. The 1024 x 32 wrapper differs from the
+512 x 32 one only in the macro's name and four address widths, so the plan
+is right that the derivative's own equivalence, which compares macro
+inputs, and its bench on the kit's model cover it. Scaled from R14 and R16
+for a read energy 34% above the 512 x 32's at typical and straps about a
+fifth longer, the IR drop stays far inside 1.5% per level (an estimate).
+Congestion in the channel, the divider after repair and hold at the write
+pins were left to the layout.
