@@ -31,6 +31,7 @@ include flow/release_1_4_tests.mk
 include tools/regress_1_4.mk
 include flow/release_1_4_checks.mk
 include tools/release_1_4_checks.mk
+include flow/handoff_1_4.mk
 
 .PHONY: help test place pictures unit function-band function-top early signoff signoff-band signoff-top own-checks
 
