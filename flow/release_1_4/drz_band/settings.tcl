@@ -43,6 +43,12 @@ set west_pins {
 }
 
 # Spare cells, right after placement: release 1.3's 15 groups
+#
+# The read-data keep-outs reach 45 um from the pins, which covers the
+# 43 um of read-data wire that the SRAM check's 10 fF allows. Release 1.3's
+# 60 um leave only 19.9 um of the 140 um channel between facing keep-outs,
+# which the accumulators fill, so the groups moved there were legalized
+# back into a keep-out.
 source flow/release_1_3/spare_group.tcl
 set spare_units {
   normalizer0 g_bank*0*.u_normalizer.* 1
@@ -55,4 +61,4 @@ set spare_units {
   coord_gen u_coord_gen.* 2
 }
 set spare_keepouts 4
-set spare_sram_keepout 60.0
+set spare_sram_keepout 45.0

@@ -25,3 +25,13 @@ set spare_units {
 }
 set spare_keepouts 0
 set spare_sram_keepout 60.0
+
+# Global placement
+#
+# The legalizer moves every other cell that global placement leaves inside
+# a facing region out of it. At the released target of 0.60 it sent 122 of
+# them, the u_out clock gates and reset buffers among them, from the east
+# regions to the west column, up to 4.2 mm away, and the reset into u_out
+# missed recovery by 19.9 ns. At 0.55 no cell leaves a facing region by
+# more than 100 um.
+set place_density 0.55
