@@ -44,6 +44,7 @@ T64_TOP_SDC = constraints/drz_top_func.sdc
 T64_BAND_SETTINGS = flow/release_1_4/drz_band/settings.tcl
 T64_TOP_SETTINGS = flow/release_1_4/drz_top/settings.tcl
 T64_FLOORPLAN = flow/release_1_4/floorplan.tcl
+T64_ECO = flow/release_1_4/eco.tcl
 
 T64_SRAM = RM_IHPSG13_2P_1024x32_c2_bm_bist
 T64_SRAM_LEF = $(KIT_SRAM_REF)/lef/$(T64_SRAM).lef
@@ -79,7 +80,9 @@ T64_TOP_INPUTS = $(T64_TOP_SETTINGS) flow/drz_top/settings.tcl $(T64_SHARED) \
 # $(1) output folder, $(2) design, $(3) netlist, $(4) inputs, $(5) variables
 #
 # The placement stage's database is kept as repaired.odb, and the spare
-# stage writes placed.odb from it, which the clock tree then reads.
+# stage writes placed.odb from it, which the clock tree then reads. In the
+# same way the detailed route is kept as detailed.odb, and the ECO stage
+# writes routed.odb from it for the finish.
 define t64_level
 $(1)/floorplan.sha: $(T64_FLOORPLAN) flow/$(2)/floorplan.tcl $(3) $(4) FLOW_ALWAYS
 	$$(flow_stamp)
@@ -126,10 +129,17 @@ $(1)/global_route.sha: flow/global_route.tcl $(1)/cts.odb $(4) FLOW_ALWAYS
 $(1)/global_route.odb: $(1)/global_route.sha
 	$$(call g130_stage,$(1),flow/global_route.tcl,global_route,$(5))
 
-$(1)/routed.sha: flow/detail_route.tcl $(1)/global_route.odb $(4) FLOW_ALWAYS
+$(1)/detail_route.sha: flow/detail_route.tcl $(1)/global_route.odb $(4) FLOW_ALWAYS
 	$$(flow_stamp)
-$(1)/routed.odb: $(1)/routed.sha
+$(1)/detailed.odb: $(1)/detail_route.sha
 	$$(call g130_stage,$(1),flow/detail_route.tcl,detail_route,$(5))
+	mv $(1)/routed.odb $(1)/detailed.odb
+
+$(1)/eco.sha: $(T64_ECO) flow/eco/procs.tcl $(1)/detailed.odb $(4) FLOW_ALWAYS
+	$$(flow_stamp)
+$(1)/routed.odb: $(1)/eco.sha
+	$$(call g130_stage,$(1),$(T64_ECO),eco,$(5) FLOW_ECO_START=$(1)/detailed.odb)
+	@grep -h '^eco:' $(1)/eco.log
 
 $(1)/final.sha: flow/finish.tcl $(1)/routed.odb $(4) FLOW_ALWAYS
 	$$(flow_stamp)
@@ -241,10 +251,10 @@ layout-1-4: layout-1-4-band layout-1-4-top
 .PHONY: signoff-band-t64 signoff-top-t64 function-t64
 
 signoff-band-t64: layout-1-4-band src-1-4 $(T64_BAND_NETLIST)
-	$(SIGNOFF) run signoff/drz_band_t64.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-band-t64
+	$(SIGNOFF) run signoff/drz_band_t64.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_band_t64
 
 signoff-top-t64: layout-1-4-top layout-1-4-band src-1-4 $(T64_TOP_NETLIST) $(ECO_OUT)/final.def
-	$(SIGNOFF) run signoff/drz_top_t64.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-top-t64
+	$(SIGNOFF) run signoff/drz_top_t64.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_top_t64
 
 # The patched copy must exist: CI makes it once, ahead of the runs that
 # read it side by side.

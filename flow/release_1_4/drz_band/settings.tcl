@@ -62,3 +62,12 @@ set spare_units {
 }
 set spare_keepouts 4
 set spare_sram_keepout 45.0
+
+# ECO on the routed level
+#
+# Input ports get a buffer of their own where repair left logic on them.
+# The ports that the SDC holds by case analysis never switch in a mode and
+# are left as they are.
+set eco_case_ports {test_mode scan_en}
+set eco_port_buffer sg13g2_buf_4
+set eco_port_load_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp}

@@ -32,6 +32,16 @@ set spare_sram_keepout 60.0
 # a facing region out of it. At the released target of 0.60 it sent 122 of
 # them, the u_out clock gates and reset buffers among them, from the east
 # regions to the west column, up to 4.2 mm away, and the reset into u_out
-# missed recovery by 19.9 ns. At 0.55 no cell leaves a facing region by
-# more than 100 um.
+# missed recovery by 19.9 ns. At 0.55 no cell is moved out of an east
+# region. Cells that global placement leaves over the partitions still go
+# to a column, up to 1.6 mm away, where placement repair times them.
 set place_density 0.55
+
+# ECO on the routed level
+#
+# Input ports get a buffer of their own where repair left logic on them.
+# The ports that the SDC holds by case analysis never switch in a mode and
+# are left as they are.
+set eco_case_ports {test_mode scan_en}
+set eco_port_buffer sg13g2_buf_4
+set eco_port_load_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp}
