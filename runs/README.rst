@@ -408,3 +408,47 @@ column.
      - 0
      - as R14, R16, R21, R24, R27, R28
      - `R30 <r30_make_signoff.rst>`_
+   * - R31
+     - ea59591
+     - partition, release 1.4
+     - placement, spare stage stopped (keep-outs of 60 um in a 140 um channel)
+     - +0.318
+     - 0
+     - -0.465
+     - n/a
+     - n/a
+     - 285,443
+     - `R31 <r31_layout_band_t64.rst>`_
+   * - R31
+     - f0ebd3a
+     - partition, release 1.4
+     - detailed route and ECO, slack and electrical sign-off pass
+     - +0.354
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 303,497
+     - `R31 <r31_layout_band_t64.rst>`_
+   * - R32
+     - ea59591
+     - top, release 1.4
+     - placement at density 0.60, failed
+     - -19.942
+     - -1313.5
+     - n/a
+     - n/a
+     - n/a
+     - 69,738
+     - `R32 <r32_layout_top_t64.rst>`_
+   * - R32
+     - f0ebd3a
+     - top, release 1.4
+     - detailed route, slack, electrical and frozen sign-off pass
+     - +1.364
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 84,179
+     - `R32 <r32_layout_top_t64.rst>`_
