@@ -280,9 +280,9 @@ partition, where the two of ``in_drain_address[9]`` are new.
      - 4.875 ns
      - 3.252 ns
    * - ``drz_top``, release 1.4
-     - 5.172 ns
-     - 3.249 ns
-     - 2.206 ns
+     - 6.380 ns
+     - 3.955 ns
+     - 2.598 ns
    * - ``drz_top``, release 1.1
      - 5.304 ns
      - 3.381 ns
@@ -290,8 +290,9 @@ partition, where the two of ``in_drain_address[9]`` are new.
 
 The partition's period grows by 0.68 ns at the slow corner, which is the
 1024 x 32's slower read into the read-data registers, and it stays 0.355 ns
-inside the 8.695 ns clock. A chip built around an earlier release must be
-timed again with these models.
+inside the 8.695 ns clock. The top's grows by 1.08 ns and stays 2.3 ns
+inside it. A chip built around an earlier release must be timed again with
+these models.
 
 The top timed in func from ``build/handoff_1_4`` alone, with the
 partition's models (``make handoff-1-4-sta``), gives these worst slacks:
