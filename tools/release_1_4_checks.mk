@@ -5,6 +5,7 @@
 # which the netlist's copy loses too. eqcheck runs in the build's real
 # folder with its inputs one folder below, once at test_mode 0 and once at
 # 1, and only exit 0 passes.
+
 # Simulator options of the derivative's latency and reset benches, for
 # the checks in flow/release_1_4_checks.mk
 R14_LATENCY_OPTIONS = +define+DRZ_SRAM_MASTER=$(R14_MACRO) +define+DRZ_SRAM_ADDRESS_BITS=$(R14_SRAM_ADDRESS_BITS)
