@@ -107,11 +107,13 @@ regress-1-4-rtl-aborts: $(REGRESS_1_4_BENCH)
 #
 # The comparisons run on altered copies of the last runs' logs, each with
 # the verdict that it must give. Beats 512 to 1,023 of the release run are
-# held to the model by the bench alone, so three runs must fail in the
-# bench: release 1.3's netlists and the derivative's each under the other's
-# model on the 34 x 18 workload, and release 1.3's netlists under the
-# derivative's own bench.
+# held to the model by the bench alone, so a copy of the derivative's partition
+# netlist in which bank 0 reads rows 32 to 63 from rows 0 to 31 (B_ADDR[9]
+# of its SRAM tied low) must fail in the bench on both workloads, and so
+# must release 1.3's netlists under the derivative's own bench.
 REGRESS_1_4_BAD = $(REGRESS_1_4_DIR)/bad
+REGRESS_1_4_TIED = $(REGRESS_1_4_BAD)/$(REGRESS_1_4_ON)/drz_band_tied.v
+REGRESS_1_4_TIED_NETLISTS = $(REGRESS_1_4_TIED) $(word 2,$(REGRESS_1_4_NETLISTS))
 
 # $(1) run folder, $(2) bench, $(3) netlists, $(4) bench arguments
 define regress_1_4_must_fail
@@ -130,7 +132,7 @@ endef
 
 .PHONY: regress-1-4-bad
 
-regress-1-4-bad: $(REGRESS_1_4_1_3_BENCH) $(REGRESS_1_4_T64_BENCH) $(REGRESS_1_4_BENCH)
+regress-1-4-bad: $(REGRESS_1_4_T64_BENCH) $(REGRESS_1_4_BENCH)
 	@for log in $(REGRESS_1_4_DIR)/release_1.3/sim.log \
 	  $(foreach run,release $(REGRESS_1_4_TESTS),$(REGRESS_1_4_DIR)/$(REGRESS_1_4_ON)/$(run)/sim.log) \
 	  $(foreach test,$(REGRESS_1_4_TESTS),$(REGRESS_1_4_DIR)/rtl/$(test)/sim.log); do \
@@ -143,9 +145,11 @@ regress-1-4-bad: $(REGRESS_1_4_1_3_BENCH) $(REGRESS_1_4_T64_BENCH) $(REGRESS_1_4
 	  --out $(REGRESS_1_4_BAD)/logs/workload
 	$(PYTHON) tests/compare/test_derivative.py model $(REGRESS_1_4_DIR)/rtl/aborts/sim.log \
 	  $(REGRESS_1_4_DIR)/$(REGRESS_1_4_ON)/aborts/sim.log --out $(REGRESS_1_4_BAD)/logs/aborts
-	$(call regress_1_4_must_fail,1.3_under_64_rows,$(REGRESS_1_4_T64_BENCH),$(REGRESS_1_3_NETLISTS),$(REGRESS_1_4_34X18))
-	$(call regress_1_4_must_fail,64_rows_under_1.3,$(REGRESS_1_4_1_3_BENCH),$(REGRESS_1_4_NETLISTS),$(REGRESS_1_4_34X18))
-	$(call regress_1_4_must_fail,1.3_under_own_bench,$(REGRESS_1_4_BENCH),$(REGRESS_1_3_NETLISTS),$(REGRESS_1_4_WORKLOAD))
+	$(PYTHON) tests/compare/tie_macro_pin.py $(word 1,$(REGRESS_1_4_NETLISTS)) \
+	  --instance 'g_bank[0].u_bank_acc.u_sram.u_macro' --pin B_ADDR --out $(REGRESS_1_4_TIED)
+	$(call regress_1_4_must_fail,$(REGRESS_1_4_ON)/rows_32_to_63_release,$(REGRESS_1_4_T64_BENCH),$(REGRESS_1_4_TIED_NETLISTS),$(REGRESS_1_4_34X18))
+	$(call regress_1_4_must_fail,$(REGRESS_1_4_ON)/rows_32_to_63_workload,$(REGRESS_1_4_BENCH),$(REGRESS_1_4_TIED_NETLISTS),$(REGRESS_1_4_WORKLOAD))
+	$(call regress_1_4_must_fail,release_1.3_workload,$(REGRESS_1_4_BENCH),$(REGRESS_1_3_NETLISTS),$(REGRESS_1_4_WORKLOAD))
 	@echo "CHECK PASS: every bad case of release 1.4's regression failed"
 
 # Power on the derivative's workload at the typical corner
@@ -158,6 +162,7 @@ regress-1-4-bad: $(REGRESS_1_4_1_3_BENCH) $(REGRESS_1_4_T64_BENCH) $(REGRESS_1_4
 POWER_1_4_DIR = $(BUILD)/power_1_4
 POWER_1_1_BAND = $(BUILD)/signoff/drz_band/report.json
 POWER_1_1_TOP = $(BUILD)/signoff/drz_top_eco/report.json
+POWER_1_4_JOBS ?= 4
 
 .PHONY: power-1-4 power-1-4-band power-1-4-top power-1-4-table power-1-4-bad
 .NOTPARALLEL: power-1-4
@@ -167,14 +172,14 @@ power-1-4: power-1-4-band power-1-4-top power-1-4-table
 power-1-4-band:
 	@mkdir -p $(POWER_1_4_DIR)
 	@start=$$(date +%s); \
-	$(SIGNOFF) run signoff/drz_band_t64.toml --only power --out $(POWER_1_4_DIR)/drz_band_t64 \
+	$(SIGNOFF) run signoff/drz_band_t64.toml --only power -j $(POWER_1_4_JOBS) --out $(POWER_1_4_DIR)/drz_band_t64 \
 	  > $(POWER_1_4_DIR)/drz_band_t64.log 2>&1 || { tail -20 $(POWER_1_4_DIR)/drz_band_t64.log; exit 1; }; \
 	echo "POWER drz_band_t64: $$(( $$(date +%s) - start )) s"; tail -3 $(POWER_1_4_DIR)/drz_band_t64.log
 
 power-1-4-top:
 	@mkdir -p $(POWER_1_4_DIR)
 	@start=$$(date +%s); \
-	$(SIGNOFF) run signoff/drz_top_t64.toml --only power --out $(POWER_1_4_DIR)/drz_top_t64 \
+	$(SIGNOFF) run signoff/drz_top_t64.toml --only power -j $(POWER_1_4_JOBS) --out $(POWER_1_4_DIR)/drz_top_t64 \
 	  > $(POWER_1_4_DIR)/drz_top_t64.log 2>&1 || { tail -20 $(POWER_1_4_DIR)/drz_top_t64.log; exit 1; }; \
 	echo "POWER drz_top_t64: $$(( $$(date +%s) - start )) s"; tail -3 $(POWER_1_4_DIR)/drz_top_t64.log
 
