@@ -77,12 +77,13 @@ T64_TOP_INPUTS = $(T64_TOP_SETTINGS) flow/drz_top/settings.tcl $(T64_SHARED) \
   $(T64_TOP_SDC) constraints/drz_top_common.sdc $(T64_BAND_VIEWS)
 
 # One level's stages, floorplan to views
-# $(1) output folder, $(2) design, $(3) netlist, $(4) inputs, $(5) variables
+# $(1) output folder, $(2) design, $(3) netlist, $(4) inputs, $(5) variables,
+# $(6) checkpoint that the spare stage starts from
 #
 # The placement stage's database is kept as repaired.odb, and the spare
-# stage writes placed.odb from it, which the clock tree then reads. In the
-# same way the detailed route is kept as detailed.odb, and the ECO stage
-# writes routed.odb from it for the finish.
+# stage writes placed.odb from it (or from the top's held_ports.odb), which
+# the clock tree then reads. In the same way the detailed route is kept as
+# detailed.odb, and the ECO stage writes routed.odb from it for the finish.
 define t64_level
 $(1)/floorplan.sha: $(T64_FLOORPLAN) flow/$(2)/floorplan.tcl $(3) $(4) FLOW_ALWAYS
 	$$(flow_stamp)
@@ -113,10 +114,10 @@ $(1)/repaired.odb $(1)/repaired.def &: $(1)/place_repair.sha
 	mv $(1)/placed.def $(1)/repaired.def
 	mv $(1)/placed.v $(1)/repaired.v
 
-$(1)/spares.sha: flow/spares.tcl $(1)/repaired.odb $(4) FLOW_ALWAYS
+$(1)/spares.sha: flow/spares.tcl $(1)/$(6).odb $(4) FLOW_ALWAYS
 	$$(flow_stamp)
 $(1)/placed.odb $(1)/placed.def &: $(1)/spares.sha
-	$$(call g130_stage,$(1),flow/spares.tcl,spares,$(5) FLOW_SPARE_START=$(1)/repaired.odb)
+	$$(call g130_stage,$(1),flow/spares.tcl,spares,$(5) FLOW_SPARE_START=$(1)/$(6).odb)
 	@grep -h '^spares:' $(1)/spares.log
 
 $(1)/cts.sha: flow/cts.tcl $(1)/placed.odb $(4) FLOW_ALWAYS
@@ -160,9 +161,36 @@ $(1)/$(2)_fast.lib: $(1)/abstract_fast.sha
 	$$(call g130_stage,$(1),flow/abstract.tcl,abstract_fast,$(5) FLOW_CORNER=fast)
 endef
 
-$(eval $(call t64_level,$(T64_BAND_OUT),drz_band,$(T64_BAND_NETLIST),$(T64_BAND_INPUTS),$(T64_BAND_VARS)))
-$(eval $(call t64_level,$(T64_TOP_OUT),drz_top,$(T64_TOP_NETLIST),$(T64_TOP_INPUTS),$(T64_TOP_VARS)))
+$(eval $(call t64_level,$(T64_BAND_OUT),drz_band,$(T64_BAND_NETLIST),$(T64_BAND_INPUTS),$(T64_BAND_VARS),repaired))
+$(eval $(call t64_level,$(T64_TOP_OUT),drz_top,$(T64_TOP_NETLIST),$(T64_TOP_INPUTS),$(T64_TOP_VARS),held_ports))
 $(eval $(call sram_check,$(T64_BAND_OUT),$(T64_BAND_VARS),$(T64_BAND_INPUTS)))
+
+# Trees on the top's held ports
+#
+# The constraints hold test_mode by case analysis, so no repair sees its
+# net. This stage buffers it after placement repair and before the spares.
+T64_HELD_PORTS = flow/release_1_4/held_ports.tcl
+
+$(T64_TOP_OUT)/held_ports.sha: $(T64_HELD_PORTS) $(T64_TOP_OUT)/repaired.odb $(T64_TOP_INPUTS) FLOW_ALWAYS
+	$(flow_stamp)
+$(T64_TOP_OUT)/held_ports.odb: $(T64_TOP_OUT)/held_ports.sha
+	$(call g130_stage,$(T64_TOP_OUT),$(T64_HELD_PORTS),held_ports,$(T64_TOP_VARS))
+	@grep -h '^held_ports:' $(T64_TOP_OUT)/held_ports.log
+
+# The held-port stage's bad case: test_mode's tree marked dont_touch, so that
+# its repair can change nothing and the slew check must stop the stage
+HELD_PORTS_BAD = $(BUILD)/held_ports_1_4_bad
+
+.PHONY: held-ports-1-4-bad
+
+held-ports-1-4-bad: $(T64_TOP_OUT)/repaired.odb
+	@mkdir -p $(HELD_PORTS_BAD)
+	$(call g130_stage,$(HELD_PORTS_BAD),flow/release_1_4/held_ports_bad.tcl,bad_input,$(T64_TOP_VARS) \
+	  FLOW_OUT=$(HELD_PORTS_BAD) HELD_PORTS_DB=$< HELD_PORTS_BAD_DB=$(HELD_PORTS_BAD)/repaired.odb)
+	! $(T64_TOP_VARS) FLOW_OUT=$(HELD_PORTS_BAD) FLOW_DIR=flow \
+	  $(PNR) -exit -no_init $(T64_HELD_PORTS) > $(HELD_PORTS_BAD)/held_ports.log 2>&1
+	grep -q "limits missed on the held ports' trees" $(HELD_PORTS_BAD)/held_ports.log
+	@grep -h '^held_ports:' $(HELD_PORTS_BAD)/held_ports.log
 
 # GDS, the partition's own first in the top's
 $(T64_BAND_OUT)/final.gds: $(T64_BAND_OUT)/final.def flow/gds_merge.py $(T64_KIT_GDS) $(T64_KIT_LEFS)

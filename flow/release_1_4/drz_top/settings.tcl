@@ -37,6 +37,17 @@ set spare_sram_keepout 60.0
 # to a column, up to 1.6 mm away, where placement repair times them.
 set place_density 0.55
 
+# Held ports
+#
+# The constraints hold test_mode in both modes, so placement repair leaves
+# its net as it is, and the net runs from its south pin past all four
+# partitions to the reset muxes of both columns. An earlier top failed
+# sign-off's slew limit there (3.09 ns for 2.51). The stage after placement
+# repair buffers it with its case analysis lifted. scan_en gets its tree
+# from the clock tree stage on, where the flow frees it, and rst_n and
+# rst_ring_n are timed, so repair buffers them.
+set held_port_trees {test_mode}
+
 # ECO on the routed level
 #
 # Input ports get a buffer of their own where repair left logic on them.
