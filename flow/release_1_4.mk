@@ -192,6 +192,21 @@ held-ports-1-4-bad: $(T64_TOP_OUT)/repaired.odb
 	grep -q "limits missed on the held ports' trees" $(HELD_PORTS_BAD)/held_ports.log
 	@grep -h '^held_ports:' $(HELD_PORTS_BAD)/held_ports.log
 
+# The ECO stage's routing guard, seen to stop: the top's detailed route with
+# a Metal2 obstruction over one register's input pin
+ECO_GUARD_BAD = $(BUILD)/eco_guard_1_4_bad
+
+.PHONY: eco-1-4-guard-bad
+
+eco-1-4-guard-bad: $(T64_TOP_OUT)/detailed.odb
+	@mkdir -p $(ECO_GUARD_BAD)
+	$(call g130_stage,$(ECO_GUARD_BAD),flow/release_1_4/eco_guard_bad.tcl,bad_input,$(T64_TOP_VARS) \
+	  FLOW_OUT=$(ECO_GUARD_BAD) ECO_GUARD_DB=$< ECO_GUARD_BAD_DB=$(ECO_GUARD_BAD)/detailed.odb)
+	! $(T64_TOP_VARS) FLOW_OUT=$(ECO_GUARD_BAD) FLOW_DIR=flow FLOW_ECO_START=$(ECO_GUARD_BAD)/detailed.odb \
+	  $(PNR) -exit -no_init $(T64_ECO) > $(ECO_GUARD_BAD)/eco.log 2>&1
+	grep -q 'eco: [1-9][0-9]* routing and [0-9]* antenna violations after the repair' $(ECO_GUARD_BAD)/eco.log
+	@grep -h 'violations after the repair' $(ECO_GUARD_BAD)/eco.log
+
 # GDS, the partition's own first in the top's
 $(T64_BAND_OUT)/final.gds: $(T64_BAND_OUT)/final.def flow/gds_merge.py $(T64_KIT_GDS) $(T64_KIT_LEFS)
 	$(GDS_PYTHON) flow/gds_merge.py --def $< --lef $(T64_KIT_LEFS) --gds $(T64_KIT_GDS) \
