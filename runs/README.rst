@@ -452,3 +452,14 @@ column.
      - 0
      - 84,179
      - `R32 <r32_layout_top_t64.rst>`_
+   * - R33
+     - 80b2de2
+     - top, release 1.4
+     - test_mode tree stage, detailed route, slack, electrical and frozen sign-off pass
+     - +1.592
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 85,730
+     - `R33 <r33_top_t64_held_ports.rst>`_

@@ -28,13 +28,17 @@ set spare_sram_keepout 60.0
 
 # Global placement
 #
-# The legalizer moves every other cell that global placement leaves inside
-# a facing region out of it. At the released target of 0.60 it sent 122 of
-# them, the u_out clock gates and reset buffers among them, from the east
-# regions to the west column, up to 4.2 mm away, and the reset into u_out
-# missed recovery by 19.9 ns. At 0.55 no cell is moved out of an east
-# region. Cells that global placement leaves over the partitions still go
-# to a column, up to 1.6 mm away, where placement repair times them.
+# Global placement leaves a few dozen cells over the partitions, at 0.55 and
+# 0.60 alike. Most are buffers that its own timing repair puts on the Steiner
+# points of nets that run past the stack (the resets, test_mode, scan_en,
+# the stream input's broadcast nets), and it stops near its overflow target
+# before they are pushed out. The legalizer then moves each to the nearest
+# column, up to 1.6 mm, where placement repair times it. Some repair buffers
+# also join the facing group of the register whose net they split, and the
+# legalizer pulls them into that region however far away repair put them.
+# At the released 0.60 the legalizer once moved 122 cells up to 4.2 mm and
+# the reset into u_out missed recovery, which later placements did not
+# repeat. 0.55 stays.
 set place_density 0.55
 
 # Held ports
