@@ -154,12 +154,15 @@ regress-1-4-bad: $(REGRESS_1_4_T64_BENCH) $(REGRESS_1_4_BENCH)
 
 # Power on the derivative's workload at the typical corner
 #
-# The sign-off's power check, on each level alone, into folders side by
-# side: the top counts each partition with the power of a partition run on
-# the same GDS, which it finds beside its own folder. The table puts the
-# figures beside release 1.1's sign-off runs and checks that each top
-# counted the partition run that the table shows.
+# The sign-off's power check, on each level alone. A top counts each
+# partition with the power of a whole partition run on the same GDS, and a
+# run of the power check alone does not read the GDS, so the top runs from
+# a copy of its configuration that gives drz_band the power of the
+# partition's run in [power] macro_mw, as the top would take it from a
+# whole run. The table puts the figures beside release 1.1's sign-off runs
+# and checks that each top counted the partition run that it shows.
 POWER_1_4_DIR = $(BUILD)/power_1_4
+POWER_1_4_TOP_CONFIG = $(POWER_1_4_DIR)/config/drz_top_t64.toml
 POWER_1_1_BAND = $(BUILD)/signoff/drz_band/report.json
 POWER_1_1_TOP = $(BUILD)/signoff/drz_top_eco/report.json
 POWER_1_4_JOBS ?= 4
@@ -177,9 +180,14 @@ power-1-4-band:
 	echo "POWER drz_band_t64: $$(( $$(date +%s) - start )) s"; tail -3 $(POWER_1_4_DIR)/drz_band_t64.log
 
 power-1-4-top:
-	@mkdir -p $(POWER_1_4_DIR)
+	@mkdir -p $(dir $(POWER_1_4_TOP_CONFIG))
+	@band=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(POWER_1_4_DIR)/drz_band_t64/report.json) || { echo "POWER FAIL: no partition power, run power-1-4-band first"; exit 1; }; \
+	{ cat signoff/drz_top_t64.toml; printf '\n[power]\nmacro_mw = { drz_band = %s }\n' "$$band"; } > $(POWER_1_4_TOP_CONFIG); \
+	echo "POWER drz_top_t64: each drz_band counts $$band mW"
+	$(SIGNOFF) validate $(POWER_1_4_TOP_CONFIG)
 	@start=$$(date +%s); \
-	$(SIGNOFF) run signoff/drz_top_t64.toml --only power -j $(POWER_1_4_JOBS) --out $(POWER_1_4_DIR)/drz_top_t64 \
+	$(SIGNOFF) run $(POWER_1_4_TOP_CONFIG) --only power -j $(POWER_1_4_JOBS) --out $(POWER_1_4_DIR)/drz_top_t64 \
 	  > $(POWER_1_4_DIR)/drz_top_t64.log 2>&1 || { tail -20 $(POWER_1_4_DIR)/drz_top_t64.log; exit 1; }; \
 	echo "POWER drz_top_t64: $$(( $$(date +%s) - start )) s"; tail -3 $(POWER_1_4_DIR)/drz_top_t64.log
 
