@@ -92,7 +92,10 @@ def main():
     for name, band, top, _ in releases:
         for level, run in (("partition", band), ("top", top)):
             kind = "whole run" if run["whole"] else "power check alone"
-            print(f"- Release {name} {level}: {run['path']} ({run['name']}, {kind}, {run['verdict']}): {run['total']}")
+            counted = f", each partition counted at the partition's {band['figures']['power_mw']:.2f} mW" \
+                if level == "top" else ""
+            print(f"- Release {name} {level}: {run['path']} ({run['name']}, {kind}, {run['verdict']}): "
+                  f"{run['total']}{counted}")
     print()
 
     columns = [f"Release {name}, {level}" for name, *_ in releases for level in ("partition", "in all")]
