@@ -52,7 +52,8 @@
       "+test=ring +seed=6",
       "+test=resets +seed=8",
       "+test=reset_pulses +seed=9",
-      "+test=reset_pulses +seed=10"
+      "+test=reset_pulses +seed=10",
+      "+test=aborts +seed=13"
     ],
     "timescale": "1ns/1ps"
   },
