@@ -32,6 +32,7 @@ include tools/regress_1_4.mk
 include flow/release_1_4_checks.mk
 include tools/release_1_4_checks.mk
 include flow/handoff_1_4.mk
+include flow/release_1_4_bench.mk
 
 .PHONY: help test place pictures unit function-band function-top early signoff signoff-band signoff-top own-checks
 
