@@ -34,7 +34,7 @@ include tools/release_1_4_checks.mk
 include flow/handoff_1_4.mk
 include flow/release_1_4_bench.mk
 
-.PHONY: help test place pictures unit function-band function-top early signoff signoff-band signoff-top own-checks
+.PHONY: help test place pictures unit function-band function-top early signoff signoff-1-4 signoff-band signoff-top own-checks
 
 help:
 	@echo "targets: test place pictures signoff synth-band synth-top synth-sky130 checks unit"
@@ -67,6 +67,9 @@ early: band-early $(SYNTH_DIR)/drz_top.v
 # checks; signoff_all.sh goes on after a failure and ends with the count.
 signoff:
 	bash tests/signoff_all.sh
+
+signoff-1-4:
+	bash tests/signoff_all.sh "release 1.4"
 
 SIGNOFF_FLAGS ?=
 
@@ -130,12 +133,17 @@ doc-pictures: $(BAND_OUT)/final.def $(TOP_OUT)/final.def
 # GDS of every release against its recorded checksum
 #
 # runs/gds_sha256.txt holds the sha256 of each released level's GDS as
-# signed off, release 1.3's base and change included. release-gds-bad checks a copy of the record with one figure
-# changed, which must fail.
-.PHONY: release-gds release-gds-bad
+# signed off, release 1.3's base and change and release 1.4's two levels
+# included. release-gds-build makes every GDS that it lists, and
+# release-gds-bad checks a copy of the record with one figure changed,
+# which must fail.
+.PHONY: release-gds release-gds-build release-gds-bad
 
 release-gds:
 	sha256sum --check --strict runs/gds_sha256.txt
+
+release-gds-build:
+	$(MAKE) --no-print-directory $(shell awk '{print $$2}' runs/gds_sha256.txt)
 
 release-gds-bad:
 	@mkdir -p $(BUILD)/release_gds_bad

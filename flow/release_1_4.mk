@@ -291,7 +291,7 @@ layout-1-4-top: $(T64_TOP_OUT)/final.def $(T64_TOP_OUT)/final.gds $(T64_TOP_OUT)
 layout-1-4: layout-1-4-band layout-1-4-top
 
 # Sign-off of both levels, and the function checks that CI runs
-.PHONY: signoff-band-t64 signoff-top-t64 function-t64
+.PHONY: signoff-band-t64 signoff-top-t64 function-t64 function-band-t64 function-top-t64
 
 signoff-band-t64: layout-1-4-band src-1-4 $(T64_BAND_NETLIST)
 	$(SIGNOFF) run signoff/drz_band_t64.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_band_t64
@@ -301,7 +301,8 @@ signoff-top-t64: layout-1-4-top layout-1-4-band src-1-4 $(T64_TOP_NETLIST) $(ECO
 
 # The patched copy must exist: CI makes it once, ahead of the runs that
 # read it side by side.
-function-t64:
+function-t64: function-band-t64 function-top-t64
+
+function-band-t64 function-top-t64: function-%-t64:
 	@[ -f $(R14_SRC)/patched ] || { echo "no patched copy in $(R14_SRC): make src-1-4 first"; exit 1; }
-	$(SIGNOFF) run signoff/drz_band_t64.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-band-t64
-	$(SIGNOFF) run signoff/drz_top_t64.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function-top-t64
+	$(SIGNOFF) run signoff/drz_$*_t64.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function-$*-t64

@@ -41,12 +41,29 @@ echo "=== $r13_name: make function-1-3, in the background ($r13_log)"
 make function-1-3 > "$r13_log" 2>&1 &
 r13_pid=$!
 
+# Release 1.4's function sign-off of its two levels reads its own copy,
+# made here once, and each level runs in the background on its own, since
+# its bench on 34 x 34 tiles runs about twice as long as the released one.
+make src-1-4 > /dev/null
+r14_band_name="function sign-off, release 1.4 partition"
+r14_band_log=build/function_1_4_band.log
+echo "=== $r14_band_name: make function-band-t64, in the background ($r14_band_log)"
+make function-band-t64 > "$r14_band_log" 2>&1 &
+r14_band_pid=$!
+r14_top_name="function sign-off, release 1.4 top"
+r14_top_log=build/function_1_4_top.log
+echo "=== $r14_top_name: make function-top-t64, in the background ($r14_top_log)"
+make function-top-t64 > "$r14_top_log" 2>&1 &
+r14_top_pid=$!
+
 steps=(
   "unit tests|make unit"
   "unit tests, release 1.1|make eco-unit"
   "sequencer bench and proof for two mutant survivors|make mutant-survivors"
   "register file unit benches, release 1.3|make regs-1-3-unit"
   "ABORT_COUNT proof, release 1.3|make regs-1-3-proof"
+  "unit tests, release 1.4|make unit-1-4"
+  "mutants of the derivative's changed units, release 1.4|make mutants-1-4"
   "the ABORT_COUNT proof fails on a count that wraps|make regs-1-3-proof-bad"
   "latency at the SRAM pins|make check-latency"
   "four-state reset check|make check-xcheck"
@@ -115,6 +132,19 @@ else
   echo "=== $r13_name: FAIL ($((SECONDS - background_start)) s)"
 fi
 tail -n 3 "$r13_log"
+
+for job in "$r14_band_pid|$r14_band_name|$r14_band_log" "$r14_top_pid|$r14_top_name|$r14_top_log"; do
+  IFS='|' read -r pid name log <<< "$job"
+  if wait "$pid"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - background_start)) s)"
+  else
+    failed=$((failed + 1))
+    missed+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - background_start)) s)"
+  fi
+  tail -n 3 "$log"
+done
 
 for name in "${missed[@]}"; do
   echo "failed: $name"

@@ -1,12 +1,47 @@
 #!/usr/bin/env bash
 # Builds every level to GDS, release 1.1's top by its ECO, release 1.2's
-# two levels at 130 MHz and release 1.3's base and metal-only change, runs
-# the whole sign-off of each and the project's own checks, goes on after a
-# failure and ends with the count.
+# two levels at 130 MHz, release 1.3's base and metal-only change and
+# release 1.4's 64-row derivative, runs the whole sign-off of each and the
+# project's own checks, goes on after a failure and ends with the count.
+# Release 1.4 runs first, its two sign-offs with the release bars, and
+# 'signoff_all.sh "release 1.4"' runs its steps alone.
 set -u
 cd "$(dirname "$0")/.."
 
 steps=(
+  "release 1.4: both levels to GDS|make layout-1-4"
+  "release 1.4: release sign-off, partition|make signoff-band-t64 SIGNOFF_FLAGS=--release"
+  "release 1.4: release sign-off, top|make signoff-top-t64 SIGNOFF_FLAGS=--release"
+  "release 1.4: routed partition equals the derivative's RTL|make eq-1-4-band"
+  "release 1.4: routed top equals the derivative's RTL|make eq-1-4-top"
+  "release 1.4: netlists with an exchanged address bit differ from the RTL|make eq-1-4-bad"
+  "release 1.4: the sources at 32 rows equal release 1.3|make eq-1-4-param"
+  "release 1.4: the 32-row proof fails on a short sweep|make eq-1-4-param-bad"
+  "release 1.4: unit benches|make unit-1-4"
+  "release 1.4: latency at the SRAM pins|make check-latency-1-4"
+  "release 1.4: the latency check fails with the 512 x 32 bank|make check-latency-1-4-bad"
+  "release 1.4: four-state reset check|make check-xcheck-1-4"
+  "release 1.4: the reset check fails on a drain of 512 beats|make check-xcheck-1-4-bad"
+  "release 1.4: scan shift, partition|make check-scan-band-1-4"
+  "release 1.4: scan shift, top|make check-scan-top-1-4"
+  "release 1.4: flat timing across the hierarchy|make check-flat-1-4"
+  "release 1.4: skew at port registers across the hierarchy|make check-port-skew-1-4"
+  "release 1.4: port skew check fails on a tightened bound|make check-port-skew-bad-1-4"
+  "release 1.4: TopMetal2 spacing TM2.bR|make check-tm2-1-4"
+  "release 1.4: IR drop of both levels added|make check-ir-sum-1-4"
+  "release 1.4: grid current density, partition|make check-em-band-1-4"
+  "release 1.4: grid current density, top|make check-em-top-1-4"
+  "release 1.4: floorplan and scan targets, partition|make band-1-4-check"
+  "release 1.4: floorplan and scan targets, top|make top-1-4-check"
+  "release 1.4: test_mode tree stage stops on an unrepaired tree|make held-ports-1-4-bad"
+  "release 1.4: ECO stage stops on routing violations|make eco-1-4-guard-bad"
+  "release 1.4 against release 1.3 at 34 x 18 on netlists|make regress-1-4-release"
+  "release 1.4 against its model at 34 x 34 on netlists|make regress-1-4-model"
+  "release 1.4 comparison fails on bad netlists and logs|make regress-1-4-bad"
+  "release 1.4 hand-off|make handoff-1-4"
+  "release 1.4: top pins in release 1.1's edges and order|make handoff-1-4-compare"
+  "release 1.4: the pin comparison fails on exchanged and moved pins|make handoff-1-4-compare-bad"
+  "release 1.4: top timed from its hand-off alone|make handoff-1-4-sta"
   "both levels to GDS|make place-and-route band-views"
   "sign-off, partition|make signoff-band"
   "sign-off, top|make signoff-top"
@@ -110,9 +145,14 @@ steps=(
   "release 1.3: scan chains in release 1.2's order|make handoff-1-3-chains"
   "release 1.3: the chain order check fails on another order|make handoff-1-3-chains-bad"
   "release 1.3: top timed from its hand-off alone|make handoff-1-3-sta"
-  "releases 1.0 to 1.3: GDS equal to the recorded checksums|make release-gds"
+  "releases 1.0 to 1.4: every recorded GDS built|make release-gds-build"
+  "releases 1.0 to 1.4: GDS equal to the recorded checksums|make release-gds"
   "recorded checksum check fails on a changed figure|make release-gds-bad"
 )
+
+# With an argument, only the steps whose name starts with it run, and the
+# steps that build and check every recorded GDS.
+only=${1:-}
 
 passed=0
 failed=0
@@ -120,6 +160,9 @@ missed=()
 for step in "${steps[@]}"; do
   name=${step%%|*}
   command=${step#*|}
+  if [ -n "$only" ] && [[ $name != "$only"* && $name != releases* ]]; then
+    continue
+  fi
   echo "=== $name: $command"
   start=$SECONDS
   if $command; then
