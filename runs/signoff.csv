@@ -41,6 +41,20 @@ drz_band_1_3,setup_slack_ns,0.158519
 drz_band_1_3,synth_cells,14499
 drz_band_1_3,timed_endpoints,10103
 drz_band_1_3,wire_length_um,721302
+drz_band_t64,bench_tile_cycles,19632
+drz_band_t64,cell_area_um2,303497
+drz_band_t64,core_area_um2,2.59551e+06
+drz_band_t64,die_area_um2,2.62546e+06
+drz_band_t64,excepted_endpoints,278
+drz_band_t64,exceptions,6
+drz_band_t64,hold_slack_ns,0.069549
+drz_band_t64,max_delays_ns,48.695
+drz_band_t64,period_ns,8.695
+drz_band_t64,power_mw,47.5512
+drz_band_t64,setup_slack_ns,0.353982
+drz_band_t64,synth_cells,14494
+drz_band_t64,timed_endpoints,10203
+drz_band_t64,wire_length_um,797805
 drz_top,bench_tile_cycles,10416
 drz_top,cell_area_um2,76812.6
 drz_top,core_area_um2,1.1173e+07
@@ -111,3 +125,17 @@ drz_top_eco,setup_slack_ns,2.43964
 drz_top_eco,synth_cells,1538
 drz_top_eco,timed_endpoints,5323
 drz_top_eco,wire_length_um,673197
+drz_top_t64,bench_tile_cycles,19632
+drz_top_t64,cell_area_um2,85730.4
+drz_top_t64,core_area_um2,1.58216e+07
+drz_top_t64,die_area_um2,1.59886e+07
+drz_top_t64,excepted_endpoints,1432
+drz_top_t64,exceptions,10
+drz_top_t64,hold_slack_ns,0.098826
+drz_top_t64,max_delays_ns,48.695
+drz_top_t64,period_ns,8.695
+drz_top_t64,power_mw,195.487
+drz_top_t64,setup_slack_ns,1.59192
+drz_top_t64,synth_cells,1559
+drz_top_t64,timed_endpoints,5367
+drz_top_t64,wire_length_um,777858
