@@ -463,3 +463,25 @@ column.
      - 0
      - 85,730
      - `R33 <r33_top_t64_held_ports.rst>`_
+   * - R34
+     - e2ba275
+     - partition, release 1.4
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +0.354
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 303,497
+     - `R34 <r34_signoff_t64.rst>`_
+   * - R34
+     - e2ba275
+     - top, release 1.4
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +1.592
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 85,730
+     - `R34 <r34_signoff_t64.rst>`_
