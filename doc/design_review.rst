@@ -361,8 +361,11 @@ follows the fixed plan.
      - Serious
      - The interface and the model give 1,024 to 1,042 cycles after
        ``rst_n`` and 1,024 cycles after an abort.
-     - Bench of the derivative: resets run (the reset clear's length) and
-       framing run (the clear after an abort). To be run.
+     - Bench of the derivative: the resets run (reset clear) and the
+       framing run (clear after an abort) pass on the RTL and netlists in
+       R34. The mutant that sweeps 512 addresses fails the bench
+       (``make mutants-1-4``), and the top's unit bench checks the reset
+       clear's length (``make unit-1-4``).
    * - DR-35
      - Release 1.4, scope. Two bench runs outlive their time limits. The
        34 x 34 workload takes about 521 us and the abort_limit run about
@@ -371,8 +374,10 @@ follows the fixed plan.
        printed.
      - Moderate
      - The derivative's bench patch raises both limits.
-     - Bench of the derivative: workload run (``FIGURE tile_cycles``
-       against 19,648) and abort_limit run. To be run.
+     - Bench of the derivative: the workload run prints 19,632 cycles
+       (goal 19,648) in R34. The abort_limit run passed once on the
+       derivative's RTL outside ``make`` (65,540 aborts, 588 ms of
+       simulated time).
    * - DR-36
      - Release 1.4, scope. Aborts "during the drain" cannot happen.
        ``s_axis_tready`` is low in the drain, so no beat is accepted and no
@@ -382,7 +387,8 @@ follows the fixed plan.
        1,024-cycle clear runs, and offers badly framed beats while
        ``s_axis_tready`` is low in the drain and in the clears, checking
        that none is accepted and nothing is flagged.
-     - Bench of the derivative: framing and aborts runs. To be run.
+     - Bench of the derivative: the framing and aborts runs pass on the
+       RTL and netlists in R34.
    * - DR-37
      - Release 1.4, scope. The read budget was optimistic. The 1024 x 32's
        slow clock to read data is 7.408 ns against the 512 x 32's 6.555 ns.
@@ -391,17 +397,18 @@ follows the fixed plan.
        the 0.3 ns first assumed.
      - Moderate
      - The plan uses these figures.
-     - SRAM check after the partition's tree, ``flow/path_classes.tcl``
-       (SRAM read first) and the partition's sign-off, setup at slow. To be
-       run.
+     - SRAM check after the partition's tree (0.081 ns, 6.5 fF), the
+       read at placement (+0.318 ns, R31), and the partition's sign-off,
+       whose worst setup path is the read at +0.354 ns (R34).
    * - DR-38
      - Release 1.4, scope. The ID's release field is split. Bits 15:8
        become the tile variant, so software that compares bits 15:0 with a
        release number reads 260.
      - Minor
      - The interface says so, and that bits 7:0 give the release.
-     - Bench of the derivative: ring run (ID 0x445A0104 and FRAME_SIZE
-       0x2222 after reset). To be run.
+     - Bench of the derivative: the ring run passes in R34, and mutants
+       that reset ID to 0x445A0003 or FRAME_SIZE to a height of 18 fail
+       it or the workload run (``make mutants-1-4``).
    * - DR-39
      - Release 1.4, SRAM read. The plan's sign-off column takes R14's
        +1.134 ns (the partition's worst path, whose clock slew and
@@ -415,8 +422,9 @@ follows the fixed plan.
        +0.28 and +0.24 ns as the flow's figures at R24's clock arrival
        (register 0.005 ns after its SRAM). Release 1.0's register was
        clocked 0.083 ns before its SRAM.
-     - SRAM check and ``flow/path_classes.tcl`` after the partition's
-       tree, and the partition's sign-off, setup at slow. To be run.
+     - Routed read +0.355 ns at 0.065 ns of clock slew and 4.6 fF
+       (R31, flow's extraction), and +0.354 ns at sign-off (R34), above
+       both of the plan's figures.
    * - DR-40
      - Release 1.4, spares. With 60 um read-data keep-outs the 139.86 um
        channel leaves a strip of 19.86 um (five rows) between the facing
@@ -430,7 +438,8 @@ follows the fixed plan.
        covers the 43 um of wire that the SRAM check's 10 fF allows (DR-27)
        and leaves 49.86 um (13 rows) between them. The stage still stops on
        any spare in a keep-out.
-     - The spare stage of the derivative's partition. To be run.
+     - The spare stage of the derivative's partition: at 60 um it
+       stopped on 21 spares in keep-outs, at 45 um it passed (R31).
    * - DR-41
      - Release 1.4, channel load. The plan fills the channel's 153,000 um2
        of rows with the accumulators, the crossbar and the hold buffers
@@ -445,8 +454,10 @@ follows the fixed plan.
        placement. Above 0.60 the channel widens: at 150 um the core is
        952.56 um high, the partition about 2.86:1 and the top about
        16.35 mm2, inside both die limits.
-     - Placement of the derivative's partition (channel density and
-       congestion). To be run.
+     - Placement of the derivative's partition: 51.7% of the core, every
+       class positive. Global routing used 8.6% of the resources with no
+       overflow, the tightest gcell at 76% (R31). The channel's own
+       density was not read.
    * - DR-42
      - Release 1.4, edge margins. The SRAMs sit 15.31 um from the core's
        north and south edges, below DR-10's 20 to 40 um, and the plan does
@@ -460,7 +471,10 @@ follows the fixed plan.
        the derivative's range (10 to 20 um) with this reason, and the
        floorplan check takes it for the derivative while releases 1.0 to
        1.3 keep 20 to 40 um.
-     - Floorplan check of the derivative's partition. To be run.
+     - Floorplan check of the derivative's partition (``make
+       band-1-4-check``): passes with the south margin at 15.3 um. It
+       reads the north margin as 11.5 um, one row short, as it does at
+       every release ("Verification", section Release 1.4).
    * - DR-43
      - Release 1.4, first synthesis. The plan takes the divider stage at
        -1.40 ns (``divisor_4`` to ``remainder_5``, against -1.10 ns in
@@ -473,8 +487,8 @@ follows the fixed plan.
      - Minor
      - The plan gives that cause and judges the divider class at placement
        against release 1.0's +1.03 ns, with the bar of DR-44.
-     - ``flow/path_classes.tcl`` at the partition's placement (divider
-       class). To be run.
+     - The divider class at the partition's placement, +0.357 ns, and
+       +0.364 ns routed (R31).
    * - DR-44
      - Release 1.4, placement bar. The plan sends a read that "still falls
        short at placement" to useful skew and then to a changed floorplan,
@@ -487,8 +501,9 @@ follows the fixed plan.
        (-0.43 ns or better) before routing, and the SRAM read at +0.1 ns or
        more after the tree, as in section Speed grades (step 3), or the
        useful-skew stage runs.
-     - The derivative's placement and tree, worst paths by class in
-       ``runs/``. To be run.
+     - Worst paths by class at placement in R31, all positive, the read
+       first at +0.318 ns. The read stayed above +0.1 ns after the tree,
+       so the useful-skew stage was not needed.
    * - DR-45
      - Release 1.4, partition bench. The partition's configuration
        (``designs/drz_band_t64.json``) runs release 1.0's eleven bench runs
@@ -498,7 +513,9 @@ follows the fixed plan.
      - Moderate
      - The partition's configuration adds ``+test=aborts +seed=13``, as in
        release 1.3.
-     - The partition's sign-off, bench and gate simulation. To be run.
+     - The partition's sign-off: the aborts run passes in its bench and
+       in its gate simulation of the synthesized and routed netlists
+       (R34).
 
 Several budgets and cases were recomputed without finding a fault: the SRAM
 read at the slow corner with each read-data register within about 100 um of

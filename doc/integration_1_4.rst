@@ -204,11 +204,57 @@ join each strap at both ends, as for release 1.0. Our TopMetal2 check of
 the merged top (``make check-tm2-1-4``) finds the 97 lines 10 um apart, with
 no pair closer than the kit's 5 um over 50 um.
 
-The power on the 34 x 34 workload at the typical corner, per partition and
-in all, is measured beside release 1.1's by ``make power-1-4``. The static
-drop of both levels added is checked by ``make check-ir-sum-1-4`` and the
-grid's current density by ``make check-em-band-1-4 check-em-top-1-4``, on
-the sign-off runs of the two levels.
+The power below is that of the derivative's sustained workload (three
+tiles of 16 frames of 34 x 34) at the typical corner, from the whole
+sign-off of both levels (R34), beside release 1.1's on its own workload
+(R14 and R20). Each partition is counted four times. The figures are
+estimates, taken at one corner on activity from a run without cell delays
+(``make power-1-4`` tables them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Share
+     - Release 1.1, partition
+     - Release 1.1, in all
+     - Release 1.4, partition
+     - Release 1.4, in all
+   * - SRAM macros
+     - 19.02 mW
+     - 76.09 mW
+     - 30.49 mW
+     - 121.96 mW
+   * - Sequential
+     - 9.20 mW
+     - 39.10 mW
+     - 9.66 mW
+     - 41.10 mW
+   * - Clock network
+     - 3.16 mW
+     - 14.34 mW
+     - 3.75 mW
+     - 17.55 mW
+   * - Combinational
+     - 3.17 mW
+     - 12.84 mW
+     - 3.65 mW
+     - 14.88 mW
+   * - Total
+     - 34.55 mW
+     - 142.37 mW
+     - 47.55 mW
+     - 195.49 mW
+
+At the same clock the block draws 37% more than release 1.1, and nearly all
+of the increase is in the SRAMs, whose share rises from 53% to 62%. The
+chip's supply should be sized for about 195 mW at typical. The static drop
+is 0.032% in the partition and 0.181% in the top, on the worst rail of
+each, and every grid segment of both levels carries less than the kit's DC
+limit (``make check-em-band-1-4 check-em-top-1-4``). The check that adds
+the two levels' drops (``make check-ir-sum-1-4``) stopped on a fault of its
+own in R34, so their sum, 0.213% by the two reports against 3%, has not
+yet passed a check.
 
 Scan
 ====
@@ -280,9 +326,9 @@ partition, where the two of ``in_drain_address[9]`` are new.
      - 4.875 ns
      - 3.252 ns
    * - ``drz_top``, release 1.4
-     - 6.380 ns
-     - 3.955 ns
-     - 2.598 ns
+     - 5.198 ns
+     - 3.368 ns
+     - 2.343 ns
    * - ``drz_top``, release 1.1
      - 5.304 ns
      - 3.381 ns
@@ -290,9 +336,9 @@ partition, where the two of ``in_drain_address[9]`` are new.
 
 The partition's period grows by 0.68 ns at the slow corner, which is the
 1024 x 32's slower read into the read-data registers, and it stays 0.355 ns
-inside the 8.695 ns clock. The top's grows by 1.08 ns and stays 2.3 ns
-inside it. A chip built around an earlier release must be timed again with
-these models.
+inside the 8.695 ns clock. The top's is 0.11 ns shorter than release
+1.1's and stays 3.5 ns inside it. A chip built around an earlier release
+must be timed again with these models.
 
 The top timed in func from ``build/handoff_1_4`` alone, with the
 partition's models (``make handoff-1-4-sta``), gives these worst slacks:
@@ -305,20 +351,21 @@ partition's models (``make handoff-1-4-sta``), gives these worst slacks:
      - Slack
      - Endpoint
    * - Slow, setup
-     - +1.312 ns
+     - +1.531 ns
      - ``u_sequencer.row_remaining[4]``
    * - Slow, hold
-     - +0.291 ns
-     - ``u_stream_in.input_data[15]``
+     - +0.350 ns
+     - ``u_stream_in.input_data[37]``
    * - Fast, setup
-     - +3.425 ns
+     - +3.497 ns
      - ``u_sequencer.row_remaining[4]``
    * - Fast, hold
-     - +0.084 ns
-     - ``u_stream_in.input_data[16]``
+     - +0.091 ns
+     - ``u_stream_in.input_data[37]``
 
-The same target compares them with the top's sign-off, within 2% of the
-period, once that run exists.
+The same target holds them to the top's sign-off (R34) within 2% of the
+period, 0.174 ns. The largest difference is at slow setup, 0.061 ns below
+the sign-off's +1.592 ns.
 
 Checks
 ======
@@ -358,17 +405,23 @@ Checks
    * - Pins against release 1.1's by edge and order
      - ``make handoff-1-4-compare``
      - The same
+   * - Flat timing across the hierarchy, func and shift, slow and fast
+     - ``make check-flat-1-4``
+     - Setup +0.354 ns, hold +0.061 ns
+   * - Skew at port registers across the hierarchy
+     - ``make check-port-skew-1-4``
+     - 0.248 ns at most, bound 0.5 ns
+   * - Grid current density, both levels
+     - ``make check-em-band-1-4 check-em-top-1-4``
+     - No segment over its limit
+   * - Both levels' static drop added
+     - ``make check-ir-sum-1-4``
+     - Failed on a fault of the check (R34)
 
 The latency and reset checks are seen to fail on the derivative's RTL with
 the released 512 x 32 bank settings (``make check-latency-1-4-bad
 check-xcheck-1-4-bad``).
 
-Not yet run on release 1.4 are the sign-off of both levels, and the checks
-that read its runs (``build/signoff/drz_band_t64`` and
-``build/signoff/drz_top_t64``): flat timing across the hierarchy and port
-skew (``make check-flat-1-4 check-port-skew-1-4 check-port-skew-bad-1-4``),
-the summed IR drop and the grid's current density, and the comparison of
-the hand-off timing with the sign-off. Each fails while those runs are
-missing.
-What "Drizzle stacker integration" leaves to the chip holds for release 1.4
-too.
+Both levels passed their whole sign-off with every goal met (R34). The
+release sign-off from a clean checkout has not yet run. What "Drizzle
+stacker integration" leaves to the chip holds for release 1.4 too.

@@ -1809,18 +1809,27 @@ this holds the accumulators with room:
      - 72,591
      - 47.4%
 
-Global placement aims at a density of 0.60, so the channel has room even
-with the crossbar in it. The channel's rows also continue east and west past
-the block. The west and east regions are sparse, with about 100,000 um2 of
+The table leaves out the SRAMs' tie cells, which placement puts at the
+SRAM pins (7,461 um2 in R14, nearly all of it in the channel), and the
+clock buffers of the accumulators' flops (5,775 um2 of tree in R14's
+channel). With them the channel holds about 85,800 um2, or 56%, against the
+partition's global placement density of 0.60, as released. That leaves room
+for repair, but little in the channel's middle for spares (DR-41, and the
+keep-outs below). The channel's rows also continue east and west past the
+block. The west and east regions are sparse, with about 100,000 um2 of
 cells in the west and 95,000 um2 in the east, each in about 630,000 um2.
 
-Note that release 1.3's spare keep-outs reach 60 um from each SRAM's
-read-data pins. In a 140 um channel the two keep-outs leave a strip of
-139.86 - 2 x 60 = 19.9 um (five rows) between them over the whole block,
-and the bank accumulators' two spare groups are moved into it, a group of
-two rows at 8 um from the keep-out's edge. That fits with 4.3 um to spare,
-and the spare stage stops if legalization pushes a spare back into a
-keep-out.
+The spare stage's read-data keep-outs reach 45 um from each SRAM's
+read-data pins here, not release 1.3's 60 um. In the 140 um channel two
+facing keep-outs of 60 um leave a strip of 139.86 - 2 x 60 = 19.9 um (five
+rows), which the accumulators fill. In the first layout (R31) the stage
+stopped on 21 spares inside keep-outs, most of them from groups that
+legalization had spread over more rows than the strip holds (DR-40). At
+45 um the strip is 49.9 um (13
+rows), and the keep-out still covers the 43 um of read-data wire that the
+SRAM check's 10 fF allows (section SRAM read). The read-data registers
+were placed 18.8 to 22.6 um from their pins (R31). The stage still stops if
+any spare lies in a keep-out.
 
 The power grid keeps release 1.0's pitches. The released IR drop was 0.037%
 in the partition (R14) and 0.145% in the top (R16), against 1.5% each, so
@@ -1916,6 +1925,18 @@ corner) and an east column (output registers), about 606 um each inside the
 core against about 568 um in release 1.0. The top's own logic is about 3,600
 cells, so both columns are sparse.
 
+The top is placed at a target density of 0.55, not the released 0.60. At
+0.60 the legalizer moved cells that global placement had left in the east
+columns' facing regions to the west column, up to 4.1 mm, and the reset
+into the output registers missed recovery by 19.9 ns at placement (R32).
+At 0.55 no cell left an east region and placement met timing with
++1.756 ns. Global placement still leaves about 80 cells over the
+partitions, mostly buffers of its own timing repair on nets that run past
+the stack (``rst_n``, ``test_mode``, ``scan_en`` and the stream input's
+broadcast nets). The legalizer moves each to the nearest column, up to
+1.6 mm, and placement repair times it there (R33). That cause is known and
+not removed, since no region, blockage or padding kept those cells out.
+
 The ports of the top are release 1.1's, on the same edges and in the same
 order, at the larger outline, so the chip's bus routing carries over. The
 pin script places them as released: lane b of ``s_axis_tdata`` and band b's
@@ -1970,8 +1991,9 @@ accumulators and two in the coordinate generator) and 10 in the top (five
 in the register file, two in the sequencer, two in the output registers and
 one in the stream input). The released spare stage places them after
 placement, by query on the derivative's own placement, with its bounds on
-movement and its read-data keep-outs. They add 4,001 um2 to the partition,
-0.15 points of utilization, and 2,667 um2 to the top.
+movement and the partition's read-data keep-outs of 45 um. They add
+4,001 um2 to the partition, 0.15 points of utilization, and 2,667 um2 to
+the top.
 
 Size at first synthesis
 -----------------------

@@ -549,3 +549,159 @@ regression run reaches 0xFFFF. ``flow/gds_layer_diff.py`` compares merged
 geometry, so a change in how shapes are split is not seen, and its bad
 case is a large difference. ``flow/spare_table.py`` is a report with no
 bad case.
+
+Release 1.4
+===========
+
+Release 1.4, the 64-row derivative, is release 1.3's RTL with
+``eco/rtl_t64.patch`` on top. Its tests are ``eco/bench_t64.patch`` on
+release 1.1's and 1.3's bench patches, and ``make src-1-4`` applies them
+all to ``build/release_1_4/src``. The tests were written from "Drizzle
+stacker ports", section Releases, apart from the RTL patch. The model takes
+the 64 x 64 tile, drains and clears of 1,024 addresses, the reset clear of
+1,024 to 1,042 cycles, ID 0x445A0104 and FRAME_SIZE 0x2222, and it checks
+every clear against those bounds. The sign-off's twelve runs keep their
+names, and the patch adds these parts to them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What the derivative adds
+   * - ``workload``
+     - Patches of 34 x 34, with ``FIGURE tile_cycles`` at 19,632 (goal
+       19,648) and a watchdog of 600 us.
+   * - ``forwarding``
+     - Drops on bank addresses that differ in bit 9 alone, one and two ops
+       apart. A tile whose first and last frames land in rows 32 to 63 and
+       whose middle frames land 32 rows lower, and the reverse. Two tiles
+       that meet in rows 56 to 63.
+   * - ``edges``
+     - Footprints across rows 31 to 32, where release 1.3 clipped, and
+       rows 62 to 64, with one band exactly on rows 63 and 64. A drain of
+       all 1,024 quads with holes in both halves.
+   * - ``framing``
+     - Badly framed beats offered in every cycle with ``s_axis_tready``
+       low, from the reset clear on (none is taken, nothing is flagged). A
+       break in a tile's last frame after its drops have reached rows 32 to
+       63, followed by a tile on the same cells, which must see none of
+       them.
+   * - ``ring``
+     - Accesses through the drain, the clear after an abort and the clear
+       after ``rst_n``, with badly framed beats offered meanwhile. ID and
+       FRAME_SIZE after ``rst_n``.
+   * - ``resets``
+     - Every reset clear, the one at power-up included, runs to its end.
+       ID and FRAME_SIZE after both resets.
+   * - ``aborts``
+     - Release 1.3's run with clears of 1,024 cycles. The partition's
+       configuration runs it too (DR-45).
+
+The ``abort_limit`` run of release 1.3, outside the sign-off's list, takes
+about 68 million cycles on the derivative. It passed once on the
+derivative's RTL (65,540 aborts, 588 ms of simulated time, 8.7 min in
+Verilator), run by hand and not as a ``make`` target.
+
+Release 1.4's whole sign-offs (R34) ran the twelve runs on the RTL and, in
+gate simulation, on the synthesized and routed netlists of each level.
+Every run passed at both levels, and ``FIGURE tile_cycles`` gave 19,632
+cycles at each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test
+     - What it does and gave
+   * - ``make unit-1-4``
+     - Lints both levels with every warning on and runs four unit benches
+       on the patched copy in Verilator, 6 of 6 passing. The bank
+       accumulator bench covers all 1,024 addresses, with forwarding at
+       the top addresses and between addresses that differ in bit 9 alone
+       (21 groups). The partition bench runs 34 x 34 patches across rows
+       31 to 32 and 63 to 64 and drains all 1,024 quads (3,072 outputs
+       checked). The top bench checks 1,024-beat drains and clears, the
+       reset clear's length and the new ID and FRAME_SIZE (47 checks), and
+       the register file bench, release 1.3's checks with the new ID and
+       FRAME_SIZE, makes 1,295 checks.
+   * - ``make mutants-1-4``
+     - Seventeen mutants of the overlap clip, the bank address and its
+       forwarding compare, the partition's drain address, the sequencer's
+       drain count, ID and FRAME_SIZE at reset, built into one copy of the
+       RTL and selected at run time. Fifteen are killed by the bench. Two
+       change no port and must pass: bank address bit 9 inverted at every
+       access, pixel and drain alike, and the sequencer's height reset to
+       18, which its copy reloads from the register file on the first edge
+       after reset. ``make mutants-1-4-bad`` lists those two as ones to
+       kill and passes only if both are reported as survivors.
+   * - ``make eq-1-4-param``
+     - The patched sources with ``TILE_HEIGHT`` back at 32 and the
+       512 x 32 wrapper, synthesized and proved equal to release 1.3's RTL
+       at both levels, ``test_mode`` 0 and 1. ``make eq-1-4-param-bad``
+       shortens the clear sweep by one address, and the top is found
+       different.
+   * - ``make eq-1-4-band``, ``eq-1-4-top``
+     - Each routed netlist against the derivative's RTL at ``test_mode`` 0
+       and 1. ``make eq-1-4-bad`` exchanges bank address bits 9 and 8 in a
+       copy of each, and both must be found different.
+   * - ``make regress-1-4-release``
+     - Release 1.3's workload with FRAME_SIZE written to 34 x 18, on
+       release 1.3's routed netlists and the derivative's, each under its
+       own model and one copy of release 1.3's bench. In all 3 tiles beats
+       0 to 511 equal release 1.3's (1,536 beats, no mismatch), each tile's
+       drain starts exactly 512 cycles later, relative to release 1.3's,
+       than the tile's before it, and the ring bytes are equal but for the
+       reads of ID and of FRAME_SIZE before its write.
+   * - ``make regress-1-4-model``
+     - The derivative's own workload (3,072 beats) and aborts run (10,240
+       beats, 299 aborted tiles) on its routed netlists and its RTL, each
+       held to the model by the bench, and the netlists' logs equal to the
+       RTL's beat for beat and ring byte for ring byte.
+   * - ``make regress-1-4-bad``
+     - Altered logs, each with the verdict it must give, and a copy of the
+       partition netlist with ``B_ADDR[9]`` of bank 0's SRAM tied low,
+       which reads rows 32 to 63 from rows 0 to 31. The bench fails on it
+       at tile 1, beat 512, on both workloads.
+   * - The ``-1-4`` own checks
+     - Latency, four-state reset, scan shift of both levels, flat timing,
+       port skew and its bad case, TopMetal2 spacing, summed IR drop, grid
+       current density and the floorplan and scan targets, as for every
+       release, on the derivative's files with the 1024 x 32 bank.
+       ``make check-latency-1-4-bad`` and ``check-xcheck-1-4-bad`` show
+       that the derivative's RTL fails both simulations with the released
+       bank settings. Their results are in the README's targets table.
+       All passed on R34's runs but the summed IR drop, whose check
+       stopped on its own comparison of a rounded figure with the
+       unrounded one (R34).
+
+The sign-off's own mutant draw on the partition (R34) caught 29 of 30 and
+18 of 20 in control logic, with lines at 100% and branches at 98.5%. Its
+three survivors are release 1.0's partition survivors listed above
+(``test_mode`` in the reset synchronizer, ``out_overflow`` never reset, a
+normalizer's hole flag loaded in every cycle). The top's draw caught 27 of
+30 and 17 of 20 in control logic, with lines at 100% and branches at
+99.5%. Its six survivors are those of releases 1.0 and 1.1 listed above:
+``test_mode`` in ``u_band0``'s reset synchronizer, ``drain_emit`` never
+reset, the read packets' data bytes, the ring node's reset-seen flag,
+``header_position[1]`` and ``framing_error_event`` never reset. No
+survivor lies in logic that the derivative changes.
+
+Weaknesses that stay:
+
+- The release regression compares logs for beats 0 to 511 of each tile
+  only. A changed beat in 512 to 1,023 is seen by the bench's own model
+  check while the run goes, and the tied address bit of the bad case shows
+  that this check works. Ring byte timing is not compared in that run,
+  only the bytes.
+- Every gate-level run, in the regressions and in the sign-off's gate
+  simulation, is without cell delays.
+- The 32-row proof covers the patch's sizes, not the 1024 x 32 wrapper,
+  which only the derivative's own equivalence and bench runs cover.
+- The unit benches run in Verilator only.
+- The sign-off's bench counts aborts only up to 256, so ABORT_COUNT's hold
+  at 0xFFFF on the derivative rests on the one ``abort_limit`` run above
+  and on release 1.3's unit bench and proof of the same register file.
+- ``flow/check_floorplan.py`` takes the top row's origin as the core's top
+  edge, so it reads the north SRAM margin one row short (11.5 um for the
+  derivative's 15.3 um), at every release. This is not fixed.
