@@ -47,6 +47,7 @@ def level_drops(report, path, rails):
     for rail in rails:
         value = None
         source = None
+        rounding = 0.0
 
         # A figure of the rail's own, such as ir_drop_VDD_pct
         for name, figure in figures.items():
@@ -64,6 +65,9 @@ def level_drops(report, path, rails):
                 if not match:
                     raise CheckError(f"{path}: no drop in percent in ir item {name}: '{text}'")
                 value, source = float(match.group(1)), f"item {name}: '{text}'"
+                digits = match.group(1).split(".")[1] if "." in match.group(1) else ""
+                if "e" not in digits.lower():
+                    rounding = 0.5 * 10 ** -len(digits)
                 break
 
         # Else the level's worst rail, which bounds every rail
@@ -72,7 +76,8 @@ def level_drops(report, path, rails):
                 raise CheckError(f"{path}: no ir_drop_pct and no figure for {rail}")
             value, source = float(worst), "ir_drop_pct, the level's worst rail"
 
-        if worst is not None and value > float(worst) + 1e-9:
+        # An item's text is rounded to the digits it prints
+        if worst is not None and value > float(worst) + rounding + 1e-9:
             raise CheckError(f"{path}: {rail} reads {value}% above the level's ir_drop_pct {worst}%")
         if not math.isfinite(value) or value < 0:
             raise CheckError(f"{path}: {rail} drop {value} is not a percentage")

@@ -77,3 +77,5 @@ check-grid-cases:
 	$(call expect,ir_not_run,$(GRID_IR_CASE) --partition $(GRID_CASES)/grid_ir/partition_within.json --top $(GRID_CASES)/grid_ir/top_not_run.json,fail)
 	$(call expect,ir_missing,$(GRID_IR_CASE) --partition $(GRID_CASES)/grid_ir/partition_within.json --top $(GRID_OUT)/no_report.json,fail)
 	$(call expect,ir_within,$(GRID_IR_CASE) --partition $(GRID_CASES)/grid_ir/partition_within.json --top $(GRID_CASES)/grid_ir/top.json,pass)
+	$(call expect,ir_rail_rounded,$(GRID_IR_CASE) --partition $(GRID_CASES)/grid_ir/partition_within.json --top $(GRID_CASES)/grid_ir/top_rounded.json,pass)
+	$(call expect,ir_rail_over,$(GRID_IR_CASE) --partition $(GRID_CASES)/grid_ir/partition_within.json --top $(GRID_CASES)/grid_ir/top_rail_over.json,fail)

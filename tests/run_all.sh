@@ -63,6 +63,7 @@ steps=(
   "register file unit benches, release 1.3|make regs-1-3-unit"
   "ABORT_COUNT proof, release 1.3|make regs-1-3-proof"
   "unit tests, release 1.4|make unit-1-4"
+  "grid checks on cases that pass and fail|make check-grid-cases"
   "mutants of the derivative's changed units, release 1.4|make mutants-1-4"
   "the ABORT_COUNT proof fails on a count that wraps|make regs-1-3-proof-bad"
   "latency at the SRAM pins|make check-latency"
