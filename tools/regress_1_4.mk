@@ -66,10 +66,10 @@ regress-1-4-release: regress-1-4-release-1.3 regress-1-4-release-t64
 	$(PYTHON) tests/compare/compare_derivative.py $(REGRESS_1_4_DIR)/release_1.3/sim.log \
 	  $(REGRESS_1_4_DIR)/$(REGRESS_1_4_ON)/release/sim.log --names 1.3 1.4
 
-regress-1-4-release-1.3: $(REGRESS_1_4_1_3_BENCH)
+regress-1-4-release-1.3: $(REGRESS_1_4_1_3_BENCH) $(REGRESS_1_3_NETLISTS)
 	$(call regress_1_4_run,release_1.3,$(REGRESS_1_4_1_3_BENCH),$(REGRESS_1_3_NETLISTS),$(REGRESS_1_4_34X18))
 
-regress-1-4-release-t64: $(REGRESS_1_4_T64_BENCH)
+regress-1-4-release-t64: $(REGRESS_1_4_T64_BENCH) $(REGRESS_1_4_NETLISTS)
 	$(call regress_1_4_run,$(REGRESS_1_4_ON)/release,$(REGRESS_1_4_T64_BENCH),$(REGRESS_1_4_NETLISTS),$(REGRESS_1_4_34X18))
 
 # The derivative's own workload and aborts
@@ -91,10 +91,10 @@ regress-1-4-model: $(foreach test,$(REGRESS_1_4_TESTS),regress-1-4-$(test) regre
 	$(PYTHON) tests/compare/check_model_run.py $(REGRESS_1_4_DIR)/$(REGRESS_1_4_ON)/aborts/sim.log \
 	  --name $(REGRESS_1_4_ON) --reference $(REGRESS_1_4_DIR)/rtl/aborts/sim.log
 
-regress-1-4-workload: $(REGRESS_1_4_BENCH)
+regress-1-4-workload: $(REGRESS_1_4_BENCH) $(REGRESS_1_4_NETLISTS)
 	$(call regress_1_4_run,$(REGRESS_1_4_ON)/workload,$(REGRESS_1_4_BENCH),$(REGRESS_1_4_NETLISTS),$(REGRESS_1_4_WORKLOAD))
 
-regress-1-4-aborts: $(REGRESS_1_4_BENCH)
+regress-1-4-aborts: $(REGRESS_1_4_BENCH) $(REGRESS_1_4_NETLISTS)
 	$(call regress_1_4_run,$(REGRESS_1_4_ON)/aborts,$(REGRESS_1_4_BENCH),$(REGRESS_1_4_NETLISTS),$(REGRESS_1_4_ABORTS))
 
 regress-1-4-rtl-workload: $(REGRESS_1_4_BENCH)
