@@ -3,8 +3,9 @@
 # two levels at 130 MHz, release 1.3's base and metal-only change and
 # release 1.4's 64-row derivative, runs the whole sign-off of each and the
 # project's own checks, goes on after a failure and ends with the count.
-# Release 1.4 runs first, its two sign-offs with the release bars, and
-# 'signoff_all.sh "release 1.4"' runs its steps alone.
+# Release 1.4 runs first, its two sign-offs with the release bars.
+# 'signoff_all.sh "release 1.4"' runs its steps alone, and
+# 'signoff_all.sh "!release 1.4"' every other step.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -151,8 +152,14 @@ steps=(
 )
 
 # With an argument, only the steps whose name starts with it run, and the
-# steps that build and check every recorded GDS.
+# steps that build and check every recorded GDS. An argument that starts
+# with '!' runs every step but those whose name starts with the rest.
 only=${1:-}
+except=
+if [[ $only == '!'* ]]; then
+  except=${only#!}
+  only=
+fi
 
 passed=0
 failed=0
@@ -161,6 +168,9 @@ for step in "${steps[@]}"; do
   name=${step%%|*}
   command=${step#*|}
   if [ -n "$only" ] && [[ $name != "$only"* && $name != releases* ]]; then
+    continue
+  fi
+  if [ -n "$except" ] && [[ $name == "$except"* ]]; then
     continue
   fi
   echo "=== $name: $command"
