@@ -485,3 +485,29 @@ column.
      - 0
      - 85,730
      - `R34 <r34_signoff_t64.rst>`_
+   * - R35
+     - 787d4c9
+     - both levels, release 1.4
+     - ``make signoff-1-4`` from a clean checkout, release sign-off SIGNOFF
+       PASS at both levels, 32 of 35 steps pass, and the 3 that failed pass
+       at 6cc031b
+     - +0.354, +1.592
+     - 0
+     - +0.070, +0.099
+     - 0
+     - 0
+     - as R34
+     - `R35 <r35_signoff_1_4_clean.rst>`_
+   * - R36
+     - 8096b20
+     - all, releases 1.0 to 1.3
+     - every step of ``make signoff`` but release 1.4's, from a clean
+       checkout beside the locked limits, started 03:38 UTC:
+       R36-RESULT
+     - running
+     - running
+     - running
+     - running
+     - running
+     - running
+     - none yet

@@ -177,9 +177,11 @@ The summed IR drop check failed::
 The check reads each rail's drop from the item's text, which the report
 rounds to five digits, and stops when it exceeds the level's unrounded
 figure. The top's VSS drop is 0.18067% in the text and 0.1806667% as a
-figure. This is a fault of the check's consistency test, not of the grid,
-and it stays open until the check is fixed. By the two reports the sum is
-0.032% + 0.181% = 0.213% on VSS against 3%, but no check has passed on it.
+figure. This was a fault of the check's consistency test, not of the grid.
+Commit 440a395 allows half a unit of the last printed digit, with a case
+that passes on such a rounding and one that fails on a rail 0.0003 points
+over. The fixed check passes on the same figures in R35, with a sum of
+0.032% + 0.181% = 0.213% on VSS against 3%.
 
 The signed-off GDS files have the sha256 af654c84ec9a9880 (partition)
 and fd5cdde4a058a3ce (top), as the reports list them among their inputs,
@@ -189,8 +191,9 @@ Not run here
 ============
 
 These were ``--record`` runs, not ``--release`` runs. The release
-sign-off of both levels follows as part of ``make signoff-1-4`` from a
-clean checkout. As at every release, the partition's DRC leaves out the
+sign-off of both levels ran in R35, as part of ``make signoff-1-4`` from a
+clean checkout of 787d4c9, and passed with every figure but the
+simulator's run time equal to these runs'. As at every release, the partition's DRC leaves out the
 kit's extra rules (over 10,000 cells), the top's DRC and LVS take the
 partitions as black boxes, density is not checked, and the merged top GDS
 was not checked as a whole. Power is at the typical corner alone, on
