@@ -363,7 +363,7 @@ follows the fixed plan.
        ``rst_n`` and 1,024 cycles after an abort.
      - Bench of the derivative: the resets run (reset clear) and the
        framing run (clear after an abort) pass on the RTL and netlists in
-       R34. The mutant that sweeps 512 addresses fails the bench
+       R34 and R35. The mutant that sweeps 512 addresses fails the bench
        (``make mutants-1-4``), and the top's unit bench checks the reset
        clear's length (``make unit-1-4``).
    * - DR-35
@@ -375,7 +375,7 @@ follows the fixed plan.
      - Moderate
      - The derivative's bench patch raises both limits.
      - Bench of the derivative: the workload run prints 19,632 cycles
-       (goal 19,648) in R34. The abort_limit run passed once on the
+       (goal 19,648) in R34 and R35. The abort_limit run passed once on the
        derivative's RTL outside ``make`` (65,540 aborts, 588 ms of
        simulated time).
    * - DR-36
@@ -388,7 +388,7 @@ follows the fixed plan.
        ``s_axis_tready`` is low in the drain and in the clears, checking
        that none is accepted and nothing is flagged.
      - Bench of the derivative: the framing and aborts runs pass on the
-       RTL and netlists in R34.
+       RTL and netlists in R34 and R35.
    * - DR-37
      - Release 1.4, scope. The read budget was optimistic. The 1024 x 32's
        slow clock to read data is 7.408 ns against the 512 x 32's 6.555 ns.
@@ -399,14 +399,15 @@ follows the fixed plan.
      - The plan uses these figures.
      - SRAM check after the partition's tree (0.081 ns, 6.5 fF), the
        read at placement (+0.318 ns, R31), and the partition's sign-off,
-       whose worst setup path is the read at +0.354 ns (R34).
+       whose worst setup path is the read at +0.354 ns (R34, and the
+       release sign-off R35).
    * - DR-38
      - Release 1.4, scope. The ID's release field is split. Bits 15:8
        become the tile variant, so software that compares bits 15:0 with a
        release number reads 260.
      - Minor
      - The interface says so, and that bits 7:0 give the release.
-     - Bench of the derivative: the ring run passes in R34, and mutants
+     - Bench of the derivative: the ring run passes in R34 and R35, and mutants
        that reset ID to 0x445A0003 or FRAME_SIZE to a height of 18 fail
        it or the workload run (``make mutants-1-4``).
    * - DR-39
@@ -423,8 +424,8 @@ follows the fixed plan.
        (register 0.005 ns after its SRAM). Release 1.0's register was
        clocked 0.083 ns before its SRAM.
      - Routed read +0.355 ns at 0.065 ns of clock slew and 4.6 fF
-       (R31, flow's extraction), and +0.354 ns at sign-off (R34), above
-       both of the plan's figures.
+       (R31, flow's extraction), and +0.354 ns at sign-off (R34 and R35),
+       above both of the plan's figures.
    * - DR-40
      - Release 1.4, spares. With 60 um read-data keep-outs the 139.86 um
        channel leaves a strip of 19.86 um (five rows) between the facing
@@ -515,7 +516,7 @@ follows the fixed plan.
        release 1.3.
      - The partition's sign-off: the aborts run passes in its bench and
        in its gate simulation of the synthesized and routed netlists
-       (R34).
+       (R34, and the release sign-off R35).
 
 Several budgets and cases were recomputed without finding a fault: the SRAM
 read at the slow corner with each read-data register within about 100 um of
@@ -589,5 +590,7 @@ is right that the derivative's own equivalence, which compares macro
 inputs, and its bench on the kit's model cover it. Scaled from R14 and R16
 for a read energy 34% above the 512 x 32's at typical and straps about a
 fifth longer, the IR drop stays far inside 1.5% per level (an estimate).
+The layouts gave 0.032% at the partition and 0.181% at the top, 0.213% in
+all (R34, and the summed check in R35).
 Congestion in the channel, the divider after repair and hold at the write
 pins were left to the layout.

@@ -251,10 +251,9 @@ of the increase is in the SRAMs, whose share rises from 53% to 62%. The
 chip's supply should be sized for about 195 mW at typical. The static drop
 is 0.032% in the partition and 0.181% in the top, on the worst rail of
 each, and every grid segment of both levels carries less than the kit's DC
-limit (``make check-em-band-1-4 check-em-top-1-4``). The check that adds
-the two levels' drops (``make check-ir-sum-1-4``) stopped on a fault of its
-own in R34, so their sum, 0.213% by the two reports against 3%, has not
-yet passed a check.
+limit (``make check-em-band-1-4 check-em-top-1-4``). The two levels'
+drops add up to 0.213% on ``VSS`` against 3% (``make check-ir-sum-1-4``,
+R35).
 
 Scan
 ====
@@ -416,12 +415,16 @@ Checks
      - No segment over its limit
    * - Both levels' static drop added
      - ``make check-ir-sum-1-4``
-     - Failed on a fault of the check (R34)
+     - 0.213% on ``VSS``, limit 3%
 
 The latency and reset checks are seen to fail on the derivative's RTL with
 the released 512 x 32 bank settings (``make check-latency-1-4-bad
 check-xcheck-1-4-bad``).
 
-Both levels passed their whole sign-off with every goal met (R34). The
-release sign-off from a clean checkout has not yet run. What "Drizzle
-stacker integration" leaves to the chip holds for release 1.4 too.
+Both levels passed their whole sign-off with every goal met (R34), and
+then ``signoff run --release`` from a clean checkout of commit 787d4c9
+with the same figures and nothing pending (R35), so release 1.4 is
+released. Every check in the table above passed in that run or, for the
+summed drop, after a fix of the check's own rounding at 6cc031b in the
+same clone. What "Drizzle stacker integration" leaves to the chip holds
+for release 1.4 too.

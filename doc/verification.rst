@@ -407,7 +407,13 @@ Own checks
      - TM2.bR on the top's GDS.
    * - ``make check-ir-sum``, ``check-em``
      - Both levels' IR drop added per rail, and each grid segment's current
-       against the technology LEF's DCCURRENTDENSITY.
+       against the technology LEF's DCCURRENTDENSITY. A rail's drop read
+       from a report's text may exceed the level's figure by half a unit
+       of its last printed digit, since the report rounds it. ``make
+       check-grid-cases``, which CI runs, gives both checks and the
+       TopMetal2 check small cases under ``tests/cases`` that must pass or
+       fail, among them a rail rounded up, which passes, and a rail
+       0.0003 points above the level's figure, which fails.
    * - ``make compare-sky130``
      - The sustained workload on the sky130 reference netlist and on the IHP
        netlist, beat by beat.
@@ -606,7 +612,8 @@ Verilator), run by hand and not as a ``make`` target.
 Release 1.4's whole sign-offs (R34) ran the twelve runs on the RTL and, in
 gate simulation, on the synthesized and routed netlists of each level.
 Every run passed at both levels, and ``FIGURE tile_cycles`` gave 19,632
-cycles at each.
+cycles at each. The release sign-offs from a clean checkout (R35) ran them
+again with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -652,7 +659,9 @@ cycles at each.
        0 to 511 equal release 1.3's (1,536 beats, no mismatch), each tile's
        drain starts exactly 512 cycles later, relative to release 1.3's,
        than the tile's before it, and the ring bytes are equal but for the
-       reads of ID and of FRAME_SIZE before its write.
+       reads of ID and of FRAME_SIZE before its write. Make builds
+       release 1.3's routed netlists first where they are missing, as in
+       a checkout that runs release 1.4's steps alone.
    * - ``make regress-1-4-model``
      - The derivative's own workload (3,072 beats) and aborts run (10,240
        beats, 299 aborted tiles) on its routed netlists and its RTL, each
@@ -671,9 +680,11 @@ cycles at each.
        ``make check-latency-1-4-bad`` and ``check-xcheck-1-4-bad`` show
        that the derivative's RTL fails both simulations with the released
        bank settings. Their results are in the README's targets table.
-       All passed on R34's runs but the summed IR drop, whose check
-       stopped on its own comparison of a rounded figure with the
-       unrounded one (R34).
+       All pass on R35's runs. The summed IR drop check stopped in R34,
+       and again in R35, on its own comparison of a rail's rounded text
+       (0.18067%) with the level's unrounded figure (0.1806667%). It now
+       allows half a unit of the last printed digit, and gives 0.213% on
+       VSS (R35, at 6cc031b).
 
 The sign-off's own mutant draw on the partition (R34) caught 29 of 30 and
 18 of 20 in control logic, with lines at 100% and branches at 98.5%. Its
