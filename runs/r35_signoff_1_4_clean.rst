@@ -68,9 +68,10 @@ the model regression ran again:
 The summed drop is 0.032% + 0.181% = 0.213% on VSS, against 3%. With the
 fix, every release's summed IR check passes in the working tree's build
 (``check-ir-sum``, ``-eco``, ``-130``, ``-1-3``, ``-1-3-base`` and
-``-1-4``). In that build, at 787d4c9, the 95 steps of ``make signoff``
-other than the sign-offs of releases 1.0 to 1.3 ran again with the fixed
-scripts, and all 95 passed in 456 s.
+``-1-4``). Before the fix, in that build at 787d4c9, the steps of ``make
+signoff`` for releases 1.0 to 1.3 other than their sign-offs and the
+11-minute bench run to ABORT_COUNT's limit ran again with this release's
+shared scripts, and all 95 passed in 456 s.
 
 Neither fix touches a layout, a constraint or a sign-off configuration, so
 the two release sign-offs above stand.
