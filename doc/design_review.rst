@@ -473,9 +473,9 @@ follows the fixed plan.
        floorplan check takes it for the derivative while releases 1.0 to
        1.3 keep 20 to 40 um.
      - Floorplan check of the derivative's partition (``make
-       band-1-4-check``): passes with the south margin at 15.3 um. It
-       reads the north margin as 11.5 um, one row short, as it does at
-       every release ("Verification", section Release 1.4).
+       band-1-4-check``): passes with both margins at 15.3 um, once the
+       check adds the row pitch to the top row (it read the north margin one
+       row short at every release before).
    * - DR-43
      - Release 1.4, first synthesis. The plan takes the divider stage at
        -1.40 ns (``divisor_4`` to ``remainder_5``, against -1.10 ns in

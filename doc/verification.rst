@@ -713,6 +713,9 @@ Weaknesses that stay:
 - The sign-off's bench counts aborts only up to 256, so ABORT_COUNT's hold
   at 0xFFFF on the derivative rests on the one ``abort_limit`` run above
   and on release 1.3's unit bench and proof of the same register file.
-- ``flow/check_floorplan.py`` takes the top row's origin as the core's top
-  edge, so it reads the north SRAM margin one row short (11.5 um for the
-  derivative's 15.3 um), at every release. This is not fixed.
+- ``flow/check_floorplan.py`` took the top row's origin as the core's top
+  edge, so it read the north SRAM margin one row short (11.5 um for the
+  derivative's 15.3 um) at every release. It now adds the row pitch. The
+  ten floorplan checks of releases 1.0 to 1.4 pass with it in the working
+  build, and the derivative's fails with a margin window of 15.4 to 20 um.
+  The clean-checkout runs R35 and R36 ran the older check.

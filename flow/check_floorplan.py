@@ -231,8 +231,14 @@ class Def:
                     previous = (x, y)
 
     def core(self):
-        return (min(row[0] for row in self.rows), min(row[1] for row in self.rows),
-                max(row[2] for row in self.rows), max(row[3] for row in self.rows))
+        # A ROW line gives its origin alone, so the top row's height is the
+        # pitch between neighbouring rows.
+        heights = sorted({row[1] for row in self.rows})
+        pitches = [upper - lower for lower, upper in zip(heights, heights[1:]) if upper - lower > 1e-6]
+        if not pitches:
+            raise ValueError("fewer than two row heights: the row pitch and the core's top are unknown")
+        return (min(row[0] for row in self.rows), heights[0],
+                max(row[2] for row in self.rows), heights[-1] + min(pitches))
 
 
 def placed_box(component, lef):
