@@ -502,12 +502,12 @@ column.
      - 8096b20
      - all, releases 1.0 to 1.3
      - every step of ``make signoff`` but release 1.4's, from a clean
-       checkout beside the locked limits, started 03:38 UTC:
-       R36-RESULT
-     - running
-     - running
-     - running
-     - running
-     - running
-     - running
-     - none yet
+       checkout beside the locked limits: 106 of 106 steps pass in
+       2 h 18 min, eight sign-offs SIGNOFF PASS
+     - as R30
+     - 0
+     - as R30
+     - 0
+     - 0
+     - as R30
+     - `R36 <r36_make_signoff_rest.rst>`_
