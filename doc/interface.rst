@@ -580,3 +580,130 @@ A patch of 34 x 34 has 1,024 new pixels and a halo of 132 (11.4%), against
 With 34 x 18 patches written to it, output beats 0 to 511 (rows 0 to 31)
 equal release 1.3's, and beats 512 to 1,023 hold what lands in rows 32 to
 63, which release 1.3 clipped.
+
+Release 1.5 is release 1.3's function at 115 MHz with a memory self-test of
+the 16 bank SRAMs, a drop-in for release 1.1's top. With no self-test
+started, every port and every cycle is release 1.3's. ID reads 0x445A0005
+([15:8] tile variant 0, [7:0] release 5), and registers 8 and 9 are new.
+The self-test is described in the next section.
+
+Memory self-test
+================
+
+From release 1.5, each partition holds a self-test controller that tests
+its four bank SRAMs through the macros' own test ports, all 16 banks at
+once. Software starts a run over the ring, waits for done and reads a map of
+the failing banks. A run writes and reads every word of every bank with the
+March C- algorithm on two data backgrounds, and it ends with the banks
+cleared, so the next tile starts from zero as after an abort.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 16 50
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - ID
+     - RO
+     - 0x445A0005
+     - [31:16] block identifier 0x445A, [15:8] tile variant 0, [7:0]
+       release, 5.
+   * - 8
+     - MBIST_CONTROL
+     - RW
+     - 0x00000000
+     - [0] start. Writing 1 requests a run. The bit always reads 0.
+   * - 9
+     - MBIST_STATUS
+     - RO, W1C
+     - 0x00000000
+     - [0] busy, from a taken start until done. [1] done, set when a run
+       has ended, with the banks cleared. [2] fail, set with done when any
+       bank failed. [3] start refused, sticky, cleared by writing 1.
+       [19:4] fail map, bit 4 + 4b + k for bank k of band b. Bits 0 to 2
+       and the map are read only. ``rst_n`` clears the register.
+
+Starts
+------
+
+A start is refused when it is written while CONTROL[0] is 1, while a tile
+is in progress (STATUS[8]) or while a run is busy. A refused start sets
+MBIST_STATUS[3] and changes nothing else. Any other start is taken on the
+``clk`` edge that takes the write: busy is set, and done, fail and the map
+are cleared at once.
+
+A taken start waits until the block is idle: no drain and no clear sweep
+running (the clear after ``rst_n`` and after an abort included), no drain
+operation in flight in any partition, and ``m_axis_tvalid`` low. So a tile
+that is draining leaves whole before the run begins. The run then begins
+on one edge in all four partitions.
+
+During a run
+------------
+
+While busy is set, ``s_axis_tready`` stays low, ``m_axis_tvalid`` stays
+low and the sequencer searches for no tile. Ring accesses are served as
+usual, and CONTROL, FRAME_SIZE and FRAMES can be written. A write of 1 to
+CONTROL[0] during a run takes effect when the run ends.
+
+Each partition writes and reads its four banks in step. When all four
+partitions have ended, the fail map is taken and the banks are cleared by a
+512-cycle sweep, as after an abort. Done and fail are set, and busy falls,
+on the edge after that sweep ends. The sequencer then goes on as after an
+abort: with CONTROL[0] set, ``s_axis_tready`` rises and the next tile is
+searched for.
+
+A run takes RUN_CYCLES cycles of ``clk`` from the edge on which it begins
+to the edge on which done rises (RUN_US us at 115 MHz). The figure is
+the same for every run, failing or not.
+
+Procedure
+---------
+
+The test program and the system software start a run as follows:
+
+#. Write 0 to CONTROL, to stop taking tiles.
+#. Read STATUS until bit 8 (tile in progress) is 0.
+#. Write 1 to MBIST_CONTROL.
+#. Read MBIST_STATUS once. Busy set means the start was taken. Bit 3 set
+   means it was refused: write 0x8 to MBIST_STATUS, and go back to step 1.
+#. Read MBIST_STATUS until done is set, about RUN_US us later.
+#. Read fail and the map. A set map bit names a failing bank.
+#. Write 1 to CONTROL to take tiles again.
+
+A run leaves every bank cleared, so no state of the stream survives it, and
+the previous tile must have been drained before it, as step 2 ensures.
+
+Order of competing events
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Events
+     - Outcome
+   * - Start during the drain or during a clear sweep
+     - Taken. The run begins when the sweep has ended and the last drained
+       beat has left, so every beat of the tile is output.
+   * - Start while CONTROL[0] is 1, during a tile, or during a run
+     - Refused. MBIST_STATUS[3] is set, and the run in progress, the tile
+       and the stream are not disturbed.
+   * - ``rst_n`` during a run
+     - The run stops at once, MBIST_STATUS reads 0, and the clear after
+       the reset runs as in release 1.3.
+   * - ``rst_ring_n`` during a run
+     - The run goes on. Accesses that meet the ring reset are answered as
+       in release 1.3.
+   * - Second run after the first
+     - Its start clears done, fail and the map, so they report only the
+       second run.
+   * - Write of 1 to MBIST_STATUS[3] while no start is refused
+     - Clears the bit. Writes to bits 0 to 2 and 4 to 31 are ignored.

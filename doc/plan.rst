@@ -2034,6 +2034,247 @@ placement repair closed at +1.03 ns. The divider is unchanged by the
 patch, so this is taken as a difference between two runs of synthesis and
 judged at placement with the other classes.
 
+Memory self-test
+================
+
+Every release up to 1.4 ties the test ports of its bank SRAMs to constants
+(1,024 of a partition's tie cells hold them), so the 16 memories of a die can
+be reached only through the drizzle datapath. That path cannot write a
+chosen word to a chosen address or read a word back unchanged, and scan
+tests the logic around the arrays, not the arrays. Release 1.5 adds a memory
+built-in self-test (MBIST) that drives those ports, started and read over
+the register ring. It is release 1.3's function at 115 MHz and a drop-in for
+release 1.1's top: same outline, ports, pins and pin order. Its levels are
+``drz_band_1_5`` and ``drz_top_1_5``.
+
+Function
+--------
+
+With no run started, every port and every cycle is release 1.3's. ID reads
+0x445A0005, and registers 8 (MBIST_CONTROL) and 9 (MBIST_STATUS) are new.
+The registers, the procedure and the order of competing events are in the
+interface notes, section Memory self-test.
+
+The top decides when a run may begin and the partitions run it. A start
+that is taken sets busy at once. The sequencer then holds
+``s_axis_tready`` low and searches for no tile, and waits until it runs no
+sweep and the last drain operation has left the partitions (19 cycles after
+its issue), with ``m_axis_tvalid`` low. On the next edge it pulses
+``in_mbist_start`` to all four partitions, which run in step. When all four
+report done, the top takes the fail map and issues a clear sweep of 512
+cycles without output, the same sweep as after an abort. Done rises on the
+edge after the sweep's last issue, and the sequencer goes on as after an
+abort. A start during a run is refused like one during a tile, because
+taking it would have to break the run in progress.
+
+Controller
+----------
+
+One controller (``drz_mbist``) in each partition drives its four banks with
+the same address and data on the same edges, and compares each bank's
+words on its own. It is a state machine over the six March C- elements and
+two data backgrounds, with a 9-bit address counter that counts up or down
+and a phase bit that splits a read-write element into its read edge and
+its write edge:
+
+.. list-table:: A background of March C-
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Element
+     - Order
+     - Edges at address n
+     - Cycles
+   * - w0
+     - up
+     - write
+     - 512
+   * - r0, w1
+     - up
+     - read n, then write n
+     - 1,024
+   * - r1, w0
+     - up
+     - read n, then write n
+     - 1,024
+   * - r0, w1
+     - down
+     - read n, then write n
+     - 1,024
+   * - r1, w0
+     - down
+     - read n, then write n
+     - 1,024
+   * - r0
+     - up
+     - read
+     - 512
+
+A background thus takes 5,120 cycles and the two take 10,240. The read of
+address n+1 comes on the edge after the write of n, never on it. Both
+ports see the same edge, and the macro's read of a word that is being
+written returns the old data. A read that overlapped the previous address's
+write would then read the cell before a fault from that write could show,
+and it would hide address-decoder and coupling faults between neighbours.
+No edge reads and writes one address.
+
+A read is compared where the datapath already has the word: at the bank
+accumulator's read-data register, which takes ``B_DOUT`` on every edge.
+The controller gets that register's output, so ``B_DOUT`` has no new load
+and the timed read path from the macro is the released one. The expected
+word travels beside the read in a two-stage pipeline, and a mismatch sets
+the bank's sticky fail flop. The four fail flops go out on
+``out_mbist_fail``, and ``out_mbist_done`` rises once the last compare has
+been made and the test ports are released. The top maps bank k of band b
+to MBIST_STATUS bit 4 + 4b + k.
+
+.. list-table:: Data backgrounds
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Background
+     - Word 0 at address n (1 is its complement)
+     - Faults that it adds
+   * - Solid
+     - 0x00000000
+     - Every bit stuck at 0 or 1 and every transition fault in both
+       directions. Address-decoder faults (no word, two words, or a
+       shared word for two addresses) and unlinked idempotent, inversion
+       and state coupling faults between words, with the aggressor above
+       or below the victim, since the ascending and descending elements
+       each pass every pair in both orders.
+   * - Checkerboard
+     - 0x55555555 at even n, 0xAAAAAAAA at odd n
+     - Shorts and coupling between neighbouring bits of one word and of
+       two adjacent words, which a solid background writes to equal values
+       and so cannot see. The phase that alternates with the address puts
+       opposite values in neighbouring words of the same column.
+
+The macro interleaves two words on a column (the ``c2`` in its name), so
+a physical neighbour of a bit is either its neighbour in the word or the
+same bit of the adjacent address, both covered by the checkerboard.
+
+Clock and enables at the macros
+-------------------------------
+
+Both test clock pins of every macro (``A_BIST_CLK``, ``B_BIST_CLK``) are
+on the core clock, on the same leaf net as ``A_CLK`` and ``B_CLK``. The
+macro's clock multiplexer then sees the same level on both inputs at all
+times, so a change of ``A_BIST_EN`` or ``B_BIST_EN`` cannot cut or add a
+clock pulse. Each enable comes from a controller register and so changes
+only right after a rising edge. The port's memory enables (``MEN`` and
+``BIST_MEN``) are low on the edge that launches the change and on the next
+edge, as the macro's datasheet requires, and the first test access comes on
+the edge after that:
+
+.. list-table:: Enable sequence at edges E to E+2
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - At the macro
+   * - E
+     - Enable register loads 1. ``MEN`` and ``BIST_MEN`` low.
+   * - E+1
+     - ``BIST_EN`` is 1. ``MEN`` and ``BIST_MEN`` low.
+   * - E+2
+     - First test access.
+
+The end of a run is the mirror image: after the last test access the
+enable falls right after one edge with both memory enables low, and they
+stay low on the next edge too. During a run the top keeps the datapath
+idle, so the functional ``MEN`` pins stay low.
+
+The enables have no timing arc in the macro's Liberty, so sign-off does
+not time them. What orders them is the two edges between the launch and
+the first test edge. We bound their arrival at the macro to one period at
+the slow corner in the SRAM check after the partition's tree, and the
+bench asserts the sequence above at every macro, on every run.
+
+The test address, data and memory-enable pins have setup and hold arcs to
+``A_BIST_CLK`` and ``B_BIST_CLK``, and sign-off times them as it times the
+functional pins. The Liberty times ``B_DOUT`` from ``B_CLK`` alone, so a
+test read is timed by the functional arc only if ``B_BIST_CLK`` reaches
+the macro with ``B_CLK``. A late ``B_BIST_CLK`` delays the test read data
+one for one, on the read path that sets the period. We bound the
+difference between each macro's functional and test clock arrivals at 50
+ps, at every corner, in the SRAM check, and the partition keeps at least
+that much setup slack on the read path at sign-off, so the test read meets
+the period whenever the functional read does with 50 ps to spare. An early
+test clock moves the read data toward the hold edge by the same amount,
+against a hold slack of about a nanosecond on that path.
+
+Scan and reset
+--------------
+
+The controller's flops are ordinary flops and become scan flops in the
+partition's chains (at most 600 flops a chain). The test enables and the
+test memory enables are ANDed with the inverse of ``test_mode`` after their
+registers, so in scan shift and capture every macro stays on its
+functional pins, as in every earlier release, and shifting or capturing
+patterns never writes through the test ports. The test write data and
+addresses are then don't-care.
+
+The controller is reset by the partition's synchronized reset, so
+``rst_n`` in mid-run drops every enable at once, without the guard edges.
+A test write in flight can then be lost or land on a wrong word. This is
+harmless only because the clear after ``rst_n`` rewrites every word of
+every bank before a tile can start, and the test program restarts the run.
+
+Partition
+---------
+
+The controller adds about 300 flops and a few hundred gates to each
+partition (counted at first synthesis, section Planned and measured
+figures), and removes the 1,024 tie cells of the test ports. It is placed
+beside the SRAMs' pin edges, between the two rows of macros, where the bank
+accumulators already sit. The partition keeps release 1.0's height of
+790.02 um so that four partitions still stack in release 1.1's top, and
+grows in width only, to the width at which its cells fill 52% of the core.
+The locked limit of 1,820,000 um2 allows a width of 2,303.7 um, about 95 um
+more than release 1.0's 2,208 um. The new ports are one input on the west
+edge and five outputs on the east edge, under the partition's ``in_*`` and
+``out_*`` budgets. Spare cells are placed as in release 1.3's base.
+
+Power of a run
+--------------
+
+During a run each macro takes one access a cycle, a read or a write,
+against a read and a write a cycle on the busiest bank of the sustained
+workload, and the datapath is idle. A run's power is therefore below the
+sustained workload's, and so is its IR drop. We measure both on a run's
+activity with sign-off's power and IR checks at both levels.
+
+Sources
+-------
+
+The controller is ``rtl/drz_mbist.sv``, which no earlier release reads.
+The rest of release 1.5 is a patch, ``eco/rtl_1_5.patch``, applied after
+release 1.1's and 1.3's patches to a copy of the released sources by
+``make src-1-5``, so the released sources stay byte for byte. The patch
+adds the kit-neutral test interface to the SRAM wrapper (the kit's pin
+names stay in ``rtl/ihp/drz_sram_512x32.sv``), passes it through the bank
+accumulator, instantiates the controller in the partition, and adds the
+registers, the start logic and the closing sweep to the top.
+
+Verification
+------------
+
+The testbench plants faults in a model of the macro, never in the design:
+stuck-at 0 and 1, transition, address-decoder (two addresses on one word,
+adjacent and apart) and inter-word coupling with the aggressor above and
+below the victim, adjacent and apart. Each must set fail and exactly its
+bank in the map, in each of the 16 banks at RTL and in a set of them on the
+routed netlists. The sign-off bench runs registers 8 and 9, a fault-free
+run (done, no fail, empty map, every cell zero after it) and two planted
+faults: a stuck-at cell, and an idempotent coupling fault <up;1> whose
+aggressor lies above its victim and not next to it, which only the
+descending elements catch. Two sign-off faults plant a broken controller
+(a compare that never fails, and descending elements that run ascending),
+and the bench must catch both. Mode changes, the pin rules above as
+assertions in the macro model, and mutants of the controller are run as
+the project's own tests.
+
 Planned and measured figures
 ============================
 
