@@ -630,6 +630,10 @@ Registers
        [19:4] fail map, bit 4 + 4b + k for bank k of band b. Bits 0 to 2
        and the map are read only. ``rst_n`` clears the register.
 
+Band b is the partition ``u_band<b>``, the band of input lane b. Bank k
+holds the cells whose row parity is k / 2 and whose column parity is k % 2,
+in the macro ``u_band<b>.g_bank[k].u_bank_acc.u_sram.u_macro``.
+
 Starts
 ------
 
@@ -648,10 +652,12 @@ on one edge in all four partitions.
 During a run
 ------------
 
-While busy is set, ``s_axis_tready`` stays low, ``m_axis_tvalid`` stays
-low and the sequencer searches for no tile. Ring accesses are served as
-usual, and CONTROL, FRAME_SIZE and FRAMES can be written. A write of 1 to
-CONTROL[0] during a run takes effect when the run ends.
+While busy is set, ``s_axis_tready`` stays low and the sequencer searches
+for no tile. Busy can be set while the last tile still drains, so
+``m_axis_tvalid`` can be high until the run begins. From the edge on which
+the run begins until done, ``m_axis_tvalid`` stays low. Ring accesses are
+served as usual, and CONTROL, FRAME_SIZE and FRAMES can be written. A write
+of 1 to CONTROL[0] during a run takes effect when the run ends.
 
 Each partition writes and reads its four banks in step. When all four
 partitions have ended, the fail map is taken and the banks are cleared by a
@@ -671,9 +677,10 @@ The test program and the system software start a run as follows:
 
 #. Write 0 to CONTROL, to stop taking tiles.
 #. Read STATUS until bit 8 (tile in progress) is 0.
+#. Write 0x8 to MBIST_STATUS, to clear an old refusal.
 #. Write 1 to MBIST_CONTROL.
 #. Read MBIST_STATUS once. Busy set means the start was taken. Bit 3 set
-   means it was refused: write 0x8 to MBIST_STATUS, and go back to step 1.
+   with busy clear means it was refused: go back to step 1.
 #. Read MBIST_STATUS until done is set, about RUN_US us later.
 #. Read fail and the map. A set map bit names a failing bank.
 #. Write 1 to CONTROL to take tiles again.

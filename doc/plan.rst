@@ -2064,8 +2064,12 @@ its issue), with ``m_axis_tvalid`` low. On the next edge it pulses
 report done, the top takes the fail map and issues a clear sweep of 512
 cycles without output, the same sweep as after an abort. Done rises on the
 edge after the sweep's last issue, and the sequencer goes on as after an
-abort. A start during a run is refused like one during a tile, because
-taking it would have to break the run in progress.
+abort. A start during a run is refused like one during a tile. The
+specification takes any start that is not written while CONTROL[0] is 1 or
+a tile is in progress, but taking one in mid-run would have to break the
+run in progress or lose its map, so we refuse it and set MBIST_STATUS[3]
+as for the other refusals. This is a deviation from the specification,
+and the testbench covers it.
 
 Controller
 ----------
@@ -2138,24 +2142,54 @@ to MBIST_STATUS bit 4 + 4b + k.
    * - Solid
      - 0x00000000
      - Every bit stuck at 0 or 1 and every transition fault in both
-       directions. Address-decoder faults (no word, two words, or a
-       shared word for two addresses) and unlinked idempotent, inversion
-       and state coupling faults between words, with the aggressor above
-       or below the victim, since the ascending and descending elements
-       each pass every pair in both orders.
+       directions. Address-decoder faults in which two addresses reach one
+       word. Unlinked idempotent coupling faults between the same bit of
+       two words, with the aggressor above or below the victim, since the
+       ascending and descending elements pass every pair in both orders.
    * - Checkerboard
      - 0x55555555 at even n, 0xAAAAAAAA at odd n
-     - Shorts and coupling between neighbouring bits of one word and of
-       two adjacent words, which a solid background writes to equal values
-       and so cannot see. The phase that alternates with the address puts
-       opposite values in neighbouring words of the same column.
+     - Coupling from one bit of a word to its neighbour in the same word,
+       acting once the word is written, which the solid background writes
+       to equal values and so cannot see.
 
-The macro interleaves two words on a column (the ``c2`` in its name), so
-a physical neighbour of a bit is either its neighbour in the word or the
-same bit of the adjacent address, both covered by the checkerboard.
+These are the faults that the testbench plants, and we claim no others.
+The kit does not give the macro's map from address and bit to row and
+column, so we make no claim about physical neighbours. A fault between two
+words whose checkerboard values are equal shows only on the solid
+background, and one between opposite values on both.
 
 Clock and enables at the macros
 -------------------------------
+
+.. list-table:: Test pins of each macro
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Pins
+     - Driven by
+   * - ``A_BIST_CLK``, ``B_BIST_CLK``
+     - The core clock, on the leaf net of ``A_CLK`` and ``B_CLK``
+   * - ``A_BIST_EN``, ``B_BIST_EN``
+     - The controller's enable register, ANDed with the inverse of
+       ``test_mode``
+   * - ``A_BIST_MEN``, ``A_BIST_WEN``
+     - The controller's write-enable register, ANDed with the inverse of
+       ``test_mode``
+   * - ``B_BIST_MEN``, ``B_BIST_REN``
+     - The controller's read-enable register, ANDed with the inverse of
+       ``test_mode``
+   * - ``A_BIST_ADDR``, ``B_BIST_ADDR``
+     - The controller's write and read address registers
+   * - ``A_BIST_DIN``
+     - The controller's data registers, one for even and one for odd bits
+   * - ``A_BIST_BM``
+     - Tied high, so every test write writes the whole word
+   * - ``A_BIST_REN``, ``B_BIST_WEN``, ``B_BIST_DIN``, ``B_BIST_BM``
+     - Tied low, so port A only writes and port B only reads
+
+Note that ``A_BIST_BM`` must be high: the macro writes
+``(word & ~BM) | (DIN & BM)``, so a mask tied low, as in earlier releases,
+would drop every test write.
 
 Both test clock pins of every macro (``A_BIST_CLK``, ``B_BIST_CLK``) are
 on the core clock, on the same leaf net as ``A_CLK`` and ``B_CLK``. The
@@ -2226,7 +2260,16 @@ Partition
 
 The controller adds about 300 flops and a few hundred gates to each
 partition (counted at first synthesis, section Planned and measured
-figures), and removes the 1,024 tie cells of the test ports. It is placed
+figures). It frees 58 test pins a macro from their ties (232 a partition),
+while the other 98 test pins and the functional pins that are held
+constant stay tied. The test address and data pins need about 1 ns of hold
+at the slow corner, as the functional ones do, so the estimate also counts
+delay cells on those nets: one net for each register, since a data
+register drives 16 pins of a macro. We estimate about 25,000 um2 of cells:
+300 scan flops at 63.5 um2 (19,050), the state machine and compare (about
+4,000) and hold delay cells (2,000 to 3,500), less the ties (1,700). The
+extra 95.7 um of width holds about 38,900 um2 of cells at 52%, or 34,900
+um2 after release 1.3's spare cells. It is placed
 beside the SRAMs' pin edges, between the two rows of macros, where the bank
 accumulators already sit. The partition keeps release 1.0's height of
 790.02 um so that four partitions still stack in release 1.1's top, and
@@ -2241,7 +2284,11 @@ Power of a run
 
 During a run each macro takes one access a cycle, a read or a write,
 against a read and a write a cycle on the busiest bank of the sustained
-workload, and the datapath is idle. A run's power is therefore below the
+workload, and the datapath is idle. In the kit's typical Liberty a write
+costs 42.3 pJ and a read 36.0 pJ, so a run averages 39.2 pJ a cycle a
+macro, about 4.5 mW at 115 MHz, or 72 mW for the 16 macros, against 78.3
+pJ, 9.0 mW and 144 mW for a read and a write every cycle. These are
+estimates from the typical corner. A run's power is therefore below the
 sustained workload's, and so is its IR drop. We measure both on a run's
 activity with sign-off's power and IR checks at both levels.
 
@@ -2269,7 +2316,12 @@ routed netlists. The sign-off bench runs registers 8 and 9, a fault-free
 run (done, no fail, empty map, every cell zero after it) and two planted
 faults: a stuck-at cell, and an idempotent coupling fault <up;1> whose
 aggressor lies above its victim and not next to it, which only the
-descending elements catch. Two sign-off faults plant a broken controller
+descending elements catch. That holds only for the same bit at an even
+distance (victim 100 and aggressor 300, bit 0, for example), where both
+words hold equal values in the checkerboard too. At an odd distance, or
+between bits of opposite checkerboard value, the ascending elements of the
+checkerboard catch the fault as well, and a controller whose descending
+elements run ascending would still report it. Two sign-off faults plant a broken controller
 (a compare that never fails, and descending elements that run ascending),
 and the bench must catch both. Mode changes, the pin rules above as
 assertions in the macro model, and mutants of the controller are run as
