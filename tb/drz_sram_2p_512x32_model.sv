@@ -70,9 +70,12 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   // numbered as the fail map (N = 4 x band + bank). Each macro finds its
   // band and bank in its own path, as the digit after "band" and after
   // "bank" (+sram_band_marker and +sram_bank_marker change the words), so it
-  // works on flattened and escaped netlist names too. The fault takes effect
-  // when the macro's test enable first rises, so a simulation stacks tiles
-  // on a good memory before its first self-test run.
+  // works on flattened and escaped netlist names too. The fault is present
+  // from the rise of the macro's test enable that begins run
+  // +sram_fault_first_run (1 by default) until the one that begins the run
+  // after +sram_fault_last_run, so a simulation stacks tiles on a good
+  // memory before its first self-test run, and a later run can find the
+  // memory good again.
   //
   // Cells: stuck0, stuck1 (bit B of word W), rise and fall (bit B of word W
   // cannot make that transition), bridge_and and bridge_or (bits B and B2
@@ -91,6 +94,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   int          fault_other;
   int          fault_bit;
   int          fault_other_bit;
+  int          fault_first_run;
+  int          fault_last_run;
+  int          runs;
   bit          fault_here;
   bit          fault_armed;
   int          band_number;
@@ -147,6 +153,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     int bank_at;
     fault_here = 0;
     fault_armed = 0;
+    runs = 0;
     band_number = -1;
     bank_number = -1;
     if (!$value$plusargs("sram_fault=%s", fault_kind))
@@ -161,6 +168,10 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       fault_bit = 5;
     if (!$value$plusargs("sram_fault_other_bit=%d", fault_other_bit))
       fault_other_bit = fault_bit;
+    if (!$value$plusargs("sram_fault_first_run=%d", fault_first_run))
+      fault_first_run = 1;
+    if (!$value$plusargs("sram_fault_last_run=%d", fault_last_run))
+      fault_last_run = 1000000;
     if (!$value$plusargs("sram_band_marker=%s", band_marker))
       band_marker = "band";
     if (!$value$plusargs("sram_bank_marker=%s", bank_marker))
@@ -190,12 +201,14 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end
   end
 
-  always @(posedge A_BIST_EN)
-    if (fault_here && !fault_armed) begin
-      fault_armed = 1;
-      $display("SRAM fault %s armed at %0.3f ns in band %0d bank %0d", fault_kind, $realtime, band_number,
-               bank_number);
+  always @(posedge A_BIST_EN) begin
+    runs++;
+    if (fault_here && fault_armed != (runs >= fault_first_run && runs <= fault_last_run)) begin
+      fault_armed = !fault_armed;
+      $display("SRAM fault %s %s at %0.3f ns in band %0d bank %0d, run %0d", fault_kind,
+               fault_armed ? "present" : "gone", $realtime, band_number, bank_number, runs);
     end
+  end
 
   function automatic bit active(string kind);
     return fault_armed && fault_kind == kind;
