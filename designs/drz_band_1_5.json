@@ -45,16 +45,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
-      "+test=stalls +seed=7",
-      "+test=stalls +seed=12",
-      "+test=forwarding +seed=3",
+      "+test=stalls +seed=7 +mbist=fault +mbist_runs=2 +sram_fault=stuck1 +sram_fault_bank=6 +sram_fault_word=77 +sram_fault_bit=13 +sram_fault_last_run=1",
+      "+test=stalls +seed=12 +mbist=fault +sram_fault=rise1 +sram_fault_bank=13 +sram_fault_word=100 +sram_fault_other=300",
+      "+test=forwarding +seed=3 +mbist=clean",
       "+test=edges +seed=4",
       "+test=framing +seed=5",
       "+test=ring +seed=6",
-      "+test=resets +seed=8",
+      "+test=resets +seed=8 +mbist=resets",
       "+test=reset_pulses +seed=9",
       "+test=reset_pulses +seed=10",
-      "+test=aborts +seed=13"
+      "+test=aborts +seed=13 +mbist=modes"
     ],
     "timescale": "1ns/1ps"
   },
