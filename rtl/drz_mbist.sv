@@ -138,10 +138,16 @@ module drz_mbist (
 
   // A read loads its expected word here too, and the write data pins ignore
   // it while the write enable is low.
-  always_ff @(posedge clk) begin
-    port_address <= address;
-    even_bits <= value ^ (checkerboard && !address[0]);
-    odd_bits <= value ^ (checkerboard && address[0]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_address <= 9'd0;
+      even_bits <= 1'b0;
+      odd_bits <= 1'b0;
+    end else begin
+      port_address <= address;
+      even_bits <= value ^ (checkerboard && !address[0]);
+      odd_bits <= value ^ (checkerboard && address[0]);
+    end
   end
 
   // Scan shift and capture keep every macro on its functional pins
@@ -162,15 +168,14 @@ module drz_mbist (
     if (!rst_n) begin
       macro_read <= 1'b0;
       register_read <= 1'b0;
+      macro_expected <= 2'd0;
+      register_expected <= 2'd0;
     end else begin
       macro_read <= read_enable;
       register_read <= macro_read;
+      macro_expected <= {odd_bits, even_bits};
+      register_expected <= macro_expected;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    macro_expected <= {odd_bits, even_bits};
-    register_expected <= macro_expected;
   end
 
   // Compare and fail flags
