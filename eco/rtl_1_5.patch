@@ -244,7 +244,7 @@ diff -ruN a/rtl/drz_regs.sv b/rtl/drz_regs.sv
  
    // Request synchronizer and edge detector
    // The synchronizer has no reset, so it keeps following the request while
-@@ -181,6 +191,89 @@
+@@ -181,6 +191,91 @@
      end
    end
  
@@ -327,14 +327,16 @@ diff -ruN a/rtl/drz_regs.sv b/rtl/drz_regs.sv
 +  // theirs, shown from done on.
 +  assign mbist_map = {16{mbist_done}} & band_mbist_fail;
 +
-+  assign mbist_hold = (mbist_state == MBIST_WAIT) | (mbist_state == MBIST_RUN);
++  // The hold lasts through the closing clear, so s_axis_tready rises only
++  // on the edge after done.
++  assign mbist_hold = mbist_busy;
 +  assign mbist_begin = (mbist_state == MBIST_WAIT) & sequencer_mbist_ready;
 +  assign mbist_clear = (mbist_state == MBIST_RUN) & bands_done & ~bands_done_history;
 +
    // Read data register
    // No reset clears it, so a core reset never changes it while the ring node
    // samples it.
-@@ -189,15 +282,16 @@
+@@ -189,15 +284,16 @@
  
    always_comb begin
      case (ring_address)
