@@ -201,19 +201,6 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end
   end
 
-  always @(posedge A_BIST_EN) begin
-    runs++;
-    if (fault_here && fault_armed != (runs >= fault_first_run && runs <= fault_last_run)) begin
-      fault_armed = !fault_armed;
-      $display("SRAM fault %s %s at %0.3f ns in band %0d bank %0d, run %0d", fault_kind,
-               fault_armed ? "present" : "gone", $realtime, band_number, bank_number, runs);
-    end
-  end
-
-  function automatic bit active(string kind);
-    return fault_armed && fault_kind == kind;
-  endfunction
-
   // Stored value of a cell write, old to new
   function automatic logic [31:0] cell_faults(int word, logic [31:0] old_value, logic [31:0] new_value);
     logic [31:0] value;
@@ -408,6 +395,18 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     b_dropped = 1'b0;
     b_started = 1'b1;
   end
+
+  // Runs are counted from the first clock edge on, since a netlist's random
+  // start may raise the enable before the reset clears it
+  always @(posedge A_BIST_EN)
+    if (a_started) begin
+      runs++;
+      if (fault_here && fault_armed != (runs >= fault_first_run && runs <= fault_last_run)) begin
+        fault_armed = !fault_armed;
+        $display("SRAM fault %s %s at %0.3f ns in band %0d bank %0d, run %0d", fault_kind,
+                 fault_armed ? "present" : "gone", $realtime, band_number, bank_number, runs);
+      end
+    end
 
   // Changes of the enables, judged once their time step has settled
   always @(A_BIST_EN) begin : a_enable_change
