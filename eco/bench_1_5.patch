@@ -1,6 +1,6 @@
 --- a/tb/drz_model.sv
 +++ b/tb/drz_model.sv
-@@ -35,12 +35,24 @@
+@@ -35,12 +35,25 @@
    localparam int REG_TILE_COUNT = 5;
    localparam int REG_FRAME_COUNT = 6;
    localparam int REG_ABORT_COUNT = 7;
@@ -14,20 +14,21 @@
    localparam logic [31:0] FRAME_SIZE_RESET = 32'h0000_1222;
    localparam logic [31:0] FRAMES_RESET = 32'h0000_0010;
  
-+  // Memory self-test, in clk edges from the first edge on which the core is
-+  // idle (no sweep, and the last drained beat gone from the east pins) to
-+  // the edge on which done rises. The run itself may begin up to two edges
-+  // after that first idle edge. The map may show from the closing clear
-+  // sweep on, MBIST_MAP_LEAD edges before done at the earliest.
-+  localparam int MBIST_RUN_LEAST = 10752;
-+  localparam int MBIST_RUN_MOST = 10900;
-+  localparam int MBIST_BEGIN_LAG = 2;
++  // Memory self-test. A run begins on the first edge on which the core is
++  // idle (no sweep, and the last drained beat gone from the east pins), and
++  // done rises 10,760 edges after it begins. The rise of s_axis_tready that
++  // ends a run with CONTROL[0] set is taken within one edge of done. The map
++  // may show from the closing clear sweep on, MBIST_MAP_LEAD edges before
++  // done at the earliest.
++  localparam int MBIST_RUN_CYCLES = 10760;
++  localparam int MBIST_RUN_LEAST = MBIST_RUN_CYCLES - 1;
++  localparam int MBIST_RUN_MOST = MBIST_RUN_CYCLES + 1;
 +  localparam int MBIST_MAP_LEAD = 540;
 +
    // The registers see stream events a few cycles after the ports do, so a
    // read accepts the value held this long (ns) either side of such an event.
    localparam realtime EVENT_SLACK = 300.0;
-@@ -317,6 +329,34 @@
+@@ -317,6 +330,34 @@
      logic [15:0] frame_count;
      logic [15:0] abort_count;
      longint tile_count_due [$];
@@ -62,7 +63,7 @@
      drz_register_history history [REGISTERS];
      bit alternative_valid [REGISTERS];
      logic [31:0] alternative [REGISTERS];
-@@ -362,6 +402,12 @@
+@@ -362,6 +403,12 @@
        tiles_aborted = 0;
        pixels_taken = 0;
        overflow_events = 0;
@@ -75,7 +76,7 @@
        clear_banks();
        reset_registers();
      endfunction
-@@ -394,6 +440,17 @@
+@@ -394,6 +441,17 @@
        frame_count = '0;
        abort_count = '0;
        tile_count_due.delete();
@@ -93,7 +94,7 @@
        for (int r = 0; r < REGISTERS; r++)
          alternative_valid[r] = 0;
      endfunction
-@@ -412,6 +469,7 @@
+@@ -412,6 +470,7 @@
          REG_TILE_COUNT:  return {16'b0, tile_count};
          REG_FRAME_COUNT: return {16'b0, frame_count};
          REG_ABORT_COUNT: return {16'b0, abort_count};
@@ -101,7 +102,7 @@
          default:         return '0;
        endcase
      endfunction
-@@ -490,9 +548,100 @@
+@@ -490,9 +549,100 @@
          void'(pending.pop_front());
        end
  
@@ -137,7 +138,7 @@
 +        mbist_waiting = 0;
 +        mbist_begun = 1;
 +        mbist_begin_low = mbist_taken_low > idle_low ? mbist_taken_low : idle_low;
-+        mbist_begin_high = (mbist_taken_high > idle_high ? mbist_taken_high : idle_high) + MBIST_BEGIN_LAG;
++        mbist_begin_high = mbist_taken_high > idle_high ? mbist_taken_high : idle_high;
 +        mbist_done_low = mbist_begin_low + MBIST_RUN_LEAST;
 +        mbist_done_high = mbist_begin_high + MBIST_RUN_MOST;
 +      end
@@ -202,7 +203,7 @@
      function void take(logic [63:0] data, bit user, bit last);
        case (state)
          CORE_SEARCH: search(data, user);
-@@ -528,6 +677,7 @@
+@@ -528,6 +678,7 @@
        pixel_index = 0;
        tile_number++;
        tile_start_time = now;
@@ -210,7 +211,7 @@
        tile_first_cycle.push_back(header_first_cycle);
        state = CORE_TILE;
      endfunction
-@@ -696,6 +846,7 @@
+@@ -696,6 +847,7 @@
      endfunction
  
      function void finish_tile();
@@ -218,7 +219,7 @@
        state = CORE_FLUSH;
        flush_left = FLUSH_CYCLES;
        if (staged_control)
-@@ -722,7 +873,15 @@
+@@ -722,7 +874,15 @@
        case (state)
          CORE_CLEARING: begin
            care = 0;
@@ -235,7 +236,7 @@
              // Interpretation: the clear sweep covers 512 addresses, one a cycle,
              // with s_axis_tready low, as the drain and the abort do.
              if (clear_cycles < CLEAR_LEAST)
-@@ -740,6 +899,20 @@
+@@ -740,6 +900,20 @@
          CORE_SEARCH: begin
            want_ready = enable;
            care = !control_open;
@@ -256,7 +257,7 @@
          end
          CORE_TILE:  want_ready = 1;
          CORE_FLUSH: want_ready = 0;
-@@ -825,6 +998,21 @@
+@@ -825,6 +999,21 @@
                overflow[b] = 0;
              end
          end
@@ -278,7 +279,7 @@
          default: ;
        endcase
      endfunction
-@@ -851,9 +1039,16 @@
+@@ -851,9 +1040,16 @@
        logic [31:0] saved_frames;
        bit saved_framing;
        logic [3:0] saved_overflow;
@@ -295,7 +296,7 @@
        saved_control = control;
        saved_size = frame_size;
        saved_frames = frames;
-@@ -870,32 +1065,50 @@
+@@ -870,32 +1066,50 @@
              if (data[4 + b])
                overflow[b] = 0;
          end
@@ -348,7 +349,7 @@
      function bit read_ok(int address, logic [31:0] value, realtime request, realtime reply);
        logic [31:0] care;
        if (address >= REGISTERS)
-@@ -903,6 +1116,8 @@
+@@ -903,6 +1117,8 @@
        if (alternative_valid[address] && value == alternative[address])
          return 1;
        care = address == REG_STATUS ? ~status_unsure : '1;
@@ -424,7 +425,7 @@
      check_aborts(0, "ABORT_COUNT after power-up");
      configure(4, 3, 3);
      junk_idle = 1;
-@@ -1644,9 +1669,242 @@
+@@ -1644,9 +1669,308 @@
      test_abort_walk();
    endtask
  
@@ -649,12 +650,78 @@
 +    mbist_tile_after("a run after rst_n");
 +  endtask
 +
++  // A start at a chosen point of a drain: when +mbist_offset beats are
++  // left to leave, or that many edges after the last one for a negative
++  // value. The project's own runs sweep it across the drain's end, and
++  // +mbist_shift moves the tile against the ring's clock.
++  task automatic test_mbist_drain();
++    int offset;
++    int shift;
++    if (!$value$plusargs("mbist_offset=%d", offset))
++      offset = 0;
++    if (!$value$plusargs("mbist_shift=%d", shift))
++      shift = 0;
++    wait_drained();
++    configure(16, 8, 2);
++    wait_core(shift);
++    stage_tile(16, 8, 2);
++    release_staged(0, 0);
++    wait_tile(model.tile_number + 1);
++    wait_core(40);
++    ring_write(REG_CONTROL, 0);
++    while (model.state == CORE_TILE)
++      @(negedge clk);
++    wait_core(40);
++    if (offset >= 0) begin
++      while (model.pending.size() > offset)
++        @(negedge clk);
++    end else begin
++      while (model.pending.size() > 0 || model.expect_valid)
++        @(negedge clk);
++      wait_core(-offset);
++    end
++    mbist_start(1, $sformatf("with %0d drained beats left", offset));
++    mbist_wait_done("run started at the end of a drain");
++    mbist_check_result("run started at the end of a drain");
++    mbist_tile_after("a run started at the end of a drain");
++  endtask
++
++  // rst_n +mbist_reset_at clk periods after the edge of clk_ring that
++  // samples byte 6 of the start, from before the start is taken to the
++  // run's closing sweep
++  task automatic test_mbist_reset_at();
++    drz_ring_request request;
++    drz_ring_record record;
++    int at;
++    realtime sampled;
++    if (!$value$plusargs("mbist_reset_at=%d", at))
++      at = 0;
++    wait_drained();
++    mbist_stop_tiles();
++    while (ring_queue.size() > 0 || ring_current != null || ring_edges + 4 - ring_last_ours < RING_SPACING)
++      @(negedge clk_ring);
++    request = access_packet(1, REG_MBIST_CONTROL, 32'h1, 8'h00);
++    request.not_before = ring_edges + 4;
++    sampled = $realtime + ring_period / 2.0 + 9.0 * ring_period;
++    core_reset_at = sampled + real'(at) * clk_period;
++    core_reset_ns = 0.0;
++    core_reset_pending = 1;
++    ring_transfer(request, record);
++    while (core_reset_pending || !rst_n)
++      @(negedge clk);
++    power_up();
++    ring_expect(REG_MBIST_STATUS, mbist_status(0, 0, 0, model.mbist_refused), "MBIST_STATUS after rst_n in a run");
++    mbist_tile_after("rst_n in a run");
++  endtask
++
 +  task automatic test_mbist(string kind);
 +    case (kind)
-+      "clean":  test_mbist_clean();
-+      "fault":  test_mbist_fault();
-+      "modes":  test_mbist_modes();
-+      "resets": test_mbist_resets();
++      "clean":    test_mbist_clean();
++      "fault":    test_mbist_fault();
++      "modes":    test_mbist_modes();
++      "resets":   test_mbist_resets();
++      "drain":    test_mbist_drain();
++      "reset_at": test_mbist_reset_at();
 +      default:  fail($sformatf("unknown self-test %s", kind));
 +    endcase
 +    $display("%s: %0d self-test runs, %0d starts refused", test_name, model.mbist_runs, model.mbist_refusals);
@@ -667,7 +734,7 @@
      error_count = 0;
      finished = 0;
      core_edges = 0;
-@@ -1703,6 +1961,10 @@
+@@ -1703,6 +2027,10 @@
  
      limit_us = test_name == "workload" ? 400.0 : test_name == "aborts" ? 2100.0 : test_name == "abort_limit" ? 400000.0
               : 300.0;
@@ -678,7 +745,7 @@
      fork
        begin
          #(limit_us * 1000.0);
-@@ -1722,8 +1984,11 @@
+@@ -1722,8 +2050,11 @@
        "reset_pulses": test_reset_pulses();
        "aborts":     test_abort_all();
        "abort_limit": test_abort_limit();
