@@ -15,14 +15,14 @@
    localparam logic [31:0] FRAMES_RESET = 32'h0000_0010;
  
 +  // Memory self-test. A run begins on the first edge on which the core is
-+  // idle (no sweep, and the last drained beat gone from the east pins), and
-+  // done rises 10,760 edges after it begins. The rise of s_axis_tready that
-+  // ends a run with CONTROL[0] set is taken within one edge of done. The map
-+  // may show from the closing clear sweep on, MBIST_MAP_LEAD edges before
-+  // done at the earliest.
++  // idle (no sweep, and the last drained beat gone from the east pins) or on
++  // the next, and done rises 10,760 edges after it begins. s_axis_tready
++  // rises with done or on the next edge, when a run ends with CONTROL[0]
++  // set. The map may show from the closing clear sweep on, MBIST_MAP_LEAD
++  // edges before done at the earliest.
 +  localparam int MBIST_RUN_CYCLES = 10760;
-+  localparam int MBIST_RUN_LEAST = MBIST_RUN_CYCLES - 1;
-+  localparam int MBIST_RUN_MOST = MBIST_RUN_CYCLES + 1;
++  localparam int MBIST_RUN_LEAST = MBIST_RUN_CYCLES;
++  localparam int MBIST_RUN_MOST = MBIST_RUN_CYCLES + 2;
 +  localparam int MBIST_MAP_LEAD = 540;
 +
    // The registers see stream events a few cycles after the ports do, so a
@@ -147,7 +147,7 @@
 +        mbist_map_from = now;
 +      if (mbist_begun && cycle == mbist_done_low)
 +        mbist_window_from = now;
-+      if (mbist_begun && cycle >= mbist_done_high)
++      if (mbist_begun && cycle > mbist_done_high)
 +        mbist_finish();
 +    endfunction
 +
@@ -240,8 +240,8 @@
          CORE_SEARCH: begin
            want_ready = enable;
            care = !control_open;
-+          // During a self-test s_axis_tready is low. With CONTROL[0] set it
-+          // rises with done, which marks the end of the run.
++          // During a self-test s_axis_tready is low. With CONTROL[0] set its
++          // rise marks the end of the run.
 +          if (mbist_busy) begin
 +            want_ready = 0;
 +            if (mbist_begun && cycle >= mbist_done_low && enable && !control_open) begin
@@ -495,10 +495,10 @@
 +  endtask
 +
 +  // Fault-free run started in a drain, with CONTROL written during the run
-+  // so that s_axis_tready marks done. The figure counts from the first edge
-+  // with m_axis_tvalid low after the drain, where the run can begin at the
-+  // earliest, to the edge on which s_axis_tready rises, which is done or
-+  // later: an upper bound of the run's cycles from its first edge to done.
++  // so that s_axis_tready marks its end. The figure counts from the first
++  // edge with m_axis_tvalid low after the drain, where the run can begin at
++  // the earliest, to the edge on which s_axis_tready rises, with done or
++  // after it: an upper bound of the cycles from the run's first edge to done.
 +  task automatic test_mbist_clean();
 +    longint idle_edge;
 +    longint ready_edge;
