@@ -531,9 +531,9 @@
 +    ring_write(REG_FRAMES, 3);
 +    ring_write(REG_FRAME_SIZE, 32'h0000_0405);
 +    ring_read(REG_TILE_COUNT, value);
-+    ring_write(REG_CONTROL, 1);
 +    mbist_start(0, "in mid-run");
 +    ring_expect(REG_MBIST_STATUS, mbist_status(1, 0, 0, 1), "start refused in mid-run");
++    ring_write(REG_CONTROL, 1);
 +    ring_write(REG_MBIST_STATUS, 32'h0000_0008);
 +    ring_expect(REG_MBIST_STATUS, mbist_status(1, 0, 0, 0), "refusal cleared in mid-run");
 +    ring_expect(REG_FRAMES, 3, "FRAMES written in mid-run");
