@@ -517,6 +517,134 @@ follows the fixed plan.
      - The partition's sign-off: the aborts run passes in its bench and
        in its gate simulation of the synthesized and routed netlists
        (R34, and the release sign-off R35).
+   * - DR-46
+     - Release 1.5, planted coupling fault. With the checkerboard's phase
+       following the address, a fault <up;1> from word 301 (or 101) to
+       word 100, or from bit 0 to bit 1, is also caught by the ascending
+       elements of the checkerboard, so a controller whose descending
+       elements run ascending would still report it and the sign-off fault
+       would not be met.
+     - Serious
+     - The plan names the planted pair: the same bit at an even distance,
+       victim 100 and aggressor 300, equal in both backgrounds.
+     - Sign-off bench run ``stalls`` seed 12 with the fault in word 100
+       from word 300, and the sign-off fault that runs the descending
+       elements ascending. ``make mbist-faults-1-5-bad``.
+   * - DR-47
+     - Release 1.5, interface. A start taken during the drain (last pixel
+       beat on edge E, start at E+100) sets busy while beats still leave
+       until E+531, against the rule that ``m_axis_tvalid`` is low while
+       busy.
+     - Moderate
+     - The rule holds from the edge on which the run begins until done.
+       The interface says that busy can be set while the last tile drains.
+     - ``make mbist-modes-1-5``: starts during the drain and in the 19
+       cycles after its last issue, every beat out.
+   * - DR-48
+     - Release 1.5, run length. The interface gave no figure for a run.
+     - Moderate
+     - 10,760 cycles from the edge on which the run begins to the edge on
+       which done rises, derived edge by edge in the plan and stated once in
+       the interface notes.
+     - Sign-off bench: ``bench_mbist_cycles`` = 10,760, against the goal
+       of 16,384.
+   * - DR-49
+     - Release 1.5, fault claims. The plan claimed address-decoder faults
+       with no word or two words for one address, inversion and state
+       coupling, and physical neighbours in the checkerboard, none of which
+       the bench plants. The kit does not give the macro's map from
+       address and bit to row and column.
+     - Moderate
+     - The plan claims only the faults that the bench plants (stuck-at,
+       transition, two addresses on one word, idempotent coupling between
+       words above and below, adjacent and apart, and a coupling between
+       neighbouring bits of a word acting once the word is written) and no
+       physical adjacency.
+     - ``make mbist-faults-1-5``: each fault kind in each of the 16 banks
+       sets fail and exactly its bank's bit in the map.
+   * - DR-50
+     - Release 1.5, test pins. ``A_BIST_BM`` tied low, as in every earlier
+       release, masks every test write, so r1 reads 0 and all 16 banks
+       fail. The plan also counted 1,024 freed ties (58 pins a macro are
+       freed, 232 a partition) and no hold delay cells on the test address
+       and data pins, which need about 1 ns of hold at the slow corner.
+     - Serious
+     - A table of the test pins, with ``A_BIST_BM`` tied high. The estimate
+       counts the freed ties and the hold cells. The controller came out at
+       43 flops (R37), so the estimate of 300 flops was too high.
+     - Fault-free runs of the sign-off bench (no fail) on RTL and both
+       netlists. Hold at sign-off of the partition.
+   * - DR-51
+     - Release 1.5, starts in mid-run. The specification takes any start
+       that is not written while CONTROL[0] is 1 or a tile is in progress,
+       so a start in mid-run would restart or disturb the run.
+     - Moderate
+     - Refused, with MBIST_STATUS[3], and listed in the plan as a deviation
+       from the specification with its reason.
+     - ``make mbist-modes-1-5``: start written in mid-run with CONTROL[0]
+       clear is refused and the run's figures are its own.
+   * - DR-52
+     - Release 1.5, procedure. A refusal left set from an earlier start
+       reads together with busy, and the two rules of step 4 contradict.
+     - Minor
+     - Step 3 clears bit 3 before the start is written.
+     - Interface notes, Procedure.
+   * - DR-53
+     - Release 1.5, fail map. The map did not say which macro a bit names.
+     - Minor
+     - Band b is ``u_band<b>`` and bank k the macro of row parity k / 2 and
+       column parity k % 2, with its instance path.
+     - ``make mbist-faults-1-5`` plants a fault in each of the 16 macros by
+       that path.
+   * - DR-54
+     - Release 1.5, power. The plan gave no figure for a run.
+     - Minor
+     - Estimates from the kit's typical Liberty: 4.5 mW a macro during a
+       run against 9.0 mW for a read and a write a cycle.
+     - Power and IR checks on a run's activity at both levels.
+   * - DR-55
+     - Release 1.5, scope: a read of address n+1 on the edge of the write
+       of n returns the old word and hides address-decoder and coupling
+       faults between neighbours.
+     - Serious
+     - A read-write element takes two edges an address, read then write,
+       and no edge reads and writes one address.
+     - The macro model's assertions on every run. Faults with the
+       aggressor next to the victim, above and below, in
+       ``make mbist-faults-1-5``.
+   * - DR-56
+     - Release 1.5, scope: a start during a drain or clear sweep would let
+       the test ports meet functional accesses.
+     - Serious
+     - A taken start waits until no sweep runs and no drain operation is in
+       flight.
+     - ``make mbist-modes-1-5``: starts during the drain, the clear after an
+       abort and the clear after ``rst_n``, every beat out, and the macro
+       model's assertion of no functional access while the test enable is
+       high.
+   * - DR-57
+     - Release 1.5, scope: a start in the 19 cycles after the drain's last
+       issue would begin while drained beats are still in the partitions.
+     - Serious
+     - The sequencer counts 19 edges after the last drain issue and waits
+       for ``s_axis_tready`` low.
+     - ``make mbist-modes-1-5``: a start in each of the 19 cycles, every
+       beat of the tile out.
+   * - DR-58
+     - Release 1.5, scope: the enables' guard cycles. A memory enable high
+       on the edge of a test-enable change, or on the edge after it, breaks
+       the macro's datasheet rule.
+     - Serious
+     - The enable changes right after an edge with both memory enables low
+       on that edge and the next.
+     - The macro model's assertion on every run, RTL and netlists.
+   * - DR-59
+     - Release 1.5, scope: the sign-off bench's planted faults. A bench that
+       plants no fault cannot tell a controller whose compare never fails.
+     - Serious
+     - Two planted-fault runs in the sign-off bench (a stuck-at cell and
+       the coupling of DR-46) and two sign-off faults.
+     - The sign-off's faults check of ``drz_top_1_5``.
 
 Several budgets and cases were recomputed without finding a fault: the SRAM
 read at the slow corner with each read-data register within about 100 um of
@@ -557,6 +685,15 @@ over 3,000 random register states), the bound of 48 rerouted nets (45 by
 the base's tie order) and the SRAM figures against the kit's tables all
 held. Hold on the count registers' scan links and the timing of the changed
 paths were left to the layout.
+
+Release 1.5 (DR-46 to DR-59) was reviewed against the specification, the
+released design and the macro's Liberty and model, with a small March C-
+model to try the planted faults. The cycle count of a background (5,120)
+and of the two (10,240), the enable sequence against the datasheet's rule,
+the 50 ps bound of the test clock against release 1.0's read slack, the
+test pins gated by ``test_mode`` in shift and capture, chains of about
+326 flops, ``rst_n`` in mid-run, the 19-cycle wait and the outline
+(2,303.7 um at most, inside release 1.1's top) all held.
 
 Release 1.4 (DR-34 to DR-45) was reviewed in two steps. The scope (DR-34 to
 DR-38) was checked against the specification, the interface and the
