@@ -663,11 +663,11 @@ Each partition writes and reads its four banks in step. When all four
 partitions have ended, the fail map is taken and the banks are cleared by a
 512-cycle sweep, as after an abort. Done and fail are set, and busy falls,
 on the edge after that sweep ends. The sequencer then goes on as after an
-abort: with CONTROL[0] set, ``s_axis_tready`` rises and the next tile is
-searched for.
+abort: with CONTROL[0] set, ``s_axis_tready`` rises on the edge after done
+and the next tile is searched for.
 
-A run takes RUN_CYCLES cycles of ``clk`` from the edge on which it begins
-to the edge on which done rises (RUN_US us at 115 MHz). The figure is
+A run takes 10,760 cycles of ``clk`` from the edge on which it begins
+to the edge on which done rises (93.6 us at 115 MHz). The figure is
 the same for every run, failing or not.
 
 Procedure
@@ -681,7 +681,7 @@ The test program and the system software start a run as follows:
 #. Write 1 to MBIST_CONTROL.
 #. Read MBIST_STATUS once. Busy set means the start was taken. Bit 3 set
    with busy clear means it was refused: go back to step 1.
-#. Read MBIST_STATUS until done is set, about RUN_US us later.
+#. Read MBIST_STATUS until done is set, about 94 us later.
 #. Read fail and the map. A set map bit names a failing bank.
 #. Write 1 to CONTROL to take tiles again.
 

@@ -2114,7 +2114,35 @@ its write edge:
      - read
      - 512
 
-A background thus takes 5,120 cycles and the two take 10,240. The read of
+A background thus takes 5,120 cycles and the two take 10,240. With B the
+edge on which the top pulses ``in_mbist_start``, a run goes as follows:
+
+.. list-table:: A run, edge by edge
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Edge
+     - Event
+   * - B+1
+     - The partition's input register takes the start
+   * - B+2
+     - The test enables rise
+   * - B+4 to B+10,243
+     - 10,240 test accesses, one an edge
+   * - B+10,244
+     - The test enables fall
+   * - B+10,245
+     - Last compare, ``out_mbist_done`` rises
+   * - B+10,246
+     - The top's output stage takes the partitions' flags
+   * - B+10,247 to B+10,759
+     - Closing clear, 512 issues
+   * - B+10,760
+     - Done rises and busy falls
+
+A run thus takes 10,760 cycles, 93.6 us at 115 MHz, against the locked
+bound of 16,384. A third background would take about 15,880 and still fit,
+but no fault that we claim needs it. The read of
 address n+1 comes on the edge after the write of n, never on it. Both
 ports see the same edge, and the macro's read of a word that is being
 written returns the old data. A read that overlapped the previous address's
@@ -2258,18 +2286,20 @@ every bank before a tile can start, and the test program restarts the run.
 Partition
 ---------
 
-The controller adds about 300 flops and a few hundred gates to each
-partition (counted at first synthesis, section Planned and measured
-figures). It frees 58 test pins a macro from their ties (232 a partition),
+The controller adds 43 flops and about 260 gates to each partition, 4,962
+um2 of cells at first synthesis (R37). One address register drives the
+read and write address pins of all four macros, and one register for the
+even and one for the odd bits drive the write data, so the test pins hang
+on 14 nets. It frees 58 test pins a macro from their ties (232 a partition),
 while the other 98 test pins and the functional pins that are held
 constant stay tied. The test address and data pins need about 1 ns of hold
 at the slow corner, as the functional ones do, so the estimate also counts
-delay cells on those nets: one net for each register, since a data
-register drives 16 pins of a macro. We estimate about 25,000 um2 of cells:
-300 scan flops at 63.5 um2 (19,050), the state machine and compare (about
-4,000) and hold delay cells (2,000 to 3,500), less the ties (1,700). The
-extra 95.7 um of width holds about 38,900 um2 of cells at 52%, or 34,900
-um2 after release 1.3's spare cells. It is placed
+delay cells on those nets. Before synthesis we estimated about 25,000 um2
+for 300 flops, which was far too high. The extra 95.7 um of width that the
+locked limit allows holds about 38,900 um2 of cells at 52%, or 34,900 um2
+after release 1.3's spare cells, so the controller fits with room to spare.
+The floorplan sizes the core from the netlist, which gives a die of
+2,223.36 x 790.02 um (1,756,499 um2), 15.36 um wider than release 1.0's. It is placed
 beside the SRAMs' pin edges, between the two rows of macros, where the bank
 accumulators already sit. The partition keeps release 1.0's height of
 790.02 um so that four partitions still stack in release 1.1's top, and
