@@ -2207,7 +2207,7 @@ Clock and enables at the macros
      - The controller's read-enable register, ANDed with the inverse of
        ``test_mode``
    * - ``A_BIST_ADDR``, ``B_BIST_ADDR``
-     - The controller's write and read address registers
+     - The controller's address register, shared by both ports
    * - ``A_BIST_DIN``
      - The controller's data registers, one for even and one for odd bits
    * - ``A_BIST_BM``
