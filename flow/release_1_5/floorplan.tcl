@@ -21,47 +21,88 @@ if {$die_um2 > $die_area_max} {
   floorplan_fault [format "die area %.0f um2 exceeds the locked %.0f um2" $die_um2 $die_area_max]
 }
 
-# Controller region
+# Register regions
 #
-# Centred between the four SRAMs' pin edges: across the gap between the
-# west and east pairs, and halfway up the channel. Its size follows from
-# the registers' area, so that it holds them and no more.
-if {[info exists mbist_registers]} {
-  set registers {}
+# A region holds a group of registers, and the placer keeps every other
+# cell out of it, so each region is sized to its cells: their synthesized
+# area at the settings' density, with the settings' aspect.
+proc matching_registers {patterns} {
+  set found {}
   foreach inst [[block] getInsts] {
-    foreach pattern $mbist_registers {
+    foreach pattern $patterns {
       if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-        lappend registers $inst
+        lappend found $inst
         break
       }
     }
   }
-  if {$registers eq {}} {
-    floorplan_fault "no register matches $mbist_registers"
+  if {$found eq {}} {
+    floorplan_fault "no register matches $patterns"
   }
-  set register_area 0.0
-  foreach register $registers {
-    set master [$register getMaster]
-    set register_area [expr {$register_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  return $found
+}
+
+proc region_size {cells density aspect} {
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  set region_area [expr {$register_area / $mbist_region_density}]
-  set width [expr {sqrt($region_area * $mbist_region_aspect)}]
-  set height [expr {$region_area / $width}]
-  set center_x [expr {($west_x + $east_x + $sram_width) / 2}]
-  set center_y [expr {($south_pin_y + $north_pin_y) / 2}]
-  set x0 [expr {$center_x - $width / 2}]
-  set y0 [expr {$center_y - $height / 2}]
-  set x1 [expr {$center_x + $width / 2}]
-  set y1 [expr {$center_y + $height / 2}]
-  set region [odb::dbRegion_create [block] mbist]
+  set width [expr {sqrt($area / $density * $aspect)}]
+  return [list $width [expr {$area / $density / $width}]]
+}
+
+proc hold_in_region {name cells x0 y0 x1 y1} {
+  set region [odb::dbRegion_create [block] $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-  set group [odb::dbGroup_create $region mbist]
-  foreach register $registers {
-    $group addInst $register
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
   }
-  puts [format "floorplan: region mbist %.2f %.2f to %.2f %.2f holds %d registers" \
-    $x0 $y0 $x1 $y1 [llength $registers]]
+  puts [format "floorplan: region %s %.2f %.2f to %.2f %.2f holds %d cells" $name $x0 $y0 $x1 $y1 [llength $cells]]
+}
+
+# Controller region
+#
+# Centred between the four SRAMs' pin edges: across the gap between the
+# west and east pairs, and halfway up the channel.
+if {[info exists mbist_registers]} {
+  set registers [matching_registers $mbist_registers]
+  lassign [region_size $registers $region_density $region_aspect] width height
+  set center_x [expr {($west_x + $east_x + $sram_width) / 2}]
+  set center_y [expr {($south_pin_y + $north_pin_y) / 2}]
+  hold_in_region mbist $registers [expr {$center_x - $width / 2}] [expr {$center_y - $height / 2}] \
+    [expr {$center_x + $width / 2}] [expr {$center_y + $height / 2}]
+}
+
+# Core reset synchronizer region
+#
+# In the west column beside the facing regions, at the stack's middle
+# height, so that its reset reaches both columns and all four partitions
+# alike. The group takes the synchronizer's bypass mux too: the test_mode
+# load whose other inputs include a synchronizer register.
+if {[info exists reset_sync_registers]} {
+  set cells [matching_registers $reset_sync_registers]
+  set test_mode_net [[[block] findBTerm test_mode] getNet]
+  foreach iterm [$test_mode_net getITerms] {
+    set inst [$iterm getInst]
+    foreach input [$inst getITerms] {
+      set net [$input getNet]
+      if {![$input isInputSignal] || $net eq "NULL" || $net eq $test_mode_net} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [lsearch -exact $cells [$driver getInst]] >= 0} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  lassign [region_size $cells $region_density $region_aspect] width height
+  set center_y [expr {($stack_y0 + $stack_y1) / 2}]
+  hold_in_region reset_sync $cells [expr {$west_x0 - $width}] [expr {$center_y - $height / 2}] \
+    $west_x0 [expr {$center_y + $height / 2}]
 }
 
 # Release 1.1's pins

@@ -22,14 +22,13 @@ set die_area_max 1820000.0
 # address pins sit near the middle of each pin edge (x = 310 to 375 um of
 # the macro), and it reads the four banks' read-data registers in front of
 # the read pins. The registers are held in a region in the middle of the
-# SRAM channel, between the four control pin groups. The placer keeps
-# every other cell out of a region, so the region is sized to the
-# registers alone: their synthesized area at 40% density, which leaves
-# room for the larger scan flops and a few buffers, three times as wide
-# as it is high.
+# SRAM channel, between the four control pin groups. A region is sized to
+# its cells alone: their synthesized area at 40% density, which leaves room
+# for the larger scan flops and a few buffers, three times as wide as it
+# is high.
 set mbist_registers {u_mbist.*}
-set mbist_region_density 0.4
-set mbist_region_aspect 3.0
+set region_density 0.4
+set region_aspect 3.0
 
 # Pins: as released, with the self-test start among the control inputs and
 # its done and fail flags after out_valid

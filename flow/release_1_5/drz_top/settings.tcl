@@ -13,6 +13,18 @@ set thread_count 8
 # top, whose outline the stage also compares.
 set die_area_max 11400000.0
 
+# Core reset synchronizer
+#
+# Its bypass mux takes test_mode, which the constraints hold in both modes,
+# so no timing repair buffers that net, and from the east column it would
+# cross the whole stack unbuffered. The synchronizer and its mux are held
+# in the middle of the west column with every other test_mode load, and
+# its timed reset crosses to the east column instead. The region is sized
+# as the partition's controller region.
+set reset_sync_registers {u_reset_sync.*}
+set region_density 0.4
+set region_aspect 3.0
+
 # Spare cells, right after placement: release 1.3's 10 groups
 source flow/release_1_3/spare_group.tcl
 set spare_units {
