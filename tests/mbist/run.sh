@@ -155,13 +155,15 @@ second_run_own_map +test=mbist +seed=24 +mbist=fault +mbist_runs=3 +sram_fault=s
 EOF
     # Each shift moves the drain by one clk period against the ring's clock,
     # whose 40 ns the ring's synchronizer turns into steps of four or five
-    # edges, so nine shifts put a start on every edge around the drain's end
+    # edges, so nine shifts put a start on every edge around the drain's end.
+    # A start is taken 35 to 90 edges after the bench queues it, and the
+    # last drained beat leaves 19 edges after the last issue.
     for shift in $(seq 0 8); do
-      for offset in $(seq 40 -1 -12); do
+      for offset in $(seq 75 -1 20); do
         echo "drain_${shift}_$offset +test=mbist +seed=25 +mbist=drain +mbist_shift=$shift +mbist_offset=$offset" >> "$runs"
       done
     done
-    for offset in 100 300 500; do
+    for offset in 500 300 40 20 0 -12; do
       echo "drain_$offset +test=mbist +seed=25 +mbist=drain +mbist_offset=$offset" >> "$runs"
     done
     for at in -40 -20 -8 $(seq 0 1 40) 100 1000 5000 10000 10200 10240 10250 10260 10300 10500 10700 10740 10750 10755; do
@@ -225,7 +227,7 @@ if [[ $passed -ne $total ]]; then
   status=1
 fi
 
-# Figures and coverage of the sweeps, from the probes
+# Figures from the probes
 if [[ $suite != netlist ]]; then
   figures=$(sed -n 's/^PROBE figure //p' "$out"/runs/*.log | sort -u | tr '\n' ' ')
   echo "mbist_cycles from the edge on which a run begins to the edge on which done rises: $figures"
@@ -234,10 +236,11 @@ if [[ $suite != netlist ]]; then
     status=1
   fi
 fi
-if [[ $suite == modes ]]; then
+# Coverage of the sweeps, on the whole suite only
+if [[ $suite == modes && -z $filter ]]; then
   missing=""
   for offset in $(seq 1 19); do
-    if ! grep -q -h "^PROBE take $offset edges after the last drain issue" "$out"/runs/drain_*.log; then
+    if ! cat "$out"/runs/drain_*.log 2> /dev/null | grep -c "^PROBE take $offset edges after the last drain issue" > /dev/null; then
       missing="$missing $offset"
     fi
   done
@@ -247,7 +250,7 @@ if [[ $suite == modes ]]; then
   fi
   for place in "reset after the take, before the run began" "reset 0 edges into the run" "reset 1 edges into the run" \
                "reset 2 edges into the run" "in its closing sweep"; do
-    count=$(grep -h "PROBE .*$place" "$out"/runs/reset_*.log | wc -l)
+    count=$(cat "$out"/runs/reset_*.log 2> /dev/null | grep -c "PROBE .*$place" || true)
     echo "rst_n $place: $count runs"
     if [[ $count -eq 0 ]]; then
       status=1
