@@ -324,8 +324,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   end
 
   // Pin rules of the test ports, checked on every rising edge of each port's
-  // functional clock. The checks start at the first edge, because flops
-  // that the reset has not reached yet may hold anything before it.
+  // functional clock. The checks start after the first edge with the test
+  // enable and the test memory enable low, as the reset leaves them, because
+  // a netlist's flops may hold anything until the reset has acted.
   //
   // A port's MEN and BIST_MEN are low on the edge before and the edge after
   // each change of its BIST_EN, so the first test access comes two edges
@@ -373,7 +374,8 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     a_enable_before = A_BIST_EN;
     a_memory_enable_before = A_MEN === 1'b1 || A_BIST_MEN === 1'b1;
     a_dropped = 1'b0;
-    a_started = 1'b1;
+    if (A_BIST_EN === 1'b0 && A_BIST_MEN === 1'b0)
+      a_started = 1'b1;
   end
 
   always @(posedge B_CLK) begin
@@ -393,10 +395,11 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     b_enable_before = B_BIST_EN;
     b_memory_enable_before = B_MEN === 1'b1 || B_BIST_MEN === 1'b1;
     b_dropped = 1'b0;
-    b_started = 1'b1;
+    if (B_BIST_EN === 1'b0 && B_BIST_MEN === 1'b0)
+      b_started = 1'b1;
   end
 
-  // Runs are counted from the first clock edge on, since a netlist's random
+  // Runs are counted once the checks have started, since a netlist's random
   // start may raise the enable before the reset clears it
   always @(posedge A_BIST_EN)
     if (a_started) begin
