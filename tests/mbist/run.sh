@@ -14,6 +14,7 @@ out=${BUILD_DIR:-$root/build/mbist_$suite}
 threads=${THREADS:-4}
 source_tree=${SOURCE_TREE:-build/release_1_5/src}
 controller=${CONTROLLER:-rtl/drz_mbist.sv}
+run_cycles=${MBIST_CYCLES:-10760}
 band_netlist=${BAND_NETLIST:-build/drz_band_1_5/final.v}
 top_netlist=${TOP_NETLIST:-build/drz_top_1_5/final.v}
 design=designs/drz_top_1_5.json
@@ -231,8 +232,8 @@ fi
 if [[ $suite != netlist ]]; then
   figures=$(sed -n 's/^PROBE figure //p' "$out"/runs/*.log | sort -u | tr '\n' ' ')
   echo "mbist_cycles from the edge on which a run begins to the edge on which done rises: $figures"
-  if [[ $(echo "$figures" | wc -w) -ne 1 ]]; then
-    echo "runs of different lengths"
+  if [[ $figures != "$run_cycles " ]]; then
+    echo "runs of other lengths than the interface's $run_cycles cycles"
     status=1
   fi
 fi
