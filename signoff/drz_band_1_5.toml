@@ -90,3 +90,11 @@ reason = "the raw core reset, asserted asynchronously and released through the p
 
 # Planted faults of the self-test controller, each a patch on
 # rtl/drz_mbist.sv that the bench must catch
+
+[[fault]]
+patch = "tests/faults/mbist_compare_never_fails.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mbist_descending_run_ascending.patch"
+fails = "bench"

@@ -125,3 +125,11 @@ reason = "release 1.5's top is a drop-in for release 1.1's, so the chip keeps it
 
 # Planted faults of the self-test controller, each a patch on
 # rtl/drz_mbist.sv that the bench must catch
+
+[[fault]]
+patch = "tests/faults/mbist_compare_never_fails.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mbist_descending_run_ascending.patch"
+fails = "bench"
