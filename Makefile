@@ -36,6 +36,7 @@ include flow/release_1_4_bench.mk
 include flow/release_1_5_src.mk
 include tools/release_1_5.mk
 include flow/release_1_5.mk
+include flow/release_1_5_tests.mk
 
 .PHONY: help test place pictures unit function-band function-top early signoff signoff-1-4 signoff-band signoff-top own-checks
 
