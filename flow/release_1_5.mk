@@ -293,3 +293,11 @@ function-1-5: function-band-1-5 function-top-1-5
 function-band-1-5 function-top-1-5: function-%-1-5:
 	@[ -f $(R15)/src/patched ] || { echo "no patched copy in $(R15)/src: make src-1-5 first"; exit 1; }
 	$(SIGNOFF) run signoff/drz_$*_1_5.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function-$*-1-5
+
+# Release 1.5's two GDS against their lines in the checksum record
+.PHONY: release-gds-1-5
+
+release-gds-1-5: layout-1-5
+	grep -E ' build/drz_(band|top)_1_5/final\.gds$$' runs/gds_sha256.txt > $(BUILD)/gds_sha256_1_5.txt
+	test $$(wc -l < $(BUILD)/gds_sha256_1_5.txt) -eq 2
+	sha256sum --check --strict $(BUILD)/gds_sha256_1_5.txt

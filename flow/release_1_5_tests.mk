@@ -47,3 +47,9 @@ mbist-faults-1-5-bad: $(R15_SRC)/patched
 	  bash tests/mbist/run.sh faults 'bank(0|15)_rise1_apart_above ' > $(BUILD)/mbist_faults_bad.log 2>&1
 	test $$(grep -c '^FAIL bank' $(BUILD)/mbist_faults_bad.log) -eq 2
 	@echo "CHECK PASS: the controller with ascending down elements failed both runs"
+
+# Lint of both levels and the controller's unit bench
+.PHONY: unit-1-5
+
+unit-1-5: $(R15_SRC)/patched
+	bash tests/unit_1_5/run.sh
