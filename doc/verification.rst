@@ -719,3 +719,158 @@ Weaknesses that stay:
   ten floorplan checks of releases 1.0 to 1.4 pass with it in the working
   build, and the derivative's fails with a margin window of 15.4 to 20 um.
   The clean-checkout runs R35 and R36 ran the older check.
+
+Release 1.5
+===========
+
+Release 1.5, the memory self-test, is release 1.3's RTL with
+``eco/rtl_1_5.patch`` and the controller ``rtl/drz_mbist.sv``. Its bench
+is ``eco/bench_1_5.patch`` on release 1.1's and 1.3's bench patches, with a
+model of the SRAM macro of our own, ``tb/drz_sram_2p_512x32_model.sv``.
+The tests were written from "Drizzle stacker ports", section Memory
+self-test, and the plan, not from the RTL.
+
+The SRAM model
+--------------
+
+The model has the kit's ports and behaviour: the test enable selects the
+test pins, a write and a read of one word on one edge read the old word,
+and ``B_DOUT`` holds between reads. It plants faults from plusargs in one
+chosen macro, which each instance finds from the digits after "band" and
+"bank" in its own path, so the same runs work on the RTL and on both
+netlists. It stops a run, whether a fault is planted or not, when a pin
+rule is broken:
+
+- a port's ``MEN`` or ``BIST_MEN`` is high on the edge before or the edge
+  after a change of its ``BIST_EN``;
+- a functional access while ``BIST_EN`` is high, or a test access while it
+  is low;
+- an edge that reads and writes one address;
+- a test access earlier than the second edge after ``BIST_EN`` rose.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - Model
+   * - Stuck-at 0, stuck-at 1
+     - One bit of one word reads and keeps the stuck value.
+   * - Transition, up or down
+     - One bit of one word cannot change in one direction.
+   * - Two addresses on one word
+     - Accesses to address a reach word b too, adjacent and apart, in both
+       orders. Also an address that reaches no word, and one that reaches
+       two.
+   * - Idempotent coupling <up;1>, <up;0>, <down;1>, <down;0>
+     - A transition of a bit of the aggressor forces the same bit of the
+       victim, with the aggressor above and below, adjacent and apart.
+   * - Inversion and state coupling
+     - A transition inverts the victim's bit, or a state of the aggressor
+       holds it.
+   * - Bridge between neighbouring bits
+     - Bits i and i+1 of one word read as their AND or OR once the word is
+       written.
+
+The sign-off bench
+------------------
+
+The sign-off's twelve runs keep their names, and extra plusargs fold the
+self-test into five of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - What release 1.5 adds
+   * - ``stalls`` seed 7
+     - A stuck-at-1 cell (band 1, bank 2, word 77, bit 13). The first run
+       must fail with exactly that bank in the map, and a second run with
+       the fault gone must come back clean.
+   * - ``stalls`` seed 12
+     - The coupling fault <up;1> from word 300 to word 100, bit 0 (band 3,
+       bank 1), which only the descending elements catch (DR-46).
+   * - ``forwarding``
+     - A start in mid-tile (refused), a start during the drain (taken,
+       every beat out), a start in mid-run (refused), ring traffic and
+       CONTROL written during the run, ``FIGURE mbist_cycles``, a tile
+       stacked after the run that equals the model (every cell zero), and
+       a second clean run with its own done, fail and map.
+   * - ``resets``
+     - ``rst_n`` in mid-run, then a start during the clear after the reset.
+   * - ``aborts``
+     - A start refused with CONTROL[0] set while tiles stream, a start
+       during the clear after an abort, and every register read during the
+       run.
+   * - ``ring``
+     - Registers 8 and 9, ID 0x445A0005.
+
+The bench cannot see the edge on which a run begins, so it measures from
+the first edge with ``m_axis_tvalid`` low after the drain to the edge on
+which ``s_axis_tready`` rises, with CONTROL written to 1 during the run.
+That gives 10,762 cycles, an upper bound by two edges on the run's 10,760.
+The model accepts the rise 10,760 to 10,762 edges after the idle edge, so
+a run one or two cycles off would still pass the sign-off bench. The own
+runs below pin the exact figure.
+
+The two sign-off faults of both levels plant a controller whose compare
+never fails (the stuck-at and coupling runs then fail) and one whose
+descending elements run ascending (the coupling run then fails).
+
+Own runs
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test
+     - What it does
+   * - ``make unit-1-5``
+     - Lints both levels with every warning on and runs the controller's
+       unit bench (12 groups: the op sequence and guard edges, each fault
+       kind, a second run, ``test_mode`` and ``rst_n`` in mid-run).
+   * - ``make mbist-model-1-5``
+     - The SRAM model alone, 168 fault placements found by March C- in
+       exactly their macro, and each pin rule seen to stop a run.
+   * - ``make mbist-faults-1-5``
+     - 34 fault placements in each of the 16 banks on the RTL, and a clean
+       run: each sets fail and exactly its bank's bit in the map, and each
+       run takes exactly 10,760 cycles. ``make mbist-faults-1-5-bad`` runs
+       the coupling faults with the aggressor above and apart under the
+       controller whose descending elements run ascending, and both must
+       fail.
+   * - ``make mbist-modes-1-5``
+     - Mode changes and sweeps, with probes inside the design: a start on
+       every edge around a drain's end, the 19 edges after its last issue
+       included, ``rst_n`` between the start and the run, on each guard
+       edge and in the closing clear. No run may begin with a drain
+       operation in flight or ``m_axis_tvalid`` high, and
+       ``s_axis_tready`` must stay low while busy.
+   * - ``make mbist-netlist-1-5``
+     - Ten fault and clean runs on both routed netlists, from a random
+       start, with cells from the slow Liberty and no delays.
+   * - ``make mutants-1-5``
+     - 25 mutants of the controller and the start logic (march order,
+       address direction, backgrounds, compare, map, refusal) against the
+       sign-off bench: 19 killed there and 4 by the own runs (all
+       read-write elements descending, no checkerboard, a compare of bits
+       15:0 only, done one edge early). Two change nothing that a test can
+       see: a fixed checkerboard phase, which no planted fault needs, and
+       ``test_mode`` ignored on the enable, which no functional run
+       drives. ``make mutants-1-5-bad`` lists those two as ones to kill
+       and passes only if both are reported as survivors.
+
+Weaknesses that stay:
+
+- The sign-off figure ``bench_mbist_cycles`` is an upper bound by two
+  cycles, and the sign-off bench would pass a run one or two cycles off.
+- A planted fault appears only from the self-test run that it is set for,
+  so tiles stacked earlier in the same run use a good memory.
+- The model accepts a test enable that drops between edges if both memory
+  enables drop with it, since ``rst_n`` in mid-run does exactly that.
+- Near the end of a run the bench accepts busy, done and fail either way
+  within its window, and the map bits from 540 edges before done.
+- Every gate-level run is without cell delays.
+- The two mutants above are argued to change no port, not proved.
