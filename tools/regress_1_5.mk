@@ -186,8 +186,9 @@ power-1-5-bad: $(POWER_1_5_BAND)
 # The power and ir checks of both levels on the activity of a bench run
 # that starts two fault-free self-test runs after power-up (+mbist=fault
 # with no fault planted) and stacks one tile after them. The runs fill about
-# 86% of its clock cycles, so its power is a little below that of a run
-# alone. Each configuration is a copy with the workload as a [vars] entry,
+# 86% of its clock cycles, and power-up and the tile the rest: the bench
+# prints no time at a run's start or end that a window could take. Each
+# configuration is a copy with the workload as a [vars] entry,
 # which -D sets here, and the top's copy counts each partition at the power
 # of the partition's self-test run. Each drop must be within its level's
 # limit, and the two added within 3%, with the grid within its current
