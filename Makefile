@@ -37,6 +37,10 @@ include flow/release_1_5_src.mk
 include tools/release_1_5.mk
 include flow/release_1_5.mk
 include flow/release_1_5_tests.mk
+include flow/release_1_5_checks.mk
+include tools/release_1_5_checks.mk
+include tools/regress_1_5.mk
+include flow/handoff_1_5.mk
 
 .PHONY: help test place pictures unit function-band function-top early signoff signoff-1-4 signoff-band signoff-top own-checks
 
