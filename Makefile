@@ -42,7 +42,7 @@ include tools/release_1_5_checks.mk
 include tools/regress_1_5.mk
 include flow/handoff_1_5.mk
 
-.PHONY: help test place pictures unit function-band function-top early signoff signoff-1-4 signoff-band signoff-top own-checks
+.PHONY: help test place pictures unit function-band function-top early signoff signoff-1-4 signoff-1-5 signoff-band signoff-top own-checks
 
 help:
 	@echo "targets: test place pictures signoff synth-band synth-top synth-sky130 checks unit"
@@ -78,6 +78,9 @@ signoff:
 
 signoff-1-4:
 	bash tests/signoff_all.sh "release 1.4"
+
+signoff-1-5:
+	bash tests/signoff_all.sh "release 1.5"
 
 SIGNOFF_FLAGS ?=
 

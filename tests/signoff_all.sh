@@ -1,15 +1,55 @@
 #!/usr/bin/env bash
 # Builds every level to GDS, release 1.1's top by its ECO, release 1.2's
 # two levels at 130 MHz, release 1.3's base and metal-only change and
-# release 1.4's 64-row derivative, runs the whole sign-off of each and the
-# project's own checks, goes on after a failure and ends with the count.
-# Release 1.4 runs first, its two sign-offs with the release bars.
-# 'signoff_all.sh "release 1.4"' runs its steps alone, and
-# 'signoff_all.sh "!release 1.4"' every other step.
+# release 1.4's 64-row derivative and release 1.5's memory self-test, runs
+# the whole sign-off of each and the project's own checks, goes on after a
+# failure and ends with the count. Release 1.5 runs first and release 1.4
+# next, their sign-offs with the release bars. 'signoff_all.sh "release
+# 1.5"' runs release 1.5's steps alone, and 'signoff_all.sh "!release 1.5"'
+# every other step.
 set -u
 cd "$(dirname "$0")/.."
 
 steps=(
+  "release 1.5: both levels to GDS|make layout-1-5"
+  "release 1.5: release sign-off, partition|make signoff-band-1-5 SIGNOFF_FLAGS=--release"
+  "release 1.5: release sign-off, top|make signoff-top-1-5 SIGNOFF_FLAGS=--release"
+  "release 1.5: GDS equal to their recorded checksums|make release-gds-1-5"
+  "release 1.5: routed partition equals release 1.5's RTL|make eq-1-5-band"
+  "release 1.5: routed top equals release 1.5's RTL|make eq-1-5-top"
+  "release 1.5: netlists with exchanged address bits differ from the RTL|make eq-1-5-bad"
+  "release 1.5: lint and the controller's unit bench|make unit-1-5"
+  "release 1.5: the SRAM model's planted faults and pin rules|make mbist-model-1-5"
+  "release 1.5: planted faults in each of the 16 banks|make mbist-faults-1-5"
+  "release 1.5: a controller with ascending down elements misses coupling faults|make mbist-faults-1-5-bad"
+  "release 1.5: starts and resets against drains, clears and runs|make mbist-modes-1-5"
+  "release 1.5: planted faults on the routed netlists|make mbist-netlist-1-5"
+  "release 1.5: mutants of the self-test|make mutants-1-5"
+  "release 1.5: the mutant runner reports the two survivors|make mutants-1-5-bad"
+  "release 1.5: the SRAM check stops on skewed test clocks|make sram-check-1-5-bad"
+  "release 1.5: latency at the SRAM pins|make check-latency-1-5"
+  "release 1.5: the latency check fails with the macros on their test ports|make check-latency-1-5-bad"
+  "release 1.5: four-state reset check|make check-xcheck-1-5"
+  "release 1.5: the reset check fails with the macros on their test ports|make check-xcheck-1-5-bad"
+  "release 1.5: scan shift, partition|make check-scan-band-1-5"
+  "release 1.5: scan shift, top|make check-scan-top-1-5"
+  "release 1.5: flat timing across the hierarchy|make check-flat-1-5"
+  "release 1.5: skew at port registers across the hierarchy|make check-port-skew-1-5"
+  "release 1.5: port skew check fails on a tightened bound|make check-port-skew-bad-1-5"
+  "release 1.5: TopMetal2 spacing TM2.bR|make check-tm2-1-5"
+  "release 1.5: IR drop of both levels added|make check-ir-sum-1-5"
+  "release 1.5: grid current density, partition|make check-em-band-1-5"
+  "release 1.5: grid current density, top|make check-em-top-1-5"
+  "release 1.5: floorplan and scan targets, partition|make band-1-5-check"
+  "release 1.5: floorplan and scan targets, top|make top-1-5-check"
+  "release 1.5 against release 1.3 on netlists|make regress-1-5-release"
+  "release 1.5 comparison fails on bad logs and netlists|make regress-1-5-release-bad"
+  "release 1.5: power on the workload and on a self-test run|make power-1-5"
+  "release 1.5: the power table fails on another partition's power|make power-1-5-bad"
+  "release 1.5 hand-off|make handoff-1-5"
+  "release 1.5: top outline, pins and order equal to release 1.1's|make handoff-1-5-compare"
+  "release 1.5: the comparison fails on moved, widened and exchanged pins|make handoff-1-5-compare-bad"
+  "release 1.5: top timed from its hand-off alone|make handoff-1-5-sta"
   "release 1.4: both levels to GDS|make layout-1-4"
   "release 1.4: release sign-off, partition|make signoff-band-t64 SIGNOFF_FLAGS=--release"
   "release 1.4: release sign-off, top|make signoff-top-t64 SIGNOFF_FLAGS=--release"
@@ -146,8 +186,8 @@ steps=(
   "release 1.3: scan chains in release 1.2's order|make handoff-1-3-chains"
   "release 1.3: the chain order check fails on another order|make handoff-1-3-chains-bad"
   "release 1.3: top timed from its hand-off alone|make handoff-1-3-sta"
-  "releases 1.0 to 1.4: every recorded GDS built|make release-gds-build"
-  "releases 1.0 to 1.4: GDS equal to the recorded checksums|make release-gds"
+  "releases 1.0 to 1.5: every recorded GDS built|make release-gds-build"
+  "releases 1.0 to 1.5: GDS equal to the recorded checksums|make release-gds"
   "recorded checksum check fails on a changed figure|make release-gds-bad"
 )
 
