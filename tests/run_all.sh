@@ -56,6 +56,20 @@ echo "=== $r14_top_name: make function-top-t64, in the background ($r14_top_log)
 make function-top-t64 > "$r14_top_log" 2>&1 &
 r14_top_pid=$!
 
+# Release 1.5's function sign-off of both levels reads its own copy, made
+# here once, and runs in the background like release 1.4's.
+make src-1-5 > /dev/null
+r15_name="function sign-off, release 1.5 partition and top"
+r15_log=build/function_1_5.log
+echo "=== $r15_name: make function-1-5, in the background ($r15_log)"
+make function-1-5 > "$r15_log" 2>&1 &
+r15_pid=$!
+r15_mutants_name="mutants of the self-test, release 1.5"
+r15_mutants_log=build/mutants_1_5.log
+echo "=== $r15_mutants_name: make mutants-1-5, in the background ($r15_mutants_log)"
+make mutants-1-5 > "$r15_mutants_log" 2>&1 &
+r15_mutants_pid=$!
+
 steps=(
   "unit tests|make unit"
   "unit tests, release 1.1|make eco-unit"
@@ -65,6 +79,7 @@ steps=(
   "unit tests, release 1.4|make unit-1-4"
   "grid checks on cases that pass and fail|make check-grid-cases"
   "mutants of the derivative's changed units, release 1.4|make mutants-1-4"
+  "unit tests, release 1.5|make unit-1-5"
   "the ABORT_COUNT proof fails on a count that wraps|make regs-1-3-proof-bad"
   "latency at the SRAM pins|make check-latency"
   "four-state reset check|make check-xcheck"
@@ -134,7 +149,8 @@ else
 fi
 tail -n 3 "$r13_log"
 
-for job in "$r14_band_pid|$r14_band_name|$r14_band_log" "$r14_top_pid|$r14_top_name|$r14_top_log"; do
+for job in "$r14_band_pid|$r14_band_name|$r14_band_log" "$r14_top_pid|$r14_top_name|$r14_top_log" \
+  "$r15_pid|$r15_name|$r15_log" "$r15_mutants_pid|$r15_mutants_name|$r15_mutants_log"; do
   IFS='|' read -r pid name log <<< "$job"
   if wait "$pid"; then
     passed=$((passed + 1))
