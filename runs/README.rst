@@ -511,3 +511,37 @@ column.
      - 0
      - as R30
      - `R36 <r36_make_signoff_rest.rst>`_
+   * - R37
+     - e0eb96a
+     - partition, release 1.5
+     - first layout to GDS with the self-test, ``--only`` groups pass
+     - +1.146
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 306,200
+     - `R37 <r37_layout_band_1_5.rst>`_
+   * - R38
+     - e0eb96a
+     - top, release 1.5
+     - first layout to GDS in release 1.1's outline and pins
+     - +1.763
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - see record
+     - `R38 <r38_layout_top_1_5.rst>`_
+   * - R39
+     - ea2bcf2
+     - both levels, release 1.5
+     - laid out again on the changed RTL, the top's reset synchronizer
+       held in a region after two failed attempts
+     - +1.095, +1.669
+     - 0
+     - +0.065, +0.092
+     - 0
+     - 0
+     - 306,058 (partition)
+     - `R39 <r39_relayout_1_5.rst>`_
