@@ -41,6 +41,21 @@ drz_band_1_3,setup_slack_ns,0.158519
 drz_band_1_3,synth_cells,14499
 drz_band_1_3,timed_endpoints,10103
 drz_band_1_3,wire_length_um,721302
+drz_band_1_5,bench_mbist_cycles,10762
+drz_band_1_5,bench_tile_cycles,10416
+drz_band_1_5,cell_area_um2,306058
+drz_band_1_5,core_area_um2,1.73143e+06
+drz_band_1_5,die_area_um2,1.75574e+06
+drz_band_1_5,excepted_endpoints,366
+drz_band_1_5,exceptions,6
+drz_band_1_5,hold_slack_ns,0.065285
+drz_band_1_5,max_delays_ns,48.695
+drz_band_1_5,period_ns,8.695
+drz_band_1_5,power_mw,35.2985
+drz_band_1_5,setup_slack_ns,1.09519
+drz_band_1_5,synth_cells,14819
+drz_band_1_5,timed_endpoints,10593
+drz_band_1_5,wire_length_um,770258
 drz_band_t64,bench_tile_cycles,19632
 drz_band_t64,cell_area_um2,303497
 drz_band_t64,core_area_um2,2.59551e+06
@@ -111,6 +126,21 @@ drz_top_1_3_eco,setup_slack_ns,1.22658
 drz_top_1_3_eco,synth_cells,1544
 drz_top_1_3_eco,timed_endpoints,5323
 drz_top_1_3_eco,wire_length_um,662971
+drz_top_1_5,bench_mbist_cycles,10762
+drz_top_1_5,bench_tile_cycles,10416
+drz_top_1_5,cell_area_um2,83495.1
+drz_top_1_5,core_area_um2,1.1173e+07
+drz_top_1_5,die_area_um2,1.13134e+07
+drz_top_1_5,excepted_endpoints,1512
+drz_top_1_5,exceptions,10
+drz_top_1_5,hold_slack_ns,0.091814
+drz_top_1_5,max_delays_ns,48.695
+drz_top_1_5,period_ns,8.695
+drz_top_1_5,power_mw,145.622
+drz_top_1_5,setup_slack_ns,1.6689
+drz_top_1_5,synth_cells,1638
+drz_top_1_5,timed_endpoints,5539
+drz_top_1_5,wire_length_um,733262
 drz_top_eco,bench_tile_cycles,10416
 drz_top_eco,cell_area_um2,78492.8
 drz_top_eco,core_area_um2,1.1173e+07
