@@ -545,3 +545,15 @@ column.
      - 0
      - 306,058 (partition)
      - `R39 <r39_relayout_1_5.rst>`_
+   * - R42
+     - 1e9c68a
+     - both levels, release 1.5
+     - whole sign-off with ``--record``, SIGNOFF PASS at both (the
+       partition at fc89587)
+     - +1.095, +1.669
+     - 0
+     - +0.065, +0.092
+     - 0
+     - 0
+     - 306,058, 83,495
+     - `R42 <r42_signoff_1_5.rst>`_
