@@ -28,7 +28,8 @@ commits since 787d4c9 touch no file of release 1.4's sources, bench or
 design files) with the targets as committed there, on four threads, from
 an empty ``build/release_1_4/mutants_eq``. ``make eq-1-4-mutants`` ran both
 proofs in 14 min 36 s and failed on mutant 17, as below. The trials by hand
-ran earlier in scratch folders.
+ran earlier in scratch folders. The equivalence checker's own verdicts and
+the settings of each trial are in ``tools/eqcheck/mutant_proofs_1_4.txt``.
 
 Mutant 9: proved at the partition's ports
 =========================================
@@ -36,17 +37,20 @@ Mutant 9: proved at the partition's ports
 With the SRAMs as boxes, as in every other equivalence job of the
 project, mutant 9 is different at once, since its macro pins see another
 address. The proof therefore builds the kit's functional model of the
-1024 x 32 macro into every bank: synthesis makes each memory of 1,024
+1024 x 32 macro into every bank. Synthesis makes each memory of 1,024
 words from registers, and mutant 9's partition grows to 1,082,307 cells,
-133,442 of them registers. The golden's words are named by address, and
-the candidate's are renamed by ``tests/mutants_t64/rename_words.py`` so that
-word a takes the name of word a ^ 512, which is where the other design
-keeps the same data. The names only guide the search. A pass stands on the
-certificate that the Lean checker accepts, and a wrong renaming fails.
+133,442 of them registers (the clean one to 1,092,562 cells). The golden's
+words are named by address, and ``tests/mutants_t64/rename_words.py``
+renames the candidate's so that word a takes the name of word a ^ 512,
+which is where the other design keeps the same data. The names only guide
+the search for a relation between the two designs' registers. A pass
+stands on a certificate that is checked apart from the search, and a
+wrong renaming fails.
 
-``make eq-1-4-mutant-9`` runs mode replace, which is one way (every
-power-up of the candidate acts as one of the golden), in both directions
-and at ``test_mode`` 0 and 1::
+Each job claims one way that every power-up of the candidate acts as one
+of the golden's at the ports, with registers matched by function, so
+``make eq-1-4-mutant-9`` runs it in both directions and at ``test_mode`` 0
+and 1. All four pass, at about 5 GB each::
 
     band_mutant9_against_clean_test_mode0: exit 0 in 108 s, mutant9 against clean, test_mode 0
     band_clean_against_mutant9_test_mode0: exit 0 in 110 s, clean against mutant9, test_mode 0
@@ -54,39 +58,29 @@ and at ``test_mode`` 0 and 1::
     band_clean_against_mutant9_test_mode1: exit 0 in 113 s, clean against mutant9, test_mode 1
     CHECK PASS: mutant 9 and the derivative's partition are equal at the ports, both ways, test_mode 0 and 1
 
-Each verdict reads ``EQUIVALENT (exit 0): the Lean checker accepted the
-certificate of mode replace, with registers free``, at about 5 GB. The
-two syntheses took about 45 s each, and the clean partition has 1,092,562
-cells.
-
-Trials by hand that led to this setup:
+The two syntheses took about 45 s each. Trials by hand that led to this
+setup:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 55 45
 
    * - Job
-     - Exit
-     - Time
-   * - Bank wrapper alone, both addresses' bit 9 inverted, mode replace, words not renamed
-     - 2, budget used
-     - 577 s
-   * - The same, mode strict
-     - 2, budget used
-     - 435 s
-   * - The same, mode strict, words renamed
-     - 0
-     - 18 s
-   * - Partition, registers paired with ``polarity: either``
-     - 4, then 3
-     - refused: needs plain controls, and the normalizers' clears come
-       through the reset synchronizer's ``test_mode`` mux
-   * - Partition, words renamed, mode settled, one way
-     - 0
-     - 637 s
-   * - Partition, words renamed, mode replace, one way
-     - 0
-     - 124 s
+     - Result
+   * - Bank wrapper alone, both addresses' bit 9 inverted, words not
+       renamed, the one-way claim and then registers paired by name
+     - no answer, budget of 600 s used (577 s and 435 s)
+   * - The same, registers paired by name, words renamed
+     - equal, 18 s
+   * - Partition, registers paired by name and allowed to hold the
+       complement (mutant 9's bank address registers do)
+     - refused: that needs plain reset paths, and the normalizers' clears
+       come through the reset synchronizer's ``test_mode`` mux
+   * - Partition, words renamed, registers matched by function, equal
+       after a few settling cycles, one way
+     - equal, 637 s
+   * - Partition, words renamed, the one-way claim of the target
+     - equal, 124 s
 
 Mutant 17: not decided by the equivalence checker
 =================================================
@@ -97,44 +91,35 @@ partitions as boxes and the mutant synthesized by the released script
 as it must::
 
     top_mutant17_against_clean_test_mode0: exit 2 in 308 s, mutant17 against clean, test_mode 0
-      Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be rst_n=0, rst_ring_n=0: ...
     CHECK FAIL: top_mutant17_against_clean_test_mode0 ended with exit 2, 0 was wanted
 
-The checker looks for a relation between the two designs' registers. No
-such relation holds here: after every ``rst_n`` the two heights differ
-until the next clock edge, and they are then equal. What makes the outputs
-equal is that nothing reads the height in that cycle, which is an
-invariant of the sequencer's state and not a pairing of registers. Every
-mode tried by hand ended the same way:
+The checker looks for a relation between the two designs' registers, and
+none holds here: after every ``rst_n`` the two heights differ until the
+next clock edge, and they are equal from then on. The outputs stay equal
+because nothing reads the height in that cycle, which is an invariant of
+the sequencer's state and not a pairing of registers. Every claim tried by
+hand ended the same way, without an answer:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 60 40
 
    * - Job on mutant 17
-     - Exit
-     - Time
-   * - Top, mode settled (as the released top's jobs)
-     - 2
+     - Time to no answer
+   * - Top, equal after a few settling cycles (as the released top's jobs)
      - 313 s
-   * - Top, mode replace
-     - 2
+   * - Top, the one-way claim of the target
      - 313 s
-   * - Top, mode reset, ``rst_n`` and ``rst_ring_n`` held 8 cycles
-     - 2
-     - 281 s
-   * - The same with ``unset_registers: chosen_after_reset``
-     - 2
+   * - Top, both designs after ``rst_n`` and ``rst_ring_n`` held for 8
+       cycles, also with unreset registers chosen after the reset
+     - 281 s and 385 s
+   * - Top, the candidate from power-up and the golden after that reset
      - 385 s
-   * - Top, mode twoway
-     - 2
-     - 385 s
-   * - Sequencer alone, modes settled and replace
-     - 2, ``active_height[5] differs``
-     - 138 s each
-   * - Clean top netlist against the clean reference, mode settled
-     - 0
-     - under 1 s
+   * - Sequencer alone, settled and one-way claims
+     - 138 s each, ``active_height[5]`` found differing
+   * - Clean top netlist against the clean reference, settled (a check
+       of the job itself)
+     - equal, under 1 s
 
 So mutant 17 stays a listed miss of the equivalence proofs. The target is
 kept and fails. A miter of the sequencer (``make mutants-1-4-miter``,
@@ -149,13 +134,15 @@ short)::
 
 The mutant changes the sequencer alone, so equal outputs there mean equal
 ports at the top. That proof is at RTL, on Yosys's reading of the source,
-and takes ``async2sync``'s model of the asynchronous reset.
+and takes ``async2sync``'s model of the asynchronous reset. The target
+took 82 s.
 
 Bad cases
 =========
 
 ``make eq-1-4-mutants-bad`` runs the same jobs, one way at ``test_mode``
-0, on three designs that change the ports, and each must end in exit 1:
+0, on three designs that change the ports. Each must be found different,
+and an undecided job fails the case:
 
 .. list-table::
    :header-rows: 1
@@ -166,26 +153,26 @@ Bad cases
      - Result
    * - Mutant 16, FRAME_SIZE resets to height 18 in the register file
      - top
-     - NOT-EQUIVALENT, 2 s
+     - different at ``ring_out_data[4]``, 2 s
    * - Every clear op of the partition emitted as output
        (``drain_emit <= cell_drain_valid``)
      - partition, words renamed
-     - NOT-EQUIVALENT at ``out_valid``, 801 s
+     - different at ``out_valid``, 801 s
    * - Bank wrapper with bit 9 inverted at the write address alone
      - wrapper alone, words renamed
-     - NOT-EQUIVALENT, 72 s
+     - different at ``read_data[11]``, 72 s
 
 The third case shows that the memory model and the renaming do not hide
 an address fault: the same mask that pairs mutant 9's words leaves a
-write-only inversion different. The whole target took 15 min 33 s with its three syntheses, and an earlier
-run of the same files gave the same verdicts (2 s, 733 s and 67 s).
+write-only inversion different. The whole target took 15 min 33 s with
+its three syntheses, and an earlier run of the same files found the same
+three differences (2 s, 733 s and 67 s).
 
 Mutant 7 (bank address bit 9 stuck at 0) was the first choice of bad case
-at the partition, but the job ended undecided after 1,379 s (exit 2,
-``no relation between the registers was found``). A difference there must
-pass through memory words that power up free and are read back only by a
-drain, so the search did not find one in its budget, where the emitted
-clear is seen at ``out_valid`` after a few cycles.
+at the partition, but that job ended without an answer after 1,379 s. A
+difference there must pass through memory words that power up free and
+are read back only by a drain, and the search found none in that time,
+where the emitted clear shows at ``out_valid`` within a few cycles.
 
 What failed or went unchecked
 =============================
