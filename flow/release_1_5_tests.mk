@@ -26,7 +26,10 @@ mbist-netlist-1-5: $(R15_SRC)/patched
 # The bad case lists the two mutants that change nothing the bench can see
 # as ones to kill, and passes only if the runner reports both as survivors
 # and fails.
-mutants-1-5: $(R15_SRC)/patched
+# CI makes the patched copy once and runs this beside other steps that read
+# it, so the target checks for the copy in place of remaking it.
+mutants-1-5:
+	@[ -f $(R15_SRC)/patched ] || { echo "no patched copy in $(R15_SRC): make src-1-5 first"; exit 1; }
 	BUILD_DIR=$(abspath $(BUILD))/mutants_1_5 THREADS=$(MBIST_THREADS) bash tests/mutants_1_5/run.sh
 
 mutants-1-5-bad: $(R15_SRC)/patched
