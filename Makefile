@@ -33,6 +33,9 @@ include flow/release_1_4_checks.mk
 include tools/release_1_4_checks.mk
 include flow/handoff_1_4.mk
 include flow/release_1_4_bench.mk
+include tools/release_1_4_mutants.mk
+include flow/release_1_4_mutants.mk
+include flow/release_1_4_limits.mk
 include flow/release_1_5_src.mk
 include tools/release_1_5.mk
 include flow/release_1_5.mk

@@ -605,9 +605,11 @@ names, and the patch adds these parts to them:
        configuration runs it too (DR-45).
 
 The ``abort_limit`` run of release 1.3, outside the sign-off's list, takes
-about 68 million cycles on the derivative. It passed once on the
-derivative's RTL (65,540 aborts, 588 ms of simulated time, 8.7 min in
-Verilator), run by hand and not as a ``make`` target.
+about 68 million cycles on the derivative. ``make abort-limit-1-4`` runs
+it on the derivative's RTL in Verilator with an optimized build: 65,540
+aborts and 588 ms of simulated time, BENCH PASS in a 564 s run after a
+567 s build (R40). ``make abort-limit-1-4-bad`` runs it on a copy whose
+count wraps, which must fail at the read after the first abort at 0xFFFF.
 
 Release 1.4's whole sign-offs (R34) ran the twelve runs on the RTL and, in
 gate simulation, on the synthesized and routed netlists of each level.
@@ -642,6 +644,23 @@ again with the same results.
        18, which its copy reloads from the register file on the first edge
        after reset. ``make mutants-1-4-bad`` lists those two as ones to
        kill and passes only if both are reported as survivors.
+   * - ``make eq-1-4-mutant-9``
+     - Mutant 9 against the clean RTL and the clean RTL against mutant 9,
+       one way each, at ``test_mode`` 0 and 1, with the kit's functional
+       1024 x 32 model in every bank and the candidate's memory words
+       renamed by address bit 9. All four are equal, about 110 s each (R41).
+   * - ``make eq-1-4-mutant-17``
+     - The same four jobs on the top, partitions as boxes. The first ends
+       undecided after 308 s and the target fails. The heights differ for a
+       cycle after every ``rst_n``, which no pairing of registers covers.
+   * - ``make mutants-1-4-miter``
+     - A miter of the clean and mutated sequencers, reset in the first
+       cycle and ``rst_n`` free after it, proves every output equal for
+       mutant 17 and refutes mutant 14.
+   * - ``make eq-1-4-mutants-bad``
+     - The jobs above must find mutant 16 at the top, the partition with
+       every clear emitted, and the bank wrapper with bit 9 inverted at its
+       write address alone different (2 s, 801 s, 72 s).
    * - ``make eq-1-4-param``
      - The patched sources with ``TILE_HEIGHT`` back at 32 and the
        512 x 32 wrapper, synthesized and proved equal to release 1.3's RTL
@@ -711,8 +730,14 @@ Weaknesses that stay:
   which only the derivative's own equivalence and bench runs cover.
 - The unit benches run in Verilator only.
 - The sign-off's bench counts aborts only up to 256, so ABORT_COUNT's hold
-  at 0xFFFF on the derivative rests on the one ``abort_limit`` run above
-  and on release 1.3's unit bench and proof of the same register file.
+  at 0xFFFF on the derivative rests on ``make abort-limit-1-4`` (RTL only,
+  outside CI and the sign-off's list) and on release 1.3's unit bench and
+  proof of the same register file.
+- Mutant 17 is proved by the sequencer's miter only. The equivalence
+  checker leaves it undecided, and ``make eq-1-4-mutant-17`` fails.
+- The proofs of mutant 9 use the kit's functional memory model, not the
+  macro, and no mutant of the list is refuted by the partition's job:
+  mutant 7, tried as its bad case, ended undecided after 1,379 s.
 - ``flow/check_floorplan.py`` took the top row's origin as the core's top
   edge, so it read the north SRAM margin one row short (11.5 um for the
   derivative's 15.3 um) at every release. It now adds the row pitch. The

@@ -557,3 +557,27 @@ column.
      - 0
      - 306,058, 83,495
      - `R42 <r42_signoff_1_5.rst>`_
+   * - R40
+     - fc26e83
+     - release 1.4, RTL
+     - ``make abort-limit-1-4`` and its bad case: 65,540 aborts, BENCH PASS;
+       the wrapping count fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `R40 <r40_abort_limit_1_4.rst>`_
+   * - R41
+     - fc26e83
+     - release 1.4, RTL
+     - proofs of the two surviving mutants: mutant 9 equal, mutant 17
+       undecided by the equivalence checker and proved by a miter
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `R41 <r41_mutant_proofs_1_4.rst>`_
