@@ -130,12 +130,13 @@ POWER_1_5_TOP_INPUTS = $(R15_TOP_OUT)/final.def $(R15_TOP_OUT)/final.gds $(R15_B
   signoff/drz_top_1_5.toml designs/drz_top_1_5.json
 
 # A partition's power, as macro_mw of a copy of the top's configuration:
-# $(1) partition's report, $(2) copy, $(3) further lines of [power]
+# $(1) partition's report, $(2) copy, $(3) further lines of [power], $(4)
+# the top's configuration, release 1.5's by default
 define power_1_5_top_config
 	@mkdir -p $(dir $(2))
 	@band=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(1)) \
 	  || { echo "POWER FAIL: no partition power in $(1)"; exit 1; }; \
-	{ cat signoff/drz_top_1_5.toml; printf '\n[power]\nmacro_mw = { drz_band = %s }\n$(3)' "$$band"; } > $(2); \
+	{ cat $(or $(4),signoff/drz_top_1_5.toml); printf '\n[power]\nmacro_mw = { drz_band = %s }\n$(3)' "$$band"; } > $(2); \
 	echo "POWER $(2): each drz_band counts $$band mW"
 	$(SIGNOFF) validate $(2)
 endef
@@ -165,9 +166,23 @@ $(POWER_1_5_TOP): $(POWER_1_5_BAND) $(POWER_1_5_TOP_INPUTS)
 	$(call power_1_5_top_config,$(POWER_1_5_BAND),$(POWER_1_5_CONFIG)/drz_top_1_5.toml,)
 	$(call power_1_5_run,$(POWER_1_5_CONFIG)/drz_top_1_5.toml,power,$@,)
 
-power-1-5-table: $(POWER_1_5_BAND) $(POWER_1_5_TOP)
+# Release 1.1's two levels by the same runs, since a checkout that runs
+# release 1.5's steps alone has no whole sign-off of release 1.1
+POWER_1_5_REF_BAND = $(POWER_1_5_DIR)/release_1_1/drz_band/report.json
+POWER_1_5_REF_TOP = $(POWER_1_5_DIR)/release_1_1/drz_top_eco/report.json
+
+$(POWER_1_5_REF_BAND): $(BAND_OUT)/final.def $(BAND_OUT)/final.gds $(SYNTH_DIR)/drz_band.v \
+  signoff/drz_band.toml designs/drz_band.json
+	$(call power_1_5_run,signoff/drz_band.toml,power,$@,)
+
+$(POWER_1_5_REF_TOP): $(POWER_1_5_REF_BAND) $(ECO_OUT)/final.def $(ECO_OUT)/final.gds $(BAND_VIEWS) \
+  $(ECO_SRC)/patched $(ECO)/synth/drz_top.v signoff/drz_top_eco.toml eco/design.json
+	$(call power_1_5_top_config,$(POWER_1_5_REF_BAND),$(POWER_1_5_CONFIG)/drz_top_eco.toml,,signoff/drz_top_eco.toml)
+	$(call power_1_5_run,$(POWER_1_5_CONFIG)/drz_top_eco.toml,power,$@,)
+
+power-1-5-table: $(POWER_1_5_BAND) $(POWER_1_5_TOP) $(POWER_1_5_REF_BAND) $(POWER_1_5_REF_TOP)
 	$(PYTHON) tests/compare/power_table.py --copies 4 \
-	  --release 1.1 $(POWER_1_1_BAND) $(POWER_1_1_TOP) \
+	  --release 1.1 $(POWER_1_5_REF_BAND) $(POWER_1_5_REF_TOP) \
 	  --release 1.5 $(POWER_1_5_BAND) $(POWER_1_5_TOP) > $(POWER_1_5_DIR)/table.rst \
 	  || { cat $(POWER_1_5_DIR)/table.rst; exit 1; }
 	@cat $(POWER_1_5_DIR)/table.rst
