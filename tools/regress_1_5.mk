@@ -189,11 +189,13 @@ power-1-5-table: $(POWER_1_5_BAND) $(POWER_1_5_TOP) $(POWER_1_5_REF_BAND) $(POWE
 
 # The table on release 1.1's top with release 1.5's partition, whose power
 # that top did not count, must fail.
-power-1-5-bad: $(POWER_1_5_BAND)
+power-1-5-bad: $(POWER_1_5_BAND) $(POWER_1_5_REF_TOP)
 	@if $(PYTHON) tests/compare/power_table.py --copies 4 --release 1.1 \
-	  $(POWER_1_5_BAND) $(POWER_1_1_TOP) > $(POWER_1_5_DIR)/table_bad.rst; then \
+	  $(POWER_1_5_BAND) $(POWER_1_5_REF_TOP) > $(POWER_1_5_DIR)/table_bad.rst; then \
 	  cat $(POWER_1_5_DIR)/table_bad.rst; echo "CHECK FAIL: the power table took a top with another partition's power"; exit 1; fi
 	@tail -1 $(POWER_1_5_DIR)/table_bad.rst
+	@grep -q 'counts .* mW for its partitions, not 4 x' $(POWER_1_5_DIR)/table_bad.rst \
+	  || { echo "CHECK FAIL: the power table failed for another reason"; exit 1; }
 	@echo "CHECK PASS: the power table refused a top with another partition's power"
 
 # Power and drop on a self-test run
