@@ -581,3 +581,16 @@ column.
      - n/a
      - n/a
      - `R41 <r41_mutant_proofs_1_4.rst>`_
+   * - R43
+     - f2dee6e
+     - both levels, release 1.5
+     - ``make signoff-1-5`` from a clean checkout beside the locked limits,
+       release sign-off SIGNOFF PASS at both levels; 40 of 41 steps pass,
+       and the power step passes after its fix in the same clone
+     - +1.095, +1.669
+     - 0
+     - +0.065, +0.092
+     - 0
+     - 0
+     - as R42
+     - `R43 <r43_signoff_1_5_clean.rst>`_
