@@ -29,7 +29,8 @@ design files) with the targets as committed there, on four threads, from
 an empty ``build/release_1_4/mutants_eq``. ``make eq-1-4-mutants`` ran both
 proofs in 14 min 36 s and failed on mutant 17, as below. The trials by hand
 ran earlier in scratch folders. The equivalence checker's own verdicts and
-the settings of each trial are in ``tools/eqcheck/mutant_proofs_1_4.txt``.
+the settings of each trial are kept with its jobs in ``tools/``
+(``mutant_proofs_1_4.txt``).
 
 Mutant 9: proved at the partition's ports
 =========================================
