@@ -645,6 +645,74 @@ follows the fixed plan.
      - Two planted-fault runs in the sign-off bench (a stuck-at cell and
        the coupling of DR-46) and two sign-off faults.
      - The sign-off's faults check of ``drz_top_1_5``.
+   * - DR-60
+     - Release 1.6, scope: release 1.5's mutant 9 fixes the checkerboard's
+       phase of the odd bits only, so even words hold 0xFFFFFFFF and odd
+       words 0xAAAAAAAA in its first phase, while the even bits keep the
+       address's phase as in the design. A planted fault that needs the
+       address-phased checkerboard on an even bit is caught under the
+       mutant too, so it cannot kill it.
+     - Moderate
+     - The fault ``checker_odd`` sits on an odd bit b of an even word W
+       and inverts it while it holds 0 and bit b of W - 1 and W + 1 both
+       hold 1. Only the design's checkerboard meets that condition, in its
+       closing r0 element, and the plan now claims the fault.
+     - ``make mbist-faults-1-6`` (the fault in each of the 16 banks),
+       ``make mutants-1-5`` and ``make mutants-1-6`` (mutant 9 against a
+       ``checker_odd`` run). To be run.
+   * - DR-61
+     - Release 1.6, scope: release 1.5 argued the mutant that ignores
+       ``test_mode`` on the test enable as covered by the scan runs. Those
+       run on scan-inserted netlists made from the unchanged RTL, and every
+       run of the mutant runner holds ``test_mode`` low, so no run ever
+       carries the mutant, although it would let scan shift and capture
+       switch a macro from its functional pins to its test port.
+     - Moderate
+     - An RTL run in the mutant runner's own bench raises ``test_mode`` in
+       mid-run with the enable register at 1, or forces the controller's
+       registers to ones, and requires every macro's ``A_BIST_EN`` and
+       ``B_BIST_EN`` low while it is high.
+     - ``make mutants-1-5`` and ``make mutants-1-6``, on each mutant and
+       on the clean design. To be run.
+   * - DR-62
+     - Release 1.6, scope: the top keeps release 1.4's outline, whose
+       stack of 2,767.2 um partitions fills the core between two columns
+       of exactly 605.76 um. At the locked partition width of 2,845.76 um,
+       the stack and two such columns need 4,057.3 um against a core
+       3,978.72 um wide.
+     - Serious
+     - Each column narrows by half the partition's growth, to 598.56 um at
+       first synthesis and 566.48 um at the locked width. The plan checks
+       the facing regions (120 um deep, 5 um off the stack) and the top's
+       cells (about 2% of the columns) at that width, against release
+       1.5's top with 560.16 um columns.
+     - Layout of the top of release 1.6 (``make layout-1-6-top``) and the
+       sign-off's frozen table (outline, ports, pins and pin order). To be
+       run.
+   * - DR-63
+     - Release 1.6, scope: CI is already over its 20-minute aim. Its last
+       whole rehearsal passed 22 steps in 21 min 16 s, and the three steps
+       added since passed on their own in 23 min, with no whole rehearsal.
+       Release 1.6 adds function sign-offs and mutants whose self-test
+       runs are twice as long.
+     - Moderate
+     - The whole of CI is rehearsed in a clean clone with an empty home
+       folder with release 1.6's steps. If it is over the aim, steps of
+       frozen releases move to ``make signoff``, which runs them all, and
+       the README says which and why.
+     - CI rehearsal with release 1.6's steps. To be run.
+   * - DR-64
+     - Release 1.6, scope: a start taken on a drain's first issue waits
+       1,043 cycles for the drain and its flight, so done comes 22,555
+       cycles after it. Release 1.5's bench polls MBIST_STATUS 60 times,
+       300 cycles and a ring read of about 76 cycles apart, which spans
+       about 22,560 cycles, within 0.5% of that wait, so the loop can give
+       up before done.
+     - Moderate
+     - The bench polls 90 times, at least 33,600 cycles, 49% more than
+       that wait, as derived from the plan's run length.
+     - The sign-off bench of ``drz_top_t64_1_6``, with a start taken at
+       the drain's first beat. To be run.
 
 Several budgets and cases were recomputed without finding a fault: the SRAM
 read at the slow corner with each read-data register within about 100 um of
@@ -731,3 +799,7 @@ The layouts gave 0.032% at the partition and 0.181% at the top, 0.213% in
 all (R34, and the summed check in R35).
 Congestion in the channel, the divider after repair and hold at the write
 pins were left to the layout.
+
+Release 1.6's scope was reviewed before the work began, and its findings
+are DR-60 to DR-64. Each row names the run that covers it, and none of
+those runs had been made when the rows were written.

@@ -2357,6 +2357,630 @@ and the bench must catch both. Mode changes, the pin rules above as
 assertions in the macro model, and mutants of the controller are run as
 the project's own tests.
 
+Memory self-test of the 64-row derivative
+=========================================
+
+Release 1.6 carries release 1.5's memory self-test to the 64-row derivative
+of release 1.4, whose 16 bank macros (``RM_IHPSG13_2P_1024x32_c2_bm_bist``)
+still have their test ports tied. It is release 1.4's function at 115 MHz
+with release 1.5's registers 8 and 9, and a drop-in for release 1.4's top:
+same outline, ports, pins and pin order. Its levels are ``drz_band_t64_1_6``
+and ``drz_top_t64_1_6``, and ID reads 0x445A0106 (tile variant 1, release
+6). With no run started, every port and every cycle is release 1.4's.
+
+Everything that release 1.5 decided is kept: the bits of MBIST_CONTROL and
+MBIST_STATUS, the refusals (a start in mid-run included), the wait for idle,
+the closing clear and the procedure, March C- on the solid and the
+address-phased checkerboard background, two edges an address in a read-write
+element, the compare at the read-data register, both test clock pins of
+every macro on the core clock, and the test pins held on their functional
+values by ``test_mode``. The taller macro changes the counts:
+
+.. list-table:: What changes from release 1.5
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - Function with no run
+     - Release 1.3's, 64 x 32 tile
+     - Release 1.4's, 64 x 64 tile
+   * - Bank macro
+     - 512 x 32
+     - 1024 x 32
+   * - Test address
+     - 9 bits
+     - 10 bits
+   * - A background of March C-
+     - 5,120 cycles
+     - 10,240 cycles
+   * - Closing clear
+     - 512 cycles
+     - 1,024 cycles
+   * - Run, from its first edge to done
+     - 10,760 cycles (93.6 us)
+     - 21,512 cycles (187.0 us)
+   * - Locked bound on a run
+     - 16,384 cycles
+     - 32,768 cycles
+   * - Drain flight after the last issue
+     - 19 cycles
+     - 19 cycles
+   * - ID
+     - 0x445A0005
+     - 0x445A0106
+   * - Top that it drops into
+     - Release 1.1's
+     - Release 1.4's
+
+Sources
+-------
+
+The derivative's self-test is a patch of its own, ``eco/rtl_1_6.patch``,
+which ``make src-1-6`` applies to a copy of the released sources after
+release 1.1's, release 1.3's and the derivative's patches. It carries
+release 1.5's changes onto the derivative's files. It also patches the
+copy's controller to take its address width and last address from
+``drz_pkg``, so the controller in the checkout stays as release 1.5 reads
+it. The kit's pin names stay in the copy's ``rtl/ihp/drz_sram_1024x32.sv``,
+which gives the bank accumulator release 1.5's kit-neutral test interface
+with a 10-bit address.
+
+Run length
+----------
+
+Each controller still drives its four banks in step from one address
+counter, which now counts over 1,024 words:
+
+.. list-table:: A background of March C- over 1,024 words
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Element
+     - Order
+     - Edges at address n
+     - Cycles
+   * - w0
+     - up
+     - write
+     - 1,024
+   * - r0, w1
+     - up
+     - read n, then write n
+     - 2,048
+   * - r1, w0
+     - up
+     - read n, then write n
+     - 2,048
+   * - r0, w1
+     - down
+     - read n, then write n
+     - 2,048
+   * - r1, w0
+     - down
+     - read n, then write n
+     - 2,048
+   * - r0
+     - up
+     - read
+     - 1,024
+
+A background takes 1,024 + 4 x 2,048 + 1,024 = 10,240 cycles and the two
+take 20,480. The edges around them are release 1.5's, because the patch
+widens the controller's counters and lengthens the sweep but adds no
+register stage between the start and done. With B the edge on which the
+top's distribution registers pass the start to the four partitions, which is
+the edge on which the run begins:
+
+.. list-table:: A run of release 1.6, edge by edge
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Edge
+     - Event
+   * - B
+     - The distribution registers take the start
+   * - B+1
+     - The partition's input register takes the start
+   * - B+2
+     - The test enables rise
+   * - B+3
+     - Guard edge. The port registers take the first test access.
+   * - B+4 to B+20,483
+     - 20,480 test accesses, one an edge
+   * - B+20,484
+     - The test enables fall
+   * - B+20,485
+     - Last compare, ``out_mbist_done`` rises
+   * - B+20,486
+     - The top's output stage takes the partitions' flags
+   * - B+20,487
+     - The sequencer enters the closing clear
+   * - B+20,488 to B+21,511
+     - 1,024 clear issues, one an edge
+   * - B+21,512
+     - Done rises and busy falls
+
+A run thus takes 3 + 20,480 + 4 + 1,024 + 1 = 21,512 cycles, 187.0 us at 115
+MHz, which is 66% of the locked bound of 32,768. A third background would
+bring it to 31,752 and still fit, but no fault that we claim needs one. The
+sign-off bench prints its figure as ``FIGURE mbist_cycles``. Release 1.5's
+bench measures at the ports and read 10,762 for the plan's 10,760 (R42), so
+we expect 21,514 here.
+
+Drain flight and the wait for idle
+----------------------------------
+
+A taken start waits until the sequencer runs no sweep, ``s_axis_tready`` is
+low and no drain operation is left in flight. Release 1.5 counts the last of
+these as 19 edges after the drain's last issue, from release 1.3's pipeline.
+We counted the derivative's pipeline again in its own sources, release 1.4's
+patched copy, in which release 1.6's patch changes none of these registers.
+With D the edge on which the sequencer's command register takes the last
+drain operation:
+
+.. list-table:: The last drain operation in the derivative, edge by edge
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Edge
+     - Register or event
+   * - D
+     - The sequencer's command register (the issue)
+   * - D+1
+     - The band's distribution register in the top
+   * - D+2
+     - The partition's input register
+   * - D+3
+     - The op register
+   * - D+4 to D+7
+     - Overlap stages 4 to 7
+   * - D+8
+     - The crossbar register
+   * - D+9
+     - The macro takes the read
+   * - D+10
+     - The read-data register, while the clear's write pins are driven
+   * - D+11
+     - The macro takes the clear write. Normalizer stage 1.
+   * - D+12 to D+16
+     - Normalizer stages 2 to 6
+   * - D+17
+     - The normalizer's output register and ``out_valid``
+   * - D+18
+     - ``m_axis_tvalid`` rises for the last beat
+   * - D+19
+     - ``m_axis_tvalid`` falls
+
+A clear passes D+11 to D+19 with nothing to output, and the count is the
+same. The derivative's flight is release 1.5's 19 cycles, because release
+1.4's patch widens the drain address and lengthens the sweep but adds no
+stage. The sequencer loads its flight counter with 19 on D, the counter
+reaches zero on D+19, and the run begins on D+20 at the earliest. The
+macro's last functional access is the clear write on D+11, so both
+functional memory enables are low from D+12 on, at least ten edges before
+the test enables rise on B+2.
+
+A start taken on the drain's first issue F waits for the other 1,023, so D =
+F + 1,023, B = F + 1,043 and done comes on F + 22,555 (196.1 us). A test
+program that polls MBIST_STATUS from a start taken in a drain, and the
+sign-off bench, must wait at least that long (DR-64).
+
+Test pins and their timing
+--------------------------
+
+.. list-table:: Test pins of each 1024 x 32
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Pins
+     - Driven by
+   * - ``A_BIST_CLK``, ``B_BIST_CLK``
+     - The core clock, on the leaf net of ``A_CLK`` and ``B_CLK``
+   * - ``A_BIST_EN``, ``B_BIST_EN``
+     - The controller's enable register, ANDed with the inverse of
+       ``test_mode``
+   * - ``A_BIST_MEN``, ``A_BIST_WEN``
+     - The controller's write-enable register, ANDed with the inverse of
+       ``test_mode``
+   * - ``B_BIST_MEN``, ``B_BIST_REN``
+     - The controller's read-enable register, ANDed with the inverse of
+       ``test_mode``
+   * - ``A_BIST_ADDR[9:0]``, ``B_BIST_ADDR[9:0]``
+     - The controller's address register, shared by both ports
+   * - ``A_BIST_DIN``
+     - The controller's data registers, one for even and one for odd bits
+   * - ``A_BIST_BM``
+     - Tied high, so every test write writes the whole word
+   * - ``A_BIST_REN``, ``B_BIST_WEN``, ``B_BIST_DIN``, ``B_BIST_BM``
+     - Tied low, so port A only writes and port B only reads
+
+Release 1.6 frees 60 test pins a macro from their ties (240 a partition),
+two more than release 1.5 for the tenth address bit of each port, and the
+other 98 stay tied. The controller's registers drive them on 15 nets.
+
+The kit's Liberty of the 1024 x 32 gives every test pin except the two
+enables a setup and a hold arc to its port's test clock pin. These arcs
+equal those of the macro's functional pins, and those of the 512 x 32 within
+4 ps, so sign-off times the test paths as it times the functional ones. At
+0.1 ns of slew on the clock and the pin, the worse of rise and fall:
+
+.. list-table:: Test pin arcs of the 1024 x 32 (ns)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Pins
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``A_BIST_ADDR``, ``B_BIST_ADDR``
+     - -0.595
+     - 0.848
+     - -0.181
+     - 0.337
+   * - ``A_BIST_DIN``
+     - -0.805
+     - 0.980
+     - -0.207
+     - 0.337
+   * - ``A_BIST_MEN``, ``B_BIST_MEN``
+     - 0.447
+     - 0.376
+     - 0.205
+     - 0.175
+   * - ``A_BIST_WEN``
+     - 0.440
+     - 0.376
+     - 0.204
+     - 0.173
+   * - ``B_BIST_REN``
+     - 0.122
+     - 0.408
+     - 0.084
+     - 0.185
+   * - ``A_BIST_EN``, ``B_BIST_EN``
+     - no arc
+     - no arc
+     - no arc
+     - no arc
+
+The address and data pins need up to 0.98 ns of hold at the slow corner, as
+the functional ones do, so hold repair puts delay cells on the 12 test
+address and data nets, as it did in release 1.5, whose partition met hold at
+sign-off (R42).
+
+The Liberty times ``B_DOUT`` from ``B_CLK`` alone (7.41 to 7.48 ns at the
+slow corner, within the SRAM check's limits), so a ``B_BIST_CLK`` that
+arrives late delays a test read one for one on the path that sets the
+period. The derivative's read kept +0.354 ns at sign-off (R34), and its
+worst case at the SRAM check's limits is planned at +0.19 ns (section SRAM
+read of the derivative). We keep release 1.5's bound of 50 ps between each
+macro's functional and test clock arrivals, at every corner, which leaves
+the test read at least 0.14 ns in that worst case. An early test clock moves
+the read data toward the hold edge by the same amount, against a
+clock-to-read-data of at least 2.69 ns at the fast corner, 0.33 ns more than
+the 512 x 32's. The SRAM check after the partition's tree holds all four
+clock pins of every macro to that bound and to the released slew of 0.10 ns,
+and every read-data net to 10 fF.
+
+The macro's datasheet (section Operation Tables) forbids a read, write or
+write-through on the cycle before and the cycle after a change of a port's
+``BIST_EN``, and asks for ``MEN`` and ``BIST_MEN`` low there. Three things
+order the enables around the first test edge:
+
+- The controller's registers. The enable register loads 1 on B+2. The port
+  registers take no access before B+3, so both memory enables are low on B+2
+  and B+3, and the first test access comes on B+4. At the end the port
+  registers hold no access from B+20,483 on, the enable register loads 0 on
+  B+20,484, and B+20,484 and B+20,485 see both memory enables low.
+- The wait for idle. The functional memory enables are low from D+12 on, and
+  after the run they stay low until the closing clear's first read on
+  B+20,497, 13 edges after the enables fall.
+- The SRAM check. The enables have no timing arc, so sign-off does not time
+  them. The check bounds each enable's latest arrival at every macro by the
+  next edge at its port's test clock pin, one period after the launch, at
+  every corner. Release 1.5's partition kept 6.9 ns of that period (R37).
+
+Both clock pins of a port share one leaf net, so the macro's clock
+multiplexer sees one level on both inputs when an enable changes, and any
+difference within the 50 ps bound falls on guard edges with no access. The
+bench asserts the sequence at every macro on every run.
+
+``rst_n`` in mid-run drops every enable at once, without the guard edges, as
+in release 1.5. That is harmless only because the clear after the reset
+rewrites all 1,024 words of every bank before a tile can start.
+
+Partition floorplan
+-------------------
+
+The partition keeps release 1.4's height of 948.78 um, so that four
+partitions still stack in release 1.4's top, and grows in width only. The
+floorplan sizes the core from the netlist as before. First synthesis gives
+239,861 um2 of cells, so
+
+   (239,861 x 1.25 + 4 x 264,167) / 0.52 = (299,826 + 1,056,669) / 0.52
+   = 2.609 mm2,
+
+which over release 1.4's 249 rows (941.22 um) is a core 2,772.0 um wide
+(5,775 sites). With the released margins the partition is
+
+   2,781.6 x 948.78 um = 2,639,126 um2,
+
+14.4 um wider than release 1.4's and 2.3% under the locked 2,700,000 um2, at
+an aspect of 2.93. At this height the limit allows a die 2,845.76 um wide, a
+core of 2,836.2 um, which at 52% holds 265,156 um2 of synthesized cells,
+10.5% above first synthesis. The floorplan stage stops beyond it.
+
+The SRAM block is release 1.4's: the 2 x 2 block with the pairs 20 um apart,
+a channel of 139.86 um between the pin edges and 15.31 um to each core edge.
+The controller sits where it sat in release 1.5, in a region in the middle
+of the block, centred across the gap between the west and east pairs and
+halfway up the channel. The test pins that it drives sit with each macro's
+control and address pins, 310 to 375 um along its pin edge and about 320 to
+385 um from the region on either side, and it reads the four banks'
+read-data registers in front of their pins. The region is sized as in
+release 1.5 (40% density, three times as wide as high), so its 45 registers
+take about 129 x 43 um. That leaves 48 um between the region and each pin
+edge, so the region lies in the 49.9 um strip between the spare stage's
+read-data keep-outs of 45 um, where release 1.4's accumulators and spares
+already sit. The test nets span the same 770 um as in release 1.5, whose
+test pin classes kept about +6 ns at placement (R37).
+
+The channel is the partition's tightest spot. Release 1.4's channel load was
+about 85,800 um2 of its 153,000 um2 of rows (56%). Most of the self-test's
+5,600 um2 of cells, the region's unused rows and the hold cells on the test
+nets bring it to an estimated 60 to 63%, against the partition's global
+placement density of 0.60. The channel's rows continue east and west of the
+block, where the accumulators' outer cells can go. We judge the channel's
+congestion and the read-data registers' distance to their pins at placement,
+before anything else.
+
+The partition gains release 1.5's ports, under its ``in_*`` and ``out_*``
+budgets:
+
+.. list-table:: New ports of the partition
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Port
+     - Edge
+     - Connected to
+   * - ``in_mbist_start``
+     - west
+     - The top's distribution register of the band
+   * - ``out_mbist_done``
+     - east
+     - The top's output stage
+   * - ``out_mbist_fail[3:0]``
+     - east
+     - The top's output stage, one bit a bank
+
+The west edge then holds 48 pins at 8.4 um (403 um) and the east edge 83 at
+6.3 um (523 um), both centred on the 948.78 um edges. The done and fail
+flags run about 1.4 mm from the channel's middle to the east edge, against
+1.1 mm in release 1.5, where the output ports' class kept +2.77 ns at
+placement (R37). The power grid keeps release 1.4's pitches.
+
+Top floorplan
+-------------
+
+The top keeps release 1.4's die, 3,997.92 x 3,999.24 um, which its floorplan
+sizes from the stack's height alone. Release 1.4's stack of 2,767.2 um
+partitions fills the core between two columns of exactly 605.76 um (R32), so
+a wider partition takes its growth from the columns, half from each:
+
+   column = (3,978.72 - partition width) / 2.
+
+.. list-table:: Columns beside the stack
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Top
+     - Partition width (um)
+     - Each column (um)
+   * - Release 1.4
+     - 2,767.20
+     - 605.76
+   * - Release 1.6 at first synthesis
+     - 2,781.60
+     - 598.56
+   * - Release 1.6 at the locked width
+     - 2,845.76
+     - 566.48
+   * - Release 1.5, in release 1.1's smaller die
+     - 2,223.36
+     - 560.16
+
+Each column holds the four partitions' facing regions first, 120 um deep and
+5 um off the stack: the distribution registers in the west (36 a band with
+the start register) and the output registers in the east (about 74 a band
+with the done and fail registers). At the locked width 441 um of each column
+remain beside them, 6 um more than in release 1.5's top, which placed and
+routed the same self-test logic (R38, R39). The regions keep their size at
+any width. The top's own cells, about 89,800 um2 after routing (release
+1.4's 85,730 um2 in R33, scaled by the synthesized area), fill about 2% of
+the two columns at the locked width. By these figures the columns' regions
+and the top's placement fit at any partition width up to the limit, and the
+top's layout is the check (DR-62).
+
+The released pin script places the south pins from the columns' middles and
+the stack's west edge, which move with a wider stack. The floorplan
+therefore gives every signal pin the layer, shape and place that it has in
+release 1.4's routed top, as release 1.5 did with release 1.1's, and the
+sign-off's frozen table holds the ports, pins, pin order and outline to that
+top as make rebuilds it.
+
+At release 1.4's top, global placement stopped at an overflow of 0.107
+(target 0.100) with 83 cells over the partitions, 68 of them buffers of its
+own timing repair on the Steiner points of nets that run past the stack
+(``rst_n``, ``test_mode``, ``scan_en`` and the stream input's broadcast
+nets), and legalization moved them up to 1,608 um (R33). Turning that repair
+off only handed the same moves to placement repair. Release 1.6's top must
+not leave cells over the partitions, so its flow removes that cause and
+records the largest legalization move against R33's 1,608 um. The held
+``test_mode`` tree and the ECO stage are release 1.4's.
+
+Scan chains and spares
+----------------------
+
+The chains keep release 1.4's ports and clocks, with lengths from the flop
+counts of first synthesis:
+
+.. list-table:: Chain lengths of release 1.6
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Flops
+     - Chains
+     - Flops a chain
+   * - Partition
+     - 2,374
+     - 8
+     - 296 or 297
+   * - Top, ``clk``
+     - 711
+     - 3
+     - 237
+   * - Top, ``clk_ring``
+     - 136
+     - 1
+     - 136
+
+Every chain is far under the limit of 600. The controller's 45 flops and the
+partition's start register are the partition's 46 new flops, and the top's
+34 are release 1.5's (start, done and fail registers, the register file's
+self-test state and the flight counter). Both levels carry release 1.4's
+spare groups with its stage and keep-outs: 15 groups in the partition (about
+4,000 um2, 0.15 points of utilization) and 10 in the top, off the chains.
+
+Size at first synthesis
+-----------------------
+
+First synthesis of release 1.6 (``make synth-1-6``) against release 1.4's:
+
+.. list-table:: Synthesized cells of release 1.6 and release 1.4
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Cells, 1.6
+     - Area, 1.6 (um2)
+     - Cells, 1.4
+     - Area, 1.4 (um2)
+   * - Partition
+     - 14,877
+     - 239,861
+     - 14,494
+     - 234,260
+   * - Top, own cells
+     - 1,656
+     - 49,186
+     - 1,559
+     - 46,967
+
+The partition grows by 5,601 um2 (2.4%), a little more than the 4,962 um2
+that the controller added to release 1.0's partition in release 1.5 (R37),
+with one address bit more. The top grows by 2,219 um2 (4.7%), about what
+release 1.5 added to release 1.1's top (2,384 um2, R38). Release 1.4's
+routed partition has 18,203 cells (R31), so release 1.6's should have about
+18,700 with the hold cells, against the ceiling of 36,000, and its top about
+3,700 against 20,000.
+
+Synthesis puts the top's worst path in the west pins' class,
+``s_axis_tuser`` to the sequencer's sweep address, at +0.19 ns, against
++1.12 ns in release 1.4 and +1.22 ns in release 1.5. We judge that class at
+placement first, with the partition's SRAM read and the test paths, to
+release 1.4's bar (DR-44): every class within 5% of the period (-0.43 ns or
+better) before routing, and the SRAM read at +0.1 ns or more after the tree.
+
+Power of a run
+--------------
+
+During a run each macro takes one access a cycle, a read or a write, and the
+datapath is idle. We estimate the power from release 1.5's measured run, at
+the typical corner:
+
+.. list-table:: Power of a run, typical corner (mW)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Share, one partition
+     - Release 1.5, measured
+     - Release 1.6, estimated
+   * - SRAM macros
+     - 7.69
+     - 12.2
+   * - Sequential, clock network and combinational
+     - 12.25
+     - 12.4
+   * - Partition
+     - 19.95
+     - 24.6
+   * - Both levels
+     - 83.70
+     - 103
+
+Release 1.5's figures come from an activity in which two runs fill 86% of
+the time ("Drizzle stacker integration, release 1.5", section Power), so we
+take its macros' 7.69 mW as 7.69 / 0.86 = 8.9 mW a partition during a run.
+The kit's typical Liberty gives the 1024 x 32 58.9 pJ a write and 48.3 pJ a
+read, 1.37 times the 512 x 32's 42.3 and 36.0 pJ, which gives 12.2 mW. The
+logic scales with the partition's flops (1% more). The top's own 3.90 mW
+grows with release 1.4's larger die by the share that the top's own power
+grew on the workload (5.3 mW in release 1.4 against 4.4 mW in release 1.5),
+to about 4.7 mW. A run thus draws about 103 mW, about half of release 1.4's
+195.5 mW on its workload, so its IR drop should be about half of release
+1.4's (0.032% in the partition and 0.181% in the top, R34). Summing the
+typical access energies alone, as release 1.5's plan did, gives 6.2 mW a
+macro, but the same sum gave 18 mW for release 1.5's four macros where the
+measurement shows about 9 mW, so we scale from the measurement. All of these
+are estimates. The sign-off's power and IR checks measure both levels on an
+activity that holds one run alone.
+
+Fault claims
+------------
+
+Release 1.6 claims release 1.5's faults on 1,024 words, and one more. The
+address-decoder and coupling kinds are also planted on pairs that differ in
+address bit 9 alone (words n and n + 512), which a controller with a 9-bit
+address would alias. The sign-off bench's coupling fault keeps the rule of
+DR-46 across bit 9: <up;1> from aggressor 612 to victim 100 on the same bit
+of both (bit 5), an even distance of 512, so both words hold equal values in
+both backgrounds and only the descending elements catch it.
+
+The new kind (``checker_odd``) is caught only by the address-phased
+checkerboard. Bit b of an even word W, with b odd, reads inverted while it
+holds 0 and bit b of words W - 1 and W + 1 both hold 1. Take W = 100 and b =
+1. In the checkerboard's first phase the even words hold 0x55555555 and the
+odd words 0xAAAAAAAA, so bit 1 is 0 in word 100 and 1 in words 99 and 101.
+The closing r0 element reads word 100 after every word is back in that
+phase, and bit 1 reads 1. The r0 reads of the read-write elements do not see
+it, because one neighbour has already been rewritten by then. The solid
+background never meets the condition, because the three words hold equal
+values. Neither does a checkerboard whose odd bits keep one phase at every
+address, which is what release 1.5's surviving mutant 9 does: word 100 then
+holds 0xFFFFFFFF against 0xAAAAAAAA in its neighbours, and bit 1 is 1 in all
+three. The fault must therefore sit on an odd bit (DR-60). The own fault
+runs plant it in each of the 16 banks, and the mutant runners of releases
+1.5 and 1.6 run it against that mutant.
+
+The rule that ``test_mode`` holds every macro on its functional pins in scan
+shift and capture is now run, not argued. In the mutant runner's own bench
+an RTL run raises ``test_mode`` in mid-run with the enable register at 1,
+and every macro's ``A_BIST_EN`` and ``B_BIST_EN`` must read low while it is
+high. Only an RTL run can carry an RTL mutant, since the RTL has no scan
+chains and a scan-inserted netlist is made from the unchanged RTL (DR-61).
+
+The rest of the verification is release 1.5's on 1,024 words: each claimed
+fault in each of the 16 banks at RTL and a set on the routed netlists, the
+mode changes with a start on every edge of the 19-cycle flight and during
+the 1,024-cycle clears, the pin rules as assertions in the 1024 x 32 model,
+the two sign-off faults (a compare that never fails, and descending elements
+that run ascending) and mutants of the controller and the changed units.
+
 Planned and measured figures
 ============================
 
