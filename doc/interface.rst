@@ -587,6 +587,12 @@ started, every port and every cycle is release 1.3's. ID reads 0x445A0005
 ([15:8] tile variant 0, [7:0] release 5), and registers 8 and 9 are new.
 The self-test is described in the next section.
 
+Release 1.6 is release 1.4's function at 115 MHz with release 1.5's memory
+self-test over the derivative's 1,024-word banks, a drop-in for release
+1.4's top. With no self-test started, every port and every cycle is release
+1.4's. ID reads 0x445A0106 ([15:8] tile variant 1, [7:0] release 6), and
+registers 8 and 9 are release 1.5's, bit for bit.
+
 Memory self-test
 ================
 
@@ -614,7 +620,7 @@ Registers
      - RO
      - 0x445A0005
      - [31:16] block identifier 0x445A, [15:8] tile variant 0, [7:0]
-       release, 5.
+       release, 5. Release 1.6 reads 0x445A0106.
    * - 8
      - MBIST_CONTROL
      - RW
@@ -661,14 +667,16 @@ of 1 to CONTROL[0] during a run takes effect when the run ends.
 
 Each partition writes and reads its four banks in step. When all four
 partitions have ended, the fail map is taken and the banks are cleared by a
-512-cycle sweep, as after an abort. Done and fail are set, and busy falls,
+sweep of one cycle a word (512 cycles, 1,024 in release 1.6), as after an
+abort. Done and fail are set, and busy falls,
 on the edge after that sweep ends. The sequencer then goes on as after an
 abort: with CONTROL[0] set, ``s_axis_tready`` rises on the edge after done
 and the next tile is searched for.
 
 A run takes 10,760 cycles of ``clk`` from the edge on which it begins
-to the edge on which done rises (93.6 us at 115 MHz). The figure is
-the same for every run, failing or not.
+to the edge on which done rises (93.6 us at 115 MHz), and 21,512 cycles
+(187.0 us) in release 1.6. The figure is the same for every run, failing
+or not.
 
 Procedure
 ---------
@@ -681,7 +689,8 @@ The test program and the system software start a run as follows:
 #. Write 1 to MBIST_CONTROL.
 #. Read MBIST_STATUS once. Busy set means the start was taken. Bit 3 set
    with busy clear means it was refused: go back to step 1.
-#. Read MBIST_STATUS until done is set, about 94 us later.
+#. Read MBIST_STATUS until done is set, about 94 us later (187 us in
+   release 1.6).
 #. Read fail and the map. A set map bit names a failing bank.
 #. Write 1 to CONTROL to take tiles again.
 
@@ -705,7 +714,7 @@ Order of competing events
        and the stream are not disturbed.
    * - ``rst_n`` during a run
      - The run stops at once, MBIST_STATUS reads 0, and the clear after
-       the reset runs as in release 1.3.
+       the reset runs as in release 1.3 (1.4 in release 1.6).
    * - ``rst_ring_n`` during a run
      - The run goes on. Accesses that meet the ring reset are answered as
        in release 1.3.
