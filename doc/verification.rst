@@ -796,6 +796,11 @@ rule is broken:
    * - Bridge between neighbouring bits
      - Bits i and i+1 of one word read as their AND or OR once the word is
        written.
+   * - Odd bit between two ones (``checker_odd``)
+     - An odd bit of an even word reads 1 while it holds 0 and the same bit
+       of both neighbouring words holds 1. Of the two backgrounds, only the
+       checkerboard puts the three cells in that state, and only with its
+       phase following the address on the odd bits.
 
 The sign-off bench
 ------------------
@@ -878,14 +883,18 @@ Own runs
        start, with cells from the slow Liberty and no delays.
    * - ``make mutants-1-5``
      - 25 mutants of the controller and the start logic (march order,
-       address direction, backgrounds, compare, map, refusal) against the
-       sign-off bench: 19 killed there and 4 by the own runs (all
-       read-write elements descending, no checkerboard, a compare of bits
-       15:0 only, done one edge early). Two change nothing that a test can
-       see: a fixed checkerboard phase, which no planted fault needs, and
-       ``test_mode`` ignored on the enable, which no functional run
-       drives. ``make mutants-1-5-bad`` lists those two as ones to kill
-       and passes only if both are reported as survivors.
+       address direction, backgrounds, compare, map, refusal, test
+       enables) against the sign-off bench, and the own runs for those
+       that it misses. All 25 are killed: 19 by the sign-off bench and 6
+       by own runs (all read-write elements descending, no checkerboard, a
+       fixed checkerboard phase on the odd bits, a compare of bits 15:0
+       only, done one edge early, and ``test_mode`` ignored on the test
+       enables). The clean design passes the 12 sign-off runs and all six
+       own runs first. ``make mutants-1-5-bad`` lists the fixed phase and
+       the ``test_mode`` mutant as ones that the sign-off bench must kill
+       and passes only if both are reported as its survivors.
+       ``make mutants-1-5-own-bad`` runs the same two as listed and passes
+       only if each fails its own run.
 
 Weaknesses that stay:
 
@@ -898,4 +907,64 @@ Weaknesses that stay:
 - Near the end of a run the bench accepts busy, done and fail either way
   within its window, and the map bits from 540 edges before done.
 - Every gate-level run is without cell delays.
-- The two mutants above are argued to change no port, not proved.
+- The ``checker_odd`` fault is planted by the mutant runner alone (bank 9,
+  word 200, bit 1), not by the fault sweep over the 16 banks, the model's
+  own bench or the netlist runs.
+- The ``test_mode`` window ends its run, so nothing is checked after
+  ``test_mode`` falls again, and the window is only simulated on the RTL.
+  Scan shift itself is not simulated.
+
+Two mutants that the sign-off bench misses
+------------------------------------------
+
+Mutant 9 gives the odd bits a checkerboard of fixed phase, so every odd
+bit of the second background holds the same value at every address and
+only the even bits alternate. No fault of the sign-off runs or of the fault
+sweep tells the two apart. The ``checker_odd`` fault does. Bit 1 of word
+200 in bank 9 reads 1 only while it holds 0 and bit 1 of words 199 and 201
+both hold 1. The solid background never reaches that state. Inside a
+read-write element one neighbour has already been written and the other
+has not, so they differ, and the final r0 reads all zeros. A checkerboard
+whose odd bits all hold one value behaves the same on those bits. The
+address-phased checkerboard reaches it once its final r0 begins, with
+0x55555555 in every even word and 0xAAAAAAAA in every odd one, and that
+element's read of word 200 finds the bit at 1. The own run (seed 46) gave
+these results in ``make mutants-1-5``, but for mutant 8's row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Controller
+     - MBIST_STATUS
+     - Fail map
+   * - Clean
+     - 0x00002006
+     - 0x0200, bank 9 alone
+   * - Mutant 9, fixed phase on the odd bits
+     - 0x00000002
+     - 0x0000, no fail
+   * - Mutant 8, second background solid
+     - 0x00000002
+     - 0x0000, no fail
+
+The clean controller also caught the fault at bank 0 (word 2, bit 31),
+bank 6 (word 256, bit 17) and bank 15 (word 510, bit 1), each with exactly
+its bank in the map, and mutant 9 missed it at bank 0 too. These four extra
+runs and mutant 8's were run once by hand on the mutant runner's build and
+are not part of any target. The model stops a run whose fault sits on an
+odd word or an even bit.
+
+Mutant 25 drops ``test_mode`` from the test enable, which every sign-off
+run holds low. Its own run runs on every mutant and on the clean design.
+``test_mode`` is raised at a falling edge 2,000 edges into the march, with
+the enable register of all four controllers at 1, and held for 64 edges.
+On each of them, 1 ns after the rising edge, every macro's ``A_BIST_EN``
+and ``B_BIST_EN`` must be low while the four enable registers still hold 1,
+and all 32 must have been high on the edge before the window. The run then
+ends, because the march goes on while the macros see none of it and the
+bench's compare would rightly fail. The clean design passes, mutant 25
+fails on the first edge of the window with all 32 enables high, and six
+other mutants (17 to 20, 22 and 23, in the start, the refusal and the
+enables) fail it too. A scan-inserted netlist can never carry an RTL
+mutant, so this window is an RTL run.

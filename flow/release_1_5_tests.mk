@@ -3,7 +3,7 @@
 # the RTL with probes inside the design, planted faults on the routed
 # netlists, and mutants of the self-test against the sign-off bench.
 .PHONY: mbist-model-1-5 mbist-faults-1-5 mbist-faults-1-5-bad mbist-modes-1-5 mbist-netlist-1-5 mutants-1-5 \
-  mutants-1-5-bad
+  mutants-1-5-bad mutants-1-5-own-bad
 
 MBIST_THREADS ?= 4
 
@@ -23,9 +23,12 @@ mbist-netlist-1-5: $(R15_SRC)/patched
 	  BAND_NETLIST=$(BUILD)/drz_band_1_5/final.v TOP_NETLIST=$(BUILD)/drz_top_1_5/final.v \
 	  bash tests/mbist/run.sh netlist
 
-# The bad case lists the two mutants that change nothing the bench can see
-# as ones to kill, and passes only if the runner reports both as survivors
-# and fails.
+# The bad case lists two mutants that the sign-off bench misses as ones
+# that it must kill, and passes only if the runner reports both as
+# survivors and fails. The own-run bad case runs the same two mutants as
+# they are listed, and each must fall to its own run: the fixed checkerboard
+# phase on the map of the checker_odd fault, and test_mode ignored on the
+# test enables seen high in the test_mode window.
 # CI makes the patched copy once and runs this beside other steps that read
 # it, so the target checks for the copy in place of remaking it.
 mutants-1-5:
@@ -37,7 +40,15 @@ mutants-1-5-bad: $(R15_SRC)/patched
 	  MUTATE_OPTIONS="--only 9,25 --expect-killed" \
 	  bash tests/mutants_1_5/run.sh > $(BUILD)/mutants_1_5_bad.log 2>&1
 	test $$(grep -c SURVIVED $(BUILD)/mutants_1_5_bad.log) -eq 2
-	@echo "CHECK PASS: two mutants that no test can kill were reported as survivors"
+	@echo "CHECK PASS: two mutants that the sign-off bench misses were reported as its survivors"
+
+mutants-1-5-own-bad: $(R15_SRC)/patched
+	BUILD_DIR=$(abspath $(BUILD))/mutants_1_5_own_bad THREADS=$(MBIST_THREADS) MUTATE_OPTIONS="--only 9,25" \
+	  bash tests/mutants_1_5/run.sh > $(BUILD)/mutants_1_5_own_bad.log 2>&1 \
+	  || { tail -5 $(BUILD)/mutants_1_5_own_bad.log; exit 1; }
+	grep -q '^checkerboard_phase_fixed .*own run .*+sram_fault=checker_odd .*register 9' $(BUILD)/mutants_1_5_own_bad.log
+	grep -q '^test_mode_ignored .*own run .*+test_mode_window.*PROBE FAIL test enables' $(BUILD)/mutants_1_5_own_bad.log
+	@echo "CHECK PASS: the checker_odd run and the test_mode window each failed on their mutant"
 
 # Bad case of the fault runs: the controller whose descending elements run
 # ascending must fail the coupling faults with their aggressor above

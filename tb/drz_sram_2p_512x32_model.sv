@@ -88,6 +88,10 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   // writes the value into the victim), invert_rise, invert_fall (it inverts
   // the victim), state00, state01, state10, state11 (while the aggressor
   // holds the first value, the victim holds the second).
+  // Background: checker_odd (bit B of word W reads 1 while it holds 0 and
+  // the same bit of words W-1 and W+1 holds 1). W must be even and B odd,
+  // so only a checkerboard whose phase follows the address on the odd bits
+  // leaves the cell in that state.
   string       fault_kind;
   int          fault_bank;
   int          fault_word;
@@ -186,7 +190,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       else
         fault_here = 4 * band_number + bank_number == fault_bank;
       if (!(fault_kind inside {"stuck0", "stuck1", "rise", "fall", "bridge_and", "bridge_or", "shared", "none",
-                               "double"}) && !is_coupling(fault_kind))
+                               "double", "checker_odd"}) && !is_coupling(fault_kind))
         $error("SRAM fault model: unknown fault %s", fault_kind);
       if (fault_word < 0 || fault_word >= WORDS || fault_other < 0 || fault_other >= WORDS || fault_bit < 0
           || fault_bit > 31 || fault_other_bit < 0 || fault_other_bit > 31)
@@ -195,6 +199,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         $error("SRAM fault model: %s needs two different words", fault_kind);
       if (fault_kind inside {"bridge_and", "bridge_or"} && fault_bit == fault_other_bit)
         $error("SRAM fault model: %s needs two different bits", fault_kind);
+      if (fault_kind == "checker_odd" && (fault_word % 2 != 0 || fault_word < 2 || fault_word > WORDS - 2
+                                          || fault_bit % 2 != 1))
+        $error("SRAM fault model: checker_odd needs an even word from 2 to %0d and an odd bit", WORDS - 2);
       if (fault_here)
         $display("SRAM fault %s in band %0d bank %0d: word %0d bit %0d, other word %0d bit %0d (%s)", fault_kind,
                  band_number, bank_number, fault_word, fault_bit, fault_other, fault_other_bit, path);
@@ -255,6 +262,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       if (fault_kind == "stuck0")
         value[fault_bit] = 1'b0;
       if (fault_kind == "stuck1")
+        value[fault_bit] = 1'b1;
+      if (fault_kind == "checker_odd" && !memory[fault_word][fault_bit] && memory[fault_word - 1][fault_bit]
+          && memory[fault_word + 1][fault_bit])
         value[fault_bit] = 1'b1;
     end
     return value;

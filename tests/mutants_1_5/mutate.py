@@ -9,9 +9,11 @@ import sys
 # is an expression, found once in the file, or once in the anchor that
 # follows it after " @ ". Mutants on the same text become arms of one
 # selection. "killed" mutants must fail a run of the sign-off bench.
-# "better" ones pass it, and are listed with the own run that kills them.
+# "better" ones pass it, and an own run must kill them: one listed for the
+# mutant by name in run.sh, or one of those that run on every mutant.
 # "equivalent" ones change nothing that the planted faults or the ports
-# can show, so they must pass. A mutant of several texts has a line for each.
+# can show, so they must pass every run. A mutant of several texts has a line
+# for each.
 MUTANTS = [
     # March order
     (1, "elements_1_2_swapped", "killed", "drz_mbist.sv",
@@ -52,9 +54,10 @@ MUTANTS = [
     (8, "no_checkerboard", "better", "drz_mbist.sv",
      "value ^ (checkerboard && address[0])", "value",
      "the second background is solid again"),
-    (9, "checkerboard_phase_fixed", "equivalent", "drz_mbist.sv",
+    (9, "checkerboard_phase_fixed", "better", "drz_mbist.sv",
      "value ^ (checkerboard && address[0])", "value ^ checkerboard",
-     "the checkerboard's phase stays the same at every address; none of the planted faults needs it"),
+     "the odd bits' checkerboard phase stays the same at every address; an odd bit of an even word that "
+     "reads wrong only between two neighbours holding 1 (the own runs' checker_odd) is missed"),
     # Compare
     (10, "compare_low_half", "better", "drz_mbist.sv",
      "read_data[bank] != expected_word", "read_data[bank][15:0] != expected_word[15:0]",
@@ -106,9 +109,10 @@ MUTANTS = [
      "tail[2] @ if (tail[2]) begin", "tail[1]",
      "done one edge before the last compare; only a fault that the last read alone shows is missed, "
      "and no planted fault is one"),
-    (25, "test_mode_ignored", "equivalent", "drz_mbist.sv",
+    (25, "test_mode_ignored", "better", "drz_mbist.sv",
      "enable && !test_mode @ assign bist_enable = enable && !test_mode;", "enable",
-     "the test enables ignore test_mode, which every functional run holds low; the scan runs cover it"),
+     "the test enables ignore test_mode, which every sign-off run holds low; the own runs' test_mode window "
+     "in mid-run sees them high"),
 ]
 
 DECLARATION = """

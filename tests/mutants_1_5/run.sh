@@ -40,8 +40,9 @@ python3 tests/mutants_1_5/mutate.py --rtl "$source_tree/rtl" --controller "$cont
   "${mutate_options[@]}" > "$out/mutants.txt"
 
 # Sources and runs as the sign-off's design file gives them, with the
-# mutated units in place. The probe is the top, so an own run can check the
-# run's length inside the design; the sign-off runs do not read it.
+# mutated units in place. The probes are the top, so an own run can check
+# the run's length and the test enables inside the design; the sign-off runs
+# do not read them.
 mapfile -t rtl < <(python3 -c '
 import json, os, sys
 mutated = set(os.listdir(sys.argv[3]))
@@ -66,15 +67,23 @@ period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clock
 declare -A better=(
   [ascending_descending]="+test=mbist +seed=41 +mbist=fault +sram_fault=rise1 +sram_fault_bank=3 +sram_fault_word=300 +sram_fault_other=100"
   [no_checkerboard]="+test=mbist +seed=42 +mbist=fault +sram_fault=bridge_and +sram_fault_bank=8 +sram_fault_word=64 +sram_fault_bit=10 +sram_fault_other_bit=11"
+  [checkerboard_phase_fixed]="+test=mbist +seed=46 +mbist=fault +sram_fault=checker_odd +sram_fault_bank=9 +sram_fault_word=200 +sram_fault_bit=1"
   [compare_low_half]="+test=mbist +seed=43 +mbist=fault +sram_fault=stuck1 +sram_fault_bank=12 +sram_fault_word=511 +sram_fault_bit=31"
   [done_before_last_compare]="+test=mbist +seed=44 +mbist=clean +mbist_expected_cycles=10760"
 )
 
-verilator --binary --timing -j "$threads" --Mdir "$out/obj" --top-module drz_mbist_probe_tb \
+# Own runs on every mutant. The test_mode window ends its run, so its pass
+# is the probe's own line, not the bench's.
+every=(
+  "+test=mbist +seed=45 +mbist=clean +test_mode_window"
+)
+
+verilator --binary --timing -j "$threads" --Mdir "$out/obj" --top-module drz_mutant_tb \
   -MAKEFLAGS "OPT_FAST=-O0" --output-split 20000 --output-split-cfuncs 2000 \
   --timescale 1ns/1ps +define+FUNCTIONAL --x-initial unique --x-assign unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MODDUP \
   "${models[@]}" "${rtl[@]}" tb/drz_sram_2p_512x32_model.sv "${bench[@]}" tests/mbist/drz_mbist_probe_tb.sv \
+  tests/mutants_1_5/drz_mutant_tb.sv \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "bench build failed"; exit 1; }
 
 # One run of one mutant: pass, fail or none (no verdict: a crash or a hang).
@@ -86,17 +95,28 @@ run_one() {
   local log=$out/runs/$mutant.$tag.log
   local failure='BENCH FAIL|%Error'
   shift 2
-  if [[ $tag == own ]]; then
+  if [[ $tag != [0-9]* ]]; then
     failure='BENCH FAIL|%Error|PROBE FAIL'
   fi
-  timeout 600 "$out/obj/Vdrz_mbist_probe_tb" "$@" "+mutant=$mutant" "+period_ns=$period" > "$log" 2>&1 || true
+  timeout 600 "$out/obj/Vdrz_mutant_tb" "$@" "+mutant=$mutant" "+period_ns=$period" > "$log" 2>&1 || true
   if grep -q -E "$failure" "$log"; then
     echo fail > "$log.verdict"
+  elif [[ " $* " == *" +test_mode_window "* ]]; then
+    if grep -q '^PROBE PASS test_mode window' "$log"; then
+      echo pass > "$log.verdict"
+    else
+      echo none > "$log.verdict"
+    fi
   elif [[ $(grep 'BENCH' "$log" | tail -1) == "BENCH PASS" ]]; then
     echo pass > "$log.verdict"
   else
     echo none > "$log.verdict"
   fi
+}
+
+# The first line that tells why a run failed
+first_failure() {
+  grep -m1 -E '^ERROR|PROBE FAIL|%Error|BENCH' "$1" || true
 }
 
 # The sign-off runs of one mutant, a batch at a time, stopping after the
@@ -134,52 +154,130 @@ run_better() {
     return
   fi
   run_one "$mutant" own "${arguments[@]}"
-  echo "$(cat "$out/runs/$mutant.own.log.verdict")|${better[$name]}|$(grep -m1 -E '^ERROR|PROBE FAIL|%Error|BENCH' "$out/runs/$mutant.own.log" || true)"
+  echo "$(cat "$out/runs/$mutant.own.log.verdict")|${better[$name]}|$(first_failure "$out/runs/$mutant.own.log")"
 }
 
+# The own runs on every mutant, a batch at a time over all of them
+run_every() {
+  local jobs=()
+  local job
+  local mutant
+  local index
+  local arguments
+  local start
+  for mutant in "$@"; do
+    for index in "${!every[@]}"; do
+      jobs+=("$mutant $index")
+    done
+  done
+  for ((start = 0; start < ${#jobs[@]}; start += threads)); do
+    for job in "${jobs[@]:start:threads}"; do
+      read -r mutant index <<< "$job"
+      read -r -a arguments <<< "${every[$index]}"
+      run_one "$mutant" "every$index" "${arguments[@]}" &
+    done
+    wait
+  done
+}
+
+# Verdict of a mutant's own runs on every mutant: the first that did not
+# pass, or pass
+every_verdict() {
+  local mutant=$1
+  local index
+  local verdict
+  for index in "${!every[@]}"; do
+    verdict=$(cat "$out/runs/$mutant.every$index.log.verdict")
+    if [[ $verdict != pass ]]; then
+      echo "$verdict|${every[$index]}|$(first_failure "$out/runs/$mutant.every$index.log")"
+      return
+    fi
+  done
+  echo "pass||"
+}
+
+# The clean design must pass the sign-off runs and every own run
 status=0
 IFS='|' read -r verdict run first <<< "$(run_mutant 0)"
 if [[ $verdict != pass ]]; then
   echo "clean RTL: $verdict on $run: $first"
   exit 1
 fi
-printf '%-28s pass, %d runs\n' clean "${#runs[@]}"
+run_every 0
+IFS='|' read -r verdict run first <<< "$(every_verdict 0)"
+if [[ $verdict != pass ]]; then
+  echo "clean RTL: $verdict on the own run $run: $first"
+  exit 1
+fi
+mapfile -t listed < <(cut -d'|' -f2 "$out/mutants.txt" | sort -u)
+own_runs=${#every[@]}
+for name in "${listed[@]}"; do
+  [[ -n ${better[$name]:-} ]] || continue
+  IFS='|' read -r verdict run first <<< "$(run_better 0 "$name")"
+  mv "$out/runs/0.own.log" "$out/runs/0.own_$name.log"
+  if [[ $verdict != pass ]]; then
+    echo "clean RTL: $verdict on the own run $run: $first"
+    exit 1
+  fi
+  own_runs=$((own_runs + 1))
+done
+printf '%-28s pass, %d sign-off runs and %d own runs\n' clean "${#runs[@]}" "$own_runs"
+
+mapfile -t numbers < <(cut -d'|' -f1 "$out/mutants.txt")
+run_every "${numbers[@]}"
 
 killed=0
 by_own=0
 equivalent=0
+by_every=0
 while IFS='|' read -r number name expectation file_name description; do
   IFS='|' read -r verdict run first <<< "$(run_mutant "$number")"
+  IFS='|' read -r every_result every_run every_first <<< "$(every_verdict "$number")"
+  if [[ $every_result == fail ]]; then
+    by_every=$((by_every + 1))
+  fi
   if [[ $verdict == none ]]; then
     printf '%-28s NO VERDICT on %s (%s)\n' "$name" "$run" "$out/runs/$number.*.log"
+    status=1
+  elif [[ $every_result == none ]]; then
+    printf '%-28s NO VERDICT on the own run %s (%s)\n' "$name" "$every_run" "$out/runs/$number.every*.log"
     status=1
   elif [[ $expectation == killed && $verdict == fail ]]; then
     printf '%-28s killed by %s, %s: %s\n' "$name" "$run" "$description" "$first"
     killed=$((killed + 1))
-  elif [[ $expectation == equivalent && $verdict == pass ]]; then
+  elif [[ $expectation == equivalent && $verdict == pass && $every_result == pass ]]; then
     printf '%-28s passes every run as it must, %s\n' "$name" "$description"
     equivalent=$((equivalent + 1))
+  elif [[ $expectation == better && $verdict == pass && $every_result == fail ]]; then
+    printf '%-28s missed by the sign-off bench, killed by the own run %s, %s: %s\n' "$name" "$every_run" "$description" "$every_first"
+    by_own=$((by_own + 1))
   elif [[ $expectation == better && $verdict == pass ]]; then
     IFS='|' read -r verdict run first <<< "$(run_better "$number" "$name")"
     if [[ $verdict == fail ]]; then
       printf '%-28s missed by the sign-off bench, killed by the own run %s, %s: %s\n' "$name" "$run" "$description" "$first"
       by_own=$((by_own + 1))
     else
-      printf '%-28s SURVIVED the sign-off bench and its own run (%s), %s\n' "$name" "$run" "$description"
+      printf '%-28s SURVIVED the sign-off bench and its own runs (%s), %s\n' "$name" "$run" "$description"
       status=1
     fi
   elif [[ $expectation == better ]]; then
     printf '%-28s killed by %s, although listed as one that the bench misses, %s: %s\n' "$name" "$run" "$description" "$first"
     killed=$((killed + 1))
   elif [[ $expectation == killed ]]; then
-    printf '%-28s SURVIVED, %s (%s)\n' "$name" "$description" "$file_name"
+    printf '%-28s SURVIVED the sign-off bench, %s (%s; own runs on every mutant: %s)\n' "$name" "$description" \
+      "$file_name" "$every_result"
+    status=1
+  elif [[ $verdict == fail ]]; then
+    printf '%-28s FAILED %s although it changes nothing the bench can see, %s: %s\n' "$name" "$run" "$description" "$first"
     status=1
   else
-    printf '%-28s FAILED %s although it changes nothing the bench can see, %s: %s\n' "$name" "$run" "$description" "$first"
+    printf '%-28s FAILED the own run %s although it changes nothing the bench can see, %s: %s\n' "$name" \
+      "$every_run" "$description" "$every_first"
     status=1
   fi
 done < "$out/mutants.txt"
 
 total=$(wc -l < "$out/mutants.txt")
-echo "mutants: $killed killed by the sign-off bench, $by_own by own runs, $equivalent equivalent, of $total"
+echo "mutants: $((killed + by_own)) of $total killed, $killed by the sign-off bench and $by_own by own runs, $equivalent equivalent"
+echo "own runs on every mutant: $by_every of $total mutants failed them"
 exit $status
