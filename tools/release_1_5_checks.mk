@@ -14,6 +14,7 @@ EQ_1_5_STAGES ?= $(R15_SYNTH)
 EQ_1_5_BAND_NETLIST ?= $(R15_BAND_OUT)/final.v
 EQ_1_5_TOP_NETLIST ?= $(R15_TOP_OUT)/final.v
 EQ_1_5_LIBS = $(IHP_SLOW_LIBS)
+EQ_1_5_THREADS ?= 4
 
 # eqcheck jobs, filled in for each run
 #
@@ -38,7 +39,7 @@ clock: ['clk']
 control_rule: off
 constants: {scan_en: 0, test_mode: @TEST_MODE@}
 hints: ['in/stages']
-threads: 4
+threads: @THREADS@
 budget_wall_s: 1800
 report_json: 'report_@NAME@.json'
 log_file: 'eqcheck_@NAME@.log'
@@ -59,7 +60,7 @@ clock: ['clk', 'clk_ring']
 control_rule: off
 constants: {scan_en: 0, test_mode: @TEST_MODE@}
 hints: ['in/stages']
-threads: 4
+threads: @THREADS@
 budget_wall_s: 1800
 report_json: 'report_@NAME@.json'
 log_file: 'eqcheck_@NAME@.log'
@@ -89,7 +90,7 @@ define r15_eq_run
 	python3 flow/strip_port.py --top $(1) --port scan_out $(2) $$dir/in/$(3); \
 	printf '%s\n' "$$eq_1_5_$(subst drz_,,$(1))_job" | sed -e 's|@STDCELL_LIB@|$(word 1,$(EQ_1_5_LIBS))|' \
 	  -e 's|@SRAM_LIB@|$(word 2,$(EQ_1_5_LIBS))|' -e "s|@CANDIDATE@|$(3)|" -e "s|@TEST_MODE@|$(5)|" \
-	  -e "s|@NAME@|$(4)|" > $$dir/job_$(4).yaml; \
+	  -e "s|@NAME@|$(4)|" -e "s|@THREADS@|$(EQ_1_5_THREADS)|" > $$dir/job_$(4).yaml; \
 	status=0; \
 	start=$$(date +%s); \
 	(cd $$dir && $(EQ) --config job_$(4).yaml > eqcheck_$(4).out 2>&1) || status=$$?; \
@@ -121,7 +122,9 @@ eq-1-5-top: $(EQ_1_5_TOP_NETLIST) $(R15_SRC)/patched $(EQ_1_5_CONTROLLER)
 # answer (exit 2 to 5) fails the case as a pass would. u_band0's fail flags
 # would be the top's own case, but a swap there shows at a port only after
 # a whole self-test run and a read of MBIST_STATUS, deeper than eqcheck's
-# traces reach, and it ends with no answer (exit 2).
+# traces reach, and it ends with no answer (exit 2). The top's self-test
+# case therefore ties u_band0's in_mbist_start low, which shows at that
+# box pin at once, and it must be found different at test_mode 0 and 1.
 # $(1) level, $(2) folder name, $(3) netlist, $(4) instance, $(5) pin,
 # $(6) bits
 define r15_eq_bad
@@ -132,8 +135,23 @@ define r15_eq_bad
 	[ $$status -eq 1 ] || { echo "CHECK FAIL: the $(2) with bits $(6) of $(5) exchanged was not found different (exit $$status)"; exit 1; };
 endef
 
+# The top with u_band0's self-test start tied low
+define r15_eq_bad_start
+	$(call r15_eq_inputs,drz_top,bad_top_start) \
+	sed -e "s/\.in_mbist_start(.u_stream_in\.g_band\[0\]\.mbist_start )/.in_mbist_start(1'b0)/" \
+	  $(EQ_1_5_TOP_NETLIST) > $$dir/drz_top_start_low.v; \
+	[ $$(grep -c "\.in_mbist_start(1'b0)" $$dir/drz_top_start_low.v) -eq 1 ] \
+	  || { echo "CHECK FAIL: u_band0's in_mbist_start not found once in $(EQ_1_5_TOP_NETLIST)"; exit 1; }; \
+	echo "case: u_band0.in_mbist_start tied low"; \
+	for mode in 0 1; do \
+	  $(call r15_eq_run,drz_top,$$dir/drz_top_start_low.v,drz_top.v,start_low_test_mode$$mode,$$mode) \
+	  [ $$status -eq 1 ] || { echo "CHECK FAIL: the top with u_band0's start tied low was not found different at test_mode $$mode (exit $$status)"; exit 1; }; \
+	done;
+endef
+
 eq-1-5-bad: $(EQ_1_5_BAND_NETLIST) $(EQ_1_5_TOP_NETLIST) $(R15_SRC)/patched $(EQ_1_5_CONTROLLER) tests/cases/netlist_swap_case.py
 	@set -e; \
 	$(call r15_eq_bad,drz_band,partition,$(EQ_1_5_BAND_NETLIST),g_bank[0].u_bank_acc.u_sram.u_macro,A_BIST_ADDR,8 0) \
 	$(call r15_eq_bad,drz_top,top,$(EQ_1_5_TOP_NETLIST),u_band0,in_drain_address,8 7) \
-	echo "CHECK PASS: both netlists with exchanged address bits differ from release 1.5's RTL"
+	$(call r15_eq_bad_start) \
+	echo "CHECK PASS: both netlists with exchanged address bits, and the top with a partition's start tied low, differ from release 1.5's RTL"
