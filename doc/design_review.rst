@@ -713,6 +713,124 @@ follows the fixed plan.
        that wait, as derived from the plan's run length.
      - The sign-off bench of ``drz_top_t64_1_6``, with a start taken at
        the drain's first beat. To be run.
+   * - DR-65
+     - Release 1.6, channel load. The plan estimates the channel at 60 to
+       63% of its rows with the controller, its region and the hold cells,
+       above the partition's global placement density of 0.60. DR-41 meets
+       that case by widening the channel to 150 um, with a core 952.56 um
+       high, but release 1.6 must keep 948.78 um so that four partitions
+       still stack in release 1.4's frozen die. The plan names no other
+       remedy, so a channel over 0.60 at placement has no planned way out.
+     - Moderate
+     - The plan gives a remedy that keeps the height, and the bar that
+       calls it at placement. For example, each SRAM pair moves one row
+       toward its core edge, to margins of 11.53 um (inside DR-42's 10 to
+       20 um), and the channel grows to 147.42 um at the same core height.
+       That adds about 10,500 um2 of rows and brings the estimate to about
+       58%. Otherwise the controller's region leaves the channel for the
+       block's east mouth, where the test classes' margin of about 6 ns at
+       placement (R37) takes the longer nets.
+     - Placement of release 1.6's partition, with the channel's own
+       density read, which R31 did not read. To be run.
+   * - DR-66
+     - Release 1.6, top placement. The plan says that the top's flow
+       removes the cause of the cells that global placement leaves over the
+       partitions, but not how. R33 found that no region, blockage, padding
+       or density removes them, and that turning off global placement's own
+       repair hands the same far moves to placement repair (2,051 um). The
+       plan's figure of 1,608 um is the farthest move of global placement
+       legalized alone. The flow's own placement repair moved a cell
+       2,062 um in R33, for a second cause (repair buffers joining a facing
+       group), and 15 of the 83 cells were input registers of bands 2 and 3,
+       not buffers. A flow with global placement's repair turned off can
+       therefore report a move under 1,608 um and keep every far move of
+       R33.
+     - Moderate
+     - The plan names the remedy before the first layout. For example, the
+       registers that face a partition are placed by script in their
+       regions and fixed before global placement, and the nets that pass
+       the stack (``rst_n``, ``test_mode``, ``scan_en`` and the broadcast
+       nets) get a scripted buffer chain in the west column, so that no
+       repair buffer sits on a Steiner point over a partition. A stage
+       check counts the cells over the partitions after global placement
+       and after placement repair and stops on any. The record gives the
+       largest legalization move of each step against R33's 1,608 um and
+       2,062 um.
+     - The top's placement stages of release 1.6, and the check's bad case
+       (one cell placed over a partition). To be run.
+   * - DR-67
+     - Release 1.6, the top's core reset synchronizer. The plan takes
+       release 1.4's held ``test_mode`` tree but not release 1.5's region
+       for the synchronizer and its test bypass mux. In release 1.4's top
+       global placement put them in the east column, and one
+       ``sg13g2_buf_16`` drove ``test_mode`` across a channel at 2.293 ns
+       against 2.507 ns (R33). In release 1.5's top a changed netlist moved
+       them there as well, and the held-port stage stopped at 5.349 ns
+       (R39). Release 1.6's top netlist changes again, so their place is
+       left to chance.
+     - Moderate
+     - The top takes release 1.5's region for the synchronizer and its mux,
+       beside the west facing regions at the stack's middle height, in
+       release 1.4's die. Every ``test_mode`` load then stays in the west
+       column, and the timed reset crosses to the east. The plan says so.
+     - The top's held-port stage and its reset recovery class at placement.
+       To be run.
+   * - DR-68
+     - Release 1.6, test enables. The SRAM check bounds each enable's
+       latest arrival only. The last test read reaches the macros on
+       B+20,483 and the enables fall after B+20,484. An enable that reached
+       a macro before the macro's own edge B+20,484 would change right after
+       the last read, against the datasheet's rule, and nothing times that
+       case, because the enables have no arc. A timing probe of release
+       1.5's routed partition (extracted, fast corner) gave 0.378 ns between
+       the earliest enable arrival and the latest test clock arrival at
+       ``g_bank[0]``, so the rule held there by placement and not by a check.
+     - Minor
+     - The SRAM check also bounds each enable's earliest arrival from below
+       by the latest arrival of its port's test clock at the launching edge,
+       at every corner, and its bad case gains one that this bound alone
+       fails.
+     - The SRAM check of release 1.6's partition and its bad case. To be
+       run.
+   * - DR-69
+     - Release 1.6, IR drop of a run. The plan scales release 1.4's drops
+       by power and expects about half of them. Release 1.5's measurements
+       disagree. During a run, at 57% of the workload's power, its
+       partition dropped 0.040% against 0.031% on the workload, and its top
+       0.139% against 0.177% (R42, and "Drizzle stacker integration,
+       release 1.5", section Power).
+     - Minor
+     - The plan takes release 1.5's measured ratios of run to workload
+       (1.29 in the partition, 0.79 in the top), which give about 0.041% and
+       0.14% on release 1.4's figures, as estimates, far inside 1.5% a
+       level.
+     - Power and IR checks of both levels on the activity of one run. To be
+       run.
+   * - DR-70
+     - Release 1.6, test nets. The plan puts the test pins 320 to 385 um
+       from the controller and gives every test net a span of 770 um. That
+       holds for the control and address pins, which the macro's LEF places
+       311.7 to 373.8 um along the pin edge. The 32 ``A_BIST_DIN`` pins lie
+       11.5 to 674.0 um along it, so each of the two write-data nets reaches
+       64 pins over about 1,370 x 140 um, with about 250 fF of pins alone,
+       and needs a buffer tree beside the delay cells for its hold
+       requirement of 0.98 ns at the slow corner.
+     - Minor
+     - The plan gives the write-data nets their reach and counts their
+       buffer trees with the hold cells in the channel's load.
+     - The test write class at placement and hold at the partition's
+       sign-off. R39's worst test write path already ran from
+       ``u_mbist.odd_bits`` to ``A_BIST_DIN[31]`` of ``g_bank[1]``. To be
+       run.
+   * - DR-71
+     - Release 1.6, size of the top. The plan expects about 3,700 routed
+       cells in the top. Release 1.4's routed top had 4,031 (R33) and
+       release 1.5's 3,983 (R42), and scaled by the synthesized cells (1,656
+       against 1,559) release 1.6's comes to about 4,300. The area beside it
+       (89,800 um2) is scaled from R33 already.
+     - Minor
+     - About 4,300 cells, against the ceiling of 20,000.
+     - Cell count of release 1.6's routed top. To be run.
 
 Several budgets and cases were recomputed without finding a fault: the SRAM
 read at the slow corner with each read-data register within about 100 um of
