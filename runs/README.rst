@@ -594,3 +594,39 @@ column.
      - 0
      - as R42
      - `R43 <r43_signoff_1_5_clean.rst>`_
+   * - R44
+     - 25127ce and the working tree
+     - partition, release 1.6
+     - first layout to GDS with the self-test on the 64-row derivative,
+       ``--only`` groups pass; the released spare stage failed first
+     - +0.227
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 308,100
+     - `R44 <r44_layout_band_t64_1_6.rst>`_
+   * - R46
+     - 25127ce and the working tree
+     - top, release 1.6
+     - failed: global placement without its own repair left 79 cells over
+       the partitions, stopped at the held-port stage
+     - -8.984 (placement)
+     - -552.1
+     - n/a
+     - n/a
+     - n/a
+     - 76,824 (placement)
+     - `R46 <r46_top_t64_1_6_unbuffered_placement.rst>`_
+   * - R45
+     - 25127ce and the working tree
+     - top, release 1.6
+     - first layout to GDS in release 1.4's outline and pins, no cell left
+       over the partitions, largest legalization move 199 um
+     - +1.519
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 86,003
+     - `R45 <r45_layout_top_t64_1_6.rst>`_
