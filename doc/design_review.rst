@@ -722,16 +722,16 @@ follows the fixed plan.
        still stack in release 1.4's frozen die. The plan names no other
        remedy, so a channel over 0.60 at placement has no planned way out.
      - Moderate
-     - The plan gives a remedy that keeps the height, and the bar that
-       calls it at placement. For example, each SRAM pair moves one row
-       toward its core edge, to margins of 11.53 um (inside DR-42's 10 to
-       20 um), and the channel grows to 147.42 um at the same core height.
-       That adds about 10,500 um2 of rows and brings the estimate to about
-       58%. Otherwise the controller's region leaves the channel for the
-       block's east mouth, where the test classes' margin of about 6 ns at
-       placement (R37) takes the longer nets.
-     - Placement of release 1.6's partition, with the channel's own
-       density read, which R31 did not read. To be run.
+     - The plan gives the remedy at the kept height and its bar: above a
+       channel load of 0.60 at placement, each SRAM pair moves one row
+       toward its core edge (margins of 11.53 um, a channel of 147.42 um,
+       about 58%), and failing that the controller's region moves to the
+       block's east mouth. ``make channel-1-6`` reads the load from the
+       placed partition and stops above 0.60. It was not needed: 0.588 at
+       placement, 0.633 routed with the tree and hold cells, no overflow.
+     - ``make channel-1-6`` on R44's layout (R47), and its bad case
+       ``make channel-1-6-bad`` (15,052 um2 of cells moved into the
+       channel, load 0.685).
    * - DR-66
      - Release 1.6, top placement. The plan says that the top's flow
        removes the cause of the cells that global placement leaves over the
@@ -746,18 +746,18 @@ follows the fixed plan.
        therefore report a move under 1,608 um and keep every far move of
        R33.
      - Moderate
-     - The plan names the remedy before the first layout. For example, the
-       registers that face a partition are placed by script in their
-       regions and fixed before global placement, and the nets that pass
-       the stack (``rst_n``, ``test_mode``, ``scan_en`` and the broadcast
-       nets) get a scripted buffer chain in the west column, so that no
-       repair buffer sits on a Steiner point over a partition. A stage
-       check counts the cells over the partitions after global placement
-       and after placement repair and stops on any. The record gives the
-       largest legalization move of each step against R33's 1,608 um and
-       2,062 um.
-     - The top's placement stages of release 1.6, and the check's bad case
-       (one cell placed over a partition). To be run.
+     - The plan names the method. Global placement keeps its own repair,
+       and its buffers over the stack (the partitions and the channels
+       between them) are taken out once it ends. Placement repair cuts the
+       facing groups back to their registers before each legalization.
+       Each stage stops on any cell over the stack, global placement by a
+       cell's middle and placement repair after legalization by any
+       overlap. The largest legalization move is 126.9 um, against R33's
+       1,608 um and 2,062 um.
+     - The top's layout of R47 (45 buffers taken out, none left, 0 cells
+       over the stack after legalization), ``make global-place-1-6-bad``
+       and ``make place-repair-1-6-bad`` (a register fixed over
+       ``u_band1``).
    * - DR-67
      - Release 1.6, the top's core reset synchronizer. The plan takes
        release 1.4's held ``test_mode`` tree but not release 1.5's region
@@ -769,12 +769,20 @@ follows the fixed plan.
        (R39). Release 1.6's top netlist changes again, so their place is
        left to chance.
      - Moderate
-     - The top takes release 1.5's region for the synchronizer and its mux,
-       beside the west facing regions at the stack's middle height, in
-       release 1.4's die. Every ``test_mode`` load then stays in the west
-       column, and the timed reset crosses to the east. The plan says so.
-     - The top's held-port stage and its reset recovery class at placement.
-       To be run.
+     - The top's first layout had no such region (R45), and the
+       synchronizer sat in the west column by chance, 470 to 870 um north
+       of the stack's middle. The top now takes release 1.5's region for
+       the synchronizer and its mux, beside the west facing regions at the
+       stack's middle height, and the plan says so. The floorplan stage
+       stops unless exactly one ``test_mode`` load takes a synchronizer
+       register.
+     - The top laid out again from its floorplan (R47): the synchronizer and
+       its mux at x = 462 to 478 um and y = 1,998 to 2,002 um, worst slew
+       0.949 ns on the ``test_mode`` tree and 0.362 ns on the reset tree
+       (``make resets-1-6-top``), reset recovery +1.713 ns at placement
+       and +3.032 ns routed, ``signoff --only timing,frozen`` pass.
+       ``make floorplan-1-6-bad`` (registers that no ``test_mode`` mux
+       reads).
    * - DR-68
      - Release 1.6, test enables. The SRAM check bounds each enable's
        latest arrival only. The last test read reaches the macros on
@@ -786,12 +794,15 @@ follows the fixed plan.
        the earliest enable arrival and the latest test clock arrival at
        ``g_bank[0]``, so the rule held there by placement and not by a check.
      - Minor
-     - The SRAM check also bounds each enable's earliest arrival from below
-       by the latest arrival of its port's test clock at the launching edge,
-       at every corner, and its bad case gains one that this bound alone
+     - The SRAM check also bounds each enable's earliest arrival from
+       below by the latest arrival of its port's test clock at the
+       launching edge, at every corner, and its bad case gains a macro
+       whose port A clock pins sit behind one chain, which this bound alone
        fails.
-     - The SRAM check of release 1.6's partition and its bad case. To be
-       run.
+     - ``make sram-check-1-6-bad`` (the early enable fails by 0.601 ns at
+       the fast corner, its clock pins pass every other item) and the SRAM
+       check on the partition's tree (0.439 ns) and on the routed partition
+       (``make sram-check-1-6-routed``, 0.384 ns at the fast corner), R47.
    * - DR-69
      - Release 1.6, IR drop of a run. The plan scales release 1.4's drops
        by power and expects about half of them. Release 1.5's measurements
@@ -816,12 +827,14 @@ follows the fixed plan.
        and needs a buffer tree beside the delay cells for its hold
        requirement of 0.98 ns at the slow corner.
      - Minor
-     - The plan gives the write-data nets their reach and counts their
-       buffer trees with the hold cells in the channel's load.
-     - The test write class at placement and hold at the partition's
-       sign-off. R39's worst test write path already ran from
-       ``u_mbist.odd_bits`` to ``A_BIST_DIN[31]`` of ``g_bank[1]``. To be
-       run.
+     - The plan gives the write-data nets their reach (64 pins over about
+       1,370 x 140 um, about 250 fF) and counts their buffer trees with the
+       hold cells in the channel's load. R44's routed partition holds 24
+       and 25 buffers, inverters and delay cells on the two trees.
+     - The test write class at placement (+6.583 ns) and routed (+5.763 ns,
+       ``u_mbist.odd_bits`` to ``A_BIST_DIN[1]`` of ``g_bank[2]``) and hold
+       at the partition's timing sign-off (+0.059 ns), R44. The channel's
+       load with the trees, 0.633 routed (R47).
    * - DR-71
      - Release 1.6, size of the top. The plan expects about 3,700 routed
        cells in the top. Release 1.4's routed top had 4,031 (R33) and
@@ -829,8 +842,10 @@ follows the fixed plan.
        against 1,559) release 1.6's comes to about 4,300. The area beside it
        (89,800 um2) is scaled from R33 already.
      - Minor
-     - About 4,300 cells, against the ceiling of 20,000.
-     - Cell count of release 1.6's routed top. To be run.
+     - The plan estimates about 4,300 cells, against the ceiling of 20,000,
+       and gives the routed counts.
+     - Cell count of release 1.6's routed top: 4,173 in its first layout
+       (R45) and 4,140 in the layout of record (R47).
 
 Several budgets and cases were recomputed without finding a fault: the SRAM
 read at the slow corner with each read-data register within about 100 um of

@@ -2682,10 +2682,23 @@ order the enables around the first test edge:
   them. The check bounds each enable's latest arrival at every macro by the
   next edge at its port's test clock pin, one period after the launch, at
   every corner. Release 1.5's partition kept 6.9 ns of that period (R37).
+  It also bounds each enable's earliest arrival from below by the latest
+  arrival of the launching edge at its port's test clock pin, at every
+  corner (DR-68). An enable that fell before that edge reached the macro
+  would change right after the last test read on B+20,483. The rise has no
+  access on the edges before it, but the check holds both transitions to
+  the bound. Release 1.6's routed partition keeps 0.384 ns there, at the
+  fast corner, and 7.133 ns below the upper bound (R47).
 
 Both clock pins of a port share one leaf net, so the macro's clock
 multiplexer sees one level on both inputs when an enable changes, and any
 difference within the 50 ps bound falls on guard edges with no access. The
+tree builder does not promise that, because it clusters sinks by place and
+once put a test clock pin on the leaf of the other port's clock pin, 1.5 um
+away and 24.6 ps apart (R44). The partition's clock tree stage therefore
+moves each test clock pin onto the leaf net of its port's functional clock
+pin after the tree is built and before its repair, and removes a leaf
+buffer left without sinks. The
 bench asserts the sequence at every macro on every run.
 
 ``rst_n`` in mid-run drops every enable at once, without the guard edges, as
@@ -2725,17 +2738,43 @@ release 1.5 (40% density, three times as wide as high), so its 45 registers
 take about 129 x 43 um. That leaves 48 um between the region and each pin
 edge, so the region lies in the 49.9 um strip between the spare stage's
 read-data keep-outs of 45 um, where release 1.4's accumulators and spares
-already sit. The test nets span the same 770 um as in release 1.5, whose
-test pin classes kept about +6 ns at placement (R37).
+already sit. The control and address nets span about 770 um as in release
+1.5, whose test pin classes kept about +6 ns at placement (R37), because
+the macro's LEF puts those pins 311.7 to 373.8 um along its pin edge. The
+32 ``A_BIST_DIN`` pins lie 11.5 to 674.0 um along it, so each of the two
+write-data nets (even and odd bits) reaches 64 pins over about 1,370 x 140
+um with about 250 fF of pin load (3.96 fF a pin). Each gets a buffer tree,
+and its hold requirement of up to 0.98 ns at the slow corner adds delay
+cells in front of it (DR-70). We count both trees with the hold cells in
+the channel's load below. In the routed partition the two trees hold 24
+and 25 buffers, inverters and delay cells (R47, read from R44's layout).
 
 The channel is the partition's tightest spot. Release 1.4's channel load was
 about 85,800 um2 of its 153,000 um2 of rows (56%). Most of the self-test's
-5,600 um2 of cells, the region's unused rows and the hold cells on the test
-nets bring it to an estimated 60 to 63%, against the partition's global
-placement density of 0.60. The channel's rows continue east and west of the
-block, where the accumulators' outer cells can go. We judge the channel's
-congestion and the read-data registers' distance to their pins at placement,
-before anything else.
+5,600 um2 of cells, the region's unused rows, the hold cells on the test
+nets and the two write-data trees bring it to an estimated 60 to 63%,
+against the partition's global placement density of 0.60. The channel's
+rows continue east and west of the block, where the accumulators' outer
+cells can go. We judge the channel's congestion and the read-data
+registers' distance to their pins at placement, before anything else.
+
+The channel's load is its cells and the controller region's free rows over
+its rows, between the four pin edges and across the SRAM block, and ``make
+channel-1-6`` reads it from the placed partition. Above 0.60 at placement
+the floorplan changes, because the height of 948.78 um must stay. Each SRAM
+pair then moves one row (3.78 um) toward its core edge, to margins of 11.53
+um, still inside release 1.4's 10 to 20 um (DR-42). The channel grows to
+147.42 um and about 10,500 um2 of rows at the same core height, which
+brings the estimate to about 58%. If that is not enough, the controller's
+region leaves the channel for the block's east mouth, where the test
+classes' margin of about 6 ns at placement (R37) takes the longer nets
+(DR-65).
+
+The layout did not need the remedy. The placed partition of R44 loads the
+channel to 0.588 (87,152 um2 of cells and 2,445 um2 of the region's free
+rows, over 152,491 um2 of rows). After the tree and hold repair the routed
+channel holds 94,154 um2 of cells, 0.633 with the region's free rows, and
+routes with no overflow, its tightest gcell at 78% (R44, R47).
 
 The partition gains release 1.5's ports, under its ``in_*`` and ``out_*``
 budgets:
@@ -2816,11 +2855,48 @@ At release 1.4's top, global placement stopped at an overflow of 0.107
 (target 0.100) with 83 cells over the partitions, 68 of them buffers of its
 own timing repair on the Steiner points of nets that run past the stack
 (``rst_n``, ``test_mode``, ``scan_en`` and the stream input's broadcast
-nets), and legalization moved them up to 1,608 um (R33). Turning that repair
-off only handed the same moves to placement repair. Release 1.6's top must
-not leave cells over the partitions, so its flow removes that cause and
-records the largest legalization move against R33's 1,608 um. The held
-``test_mode`` tree and the ECO stage are release 1.4's.
+nets), and legalization moved them up to 1,608 um (R33). Turning that
+repair off only handed the same moves to placement repair. Placement repair
+moved one buffer 2,062 um for a second cause: repair adds a buffer to the
+group of the register whose net it splits, and the legalizer pulls it into
+that register's facing region wherever repair put it.
+
+Release 1.6's top must not leave cells over the stack, which is the four
+partitions and the 30 um channels between them, where no rows are. Its
+flow meets both causes and stops where either is left (DR-66):
+
+- Global placement keeps its own timing repair, because without it the
+  sequencer and the reset synchronizers are drawn over the stack between
+  their loads in both columns (R46). Once it ends, every buffer of its own
+  whose middle lies over the stack is taken out again, and placement repair
+  buffers those nets from the columns. Any cell still over the stack then
+  stops the stage.
+- Before each legalization, placement repair takes every cell other than a
+  register out of the facing groups, so the regions hold only the
+  registers that the floorplan put there. After legalization, any cell
+  that overlaps the stack stops the stage.
+
+``make global-place-1-6-bad`` and ``make place-repair-1-6-bad`` show each
+stop once. The largest legalization move of placement repair, against R33's
+1,608 um of global placement legalized alone and 2,062 um of placement
+repair, is 126.9 um in the top's layout (R47), a buffer that repair put at
+the stack's west edge and the legalizer pushed past the facing region
+there.
+
+The top also takes release 1.5's region for the core reset synchronizer
+and its test bypass mux (DR-67), which the top's first layout lacked (R45).
+Their mux takes ``test_mode``, which the constraints hold in both modes, so
+no timing repair buffers that net, and global placement chose their place
+from the netlist. Release 1.4's top put them in the east column, and the
+mux's ``test_mode`` net crossed a channel at 2.293 ns (R33). Release 1.5's
+top moved them there too when its netlist changed, and its held-port stage
+stopped at 5.349 ns (R39). The region lies in the west column beside the
+facing regions at the stack's middle height, so every ``test_mode`` load
+stays in the west column and the timed reset crosses to the east. In the
+routed top the synchronizer and its mux sit at x = 462 to 478 um and y =
+1,998 to 2,002 um, and the worst slew is 0.949 ns on the ``test_mode``
+tree and 0.362 ns on the synchronized reset's tree at the slow corner
+(R47). The held ``test_mode`` tree and the ECO stage are release 1.4's.
 
 Scan chains and spares
 ----------------------
@@ -2856,6 +2932,14 @@ self-test state and the flight counter). Both levels carry release 1.4's
 spare groups with its stage and keep-outs: 15 groups in the partition (about
 4,000 um2, 0.15 points of utilization) and 10 in the top, off the chains.
 
+The released spare stage moves a group only when the median point of its
+slice lies in a read-data keep-out, so a group that starts just outside one
+can still reach into it. In the partition's first layout a tie cell of the
+overlap unit's fourth group ended 1 um inside the north-west macro's
+keep-out, and the stage stopped (R44). The partition's spare stage
+therefore also moves a group whose extent reaches into a keep-out, past the
+keep-out's edge away from the SRAM, before it legalizes.
+
 Size at first synthesis
 -----------------------
 
@@ -2886,8 +2970,12 @@ that the controller added to release 1.0's partition in release 1.5 (R37),
 with one address bit more. The top grows by 2,219 um2 (4.7%), about what
 release 1.5 added to release 1.1's top (2,384 um2, R38). Release 1.4's
 routed partition has 18,203 cells (R31), so release 1.6's should have about
-18,700 with the hold cells, against the ceiling of 36,000, and its top about
-3,700 against 20,000.
+18,700 with the hold cells, against the ceiling of 36,000. Release 1.4's
+routed top has 4,031 cells (R33) and release 1.5's 3,983 (R42). Scaled by
+the synthesized cells (1,656 against 1,559), release 1.6's top comes to
+about 4,300, an estimate, against the ceiling of 20,000 (DR-71). The routed
+levels have 18,335 cells in the partition (R44) and 4,140 in the top
+(R47).
 
 Synthesis puts the top's worst path in the west pins' class,
 ``s_axis_tuser`` to the sequencer's sweep address, at +0.19 ns, against
@@ -2932,13 +3020,21 @@ logic scales with the partition's flops (1% more). The top's own 3.90 mW
 grows with release 1.4's larger die by the share that the top's own power
 grew on the workload (5.3 mW in release 1.4 against 4.4 mW in release 1.5),
 to about 4.7 mW. A run thus draws about 103 mW, about half of release 1.4's
-195.5 mW on its workload, so its IR drop should be about half of release
-1.4's (0.032% in the partition and 0.181% in the top, R34). Summing the
-typical access energies alone, as release 1.5's plan did, gives 6.2 mW a
-macro, but the same sum gave 18 mW for release 1.5's four macros where the
-measurement shows about 9 mW, so we scale from the measurement. All of these
-are estimates. The sign-off's power and IR checks measure both levels on an
-activity that holds one run alone.
+195.5 mW on its workload. Summing the typical access energies alone, as
+release 1.5's plan did, gives 6.2 mW a macro, but the same sum gave 18 mW
+for release 1.5's four macros where the measurement shows about 9 mW, so we
+scale from the measurement.
+
+The IR drop of a run does not follow its power. Release 1.5's run drew 57%
+of the workload's power, and its partition dropped 0.040% against 0.031% on
+the workload while its top dropped 0.139% against 0.177% (R42, and
+"Drizzle stacker integration, release 1.5", section Power). We therefore
+scale release 1.4's drops (0.032% in the partition and 0.181% in the top,
+R34) by release 1.5's measured ratios of run to workload, 1.29 in the
+partition and 0.79 in the top, which gives about 0.041% and 0.14%, far
+inside 1.5% a level (DR-69). All of these are estimates. The sign-off's
+power and IR checks measure both levels on an activity that holds one run
+alone.
 
 Fault claims
 ------------

@@ -7,12 +7,16 @@
 # The released stage scripts run on release 1.6's netlists with settings of
 # their own into folders of their own, each stage stamped by content as in
 # flow.mk. The floorplan stage adds the controller's region to the
-# partition and copies release 1.4's pins onto the top, and stops on a die
-# over its locked area. Spares go in right after placement as in release
-# 1.4, the top's test_mode gets its tree as in release 1.4, and the SRAM
-# check stops the partition after its tree. The partition's spare and
-# clock tree stages, and the top's global placement and placement repair,
-# are the released stages with one change each.
+# partition, and to the top release 1.5's region of the core reset
+# synchronizer and release 1.4's pins, and stops on a die over its locked
+# area. Spares go in right after placement as in release 1.4, the top's
+# test_mode gets its tree as in release 1.4, and the SRAM check stops the
+# partition after its tree. The partition's spare and clock tree stages
+# are the released stages with one change each. The top's global
+# placement and placement repair are the released stages, each stopping on
+# a cell over the partition stack, global placement after taking out its
+# own buffers there and placement repair after cutting the facing groups
+# back to their registers.
 R16_BAND_OUT = $(BUILD)/drz_band_t64_1_6
 R16_TOP_OUT = $(BUILD)/drz_top_t64_1_6
 R16_BAND_NETLIST = $(R16)/synth/drz_band.v
@@ -52,7 +56,7 @@ R16_SHARED = $(FLOW_COMMON) flow/release_1_3/spare_group.tcl /opt/signoff/sdc.tc
 R16_BAND_INPUTS = $(R16_BAND_SETTINGS) $(T64_BAND_SETTINGS) flow/drz_band/settings.tcl $(R16_SHARED) \
   $(R16_BAND_SDC) constraints/drz_band_common.sdc
 R16_TOP_INPUTS = $(R16_TOP_SETTINGS) $(T64_TOP_SETTINGS) flow/drz_top/settings.tcl $(R16_SHARED) \
-  $(R16_TOP_SDC) constraints/drz_top_common.sdc $(R16_BAND_VIEWS)
+  $(R16_TOP_SDC) constraints/drz_top_common.sdc $(R16_BAND_VIEWS) flow/release_1_6/over_blocks.tcl
 
 # One level's stages, floorplan to views
 # $(1) output folder, $(2) design, $(3) netlist, $(4) inputs, $(5) variables,
@@ -172,10 +176,12 @@ $(R16_BAND_OUT)/sram_check.ok: $(R16_BAND_OUT)/sram_check.sha
 $(R16_BAND_OUT)/global_route.odb: | $(R16_BAND_OUT)/sram_check.ok
 
 # The check's bad case: the partition's tree with each of the four clock
-# pins behind a delay cell on a macro of its own, and both BIST enables of
-# one macro behind twenty. The check must stop on both ports of two macros
-# each, which it would not if it read only one pin of a pair, and on both
-# enables at the slow corner.
+# pins behind a delay cell on a macro of its own, both BIST enables of one
+# macro behind twenty, and both port A clock pins of another macro behind
+# one chain. The check must stop on both ports of two macros each, which it
+# would not if it read only one pin of a pair, on both late enables at the
+# slow corner, and on the early port A enable at the fast corner, where
+# that macro's clock pins still pass every other item.
 R16_SRAM_CHECK_BAD = $(BUILD)/sram_check_1_6_bad
 
 .PHONY: sram-check-1-6-bad
@@ -192,21 +198,36 @@ sram-check-1-6-bad: $(R16_BAND_OUT)/cts.odb
 	    | awk '{print $$2}' | sort -u | wc -l) -eq 2 || exit 1; \
 	  grep -q "^FAIL .*/$${port}_BIST_EN latest arrival .* at slow" $(R16_SRAM_CHECK_BAD)/sram_check.rpt || exit 1; \
 	done
-	@grep -h '^FAIL .* at slow' $(R16_SRAM_CHECK_BAD)/sram_check.rpt
-	@echo "CHECK PASS: the SRAM check stopped on each of the four clock pins and on both late BIST enables"
+	macros=$$(grep "^FAIL .*/A_BIST_EN earliest arrival .* at fast" $(R16_SRAM_CHECK_BAD)/sram_check.rpt \
+	  | awk '{print $$2}' | sed 's|/A_BIST_EN$$||' | sort -u); \
+	test $$(echo "$$macros" | grep -c .) -eq 1 || exit 1; \
+	! grep -F -e "FAIL $$macros A_BIST_CLK against" -e "FAIL $$macros/A_BIST_EN latest" \
+	  -e "FAIL $$macros/A_CLK clock slew" -e "FAIL $$macros/A_BIST_CLK clock slew" $(R16_SRAM_CHECK_BAD)/sram_check.rpt
+	@grep -h '^FAIL .* at slow\|^FAIL .*earliest' $(R16_SRAM_CHECK_BAD)/sram_check.rpt
+	@echo "CHECK PASS: the SRAM check stopped on each of the four clock pins, on both late BIST enables and on an early one"
+
+# The same check on the routed partition with its own parasitics, once
+.PHONY: sram-check-1-6-routed
+
+sram-check-1-6-routed: $(R16_BAND_OUT)/final.odb $(R16_BAND_OUT)/final_slow.spef
+	$(call g130_stage,$(R16_BAND_OUT),$(R16_SRAM_CHECK),sram_check_routed,$(R16_BAND_VARS) \
+	  SRAM_CHECK_DB=$< SRAM_CHECK_SPEF=$(R16_BAND_OUT)/final SRAM_CHECK_REPORT=$(R16_BAND_OUT)/sram_check_routed.rpt)
+	@grep -h '^sram check:' $(R16_BAND_OUT)/sram_check_routed.log
 
 # The floorplan stage's stops, each seen once: the partition held to a
 # smaller die area, the partition's controller region made taller than the
-# channel's rows, and the top given a copy of release 1.4's DEF with a
-# wider die
+# channel's rows, the top given a copy of release 1.4's DEF with a wider
+# die, and the top's synchronizer region given registers that no test_mode
+# mux reads
 R16_FLOORPLAN_BAD = $(BUILD)/floorplan_1_6_bad
 
 .PHONY: floorplan-1-6-bad
 
 floorplan-1-6-bad: $(R16_BAND_NETLIST) $(R16_TOP_NETLIST) $(R16_BAND_VIEWS) $(R16_FROZEN_DEF)
-	@mkdir -p $(R16_FLOORPLAN_BAD)/area $(R16_FLOORPLAN_BAD)/region $(R16_FLOORPLAN_BAD)/die
+	@mkdir -p $(R16_FLOORPLAN_BAD)/area $(R16_FLOORPLAN_BAD)/region $(R16_FLOORPLAN_BAD)/die $(R16_FLOORPLAN_BAD)/sync
 	printf 'source %s\nset die_area_max 2600000.0\n' $(R16_BAND_SETTINGS) > $(R16_FLOORPLAN_BAD)/area/settings.tcl
 	printf 'source %s\nset region_aspect 0.3\n' $(R16_BAND_SETTINGS) > $(R16_FLOORPLAN_BAD)/region/settings.tcl
+	printf 'source %s\nset reset_sync_registers {u_regs.*}\n' $(R16_TOP_SETTINGS) > $(R16_FLOORPLAN_BAD)/sync/settings.tcl
 	sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) /DIEAREA ( 0 0 ) ( 1\1 /' $(R16_FROZEN_DEF) > $(R16_FLOORPLAN_BAD)/die/frozen.def
 	! cmp -s $(R16_FROZEN_DEF) $(R16_FLOORPLAN_BAD)/die/frozen.def
 	for case in area region; do \
@@ -215,13 +236,16 @@ floorplan-1-6-bad: $(R16_BAND_NETLIST) $(R16_TOP_NETLIST) $(R16_BAND_VIEWS) $(R1
 	done
 	! $(R16_TOP_VARS) FLOW_OUT=$(R16_FLOORPLAN_BAD)/die FLOW_FROZEN_DEF=$(R16_FLOORPLAN_BAD)/die/frozen.def \
 	  FLOW_DIR=flow $(PNR) -exit -no_init $(R16_FLOORPLAN) > $(R16_FLOORPLAN_BAD)/die/floorplan.log 2>&1
+	! $(R16_TOP_VARS) FLOW_OUT=$(R16_FLOORPLAN_BAD)/sync FLOW_SETTINGS=$(R16_FLOORPLAN_BAD)/sync/settings.tcl \
+	  FLOW_DIR=flow $(PNR) -exit -no_init $(R16_FLOORPLAN) > $(R16_FLOORPLAN_BAD)/sync/floorplan.log 2>&1
 	grep -q 'die area [0-9]* um2 exceeds the locked 2600000 um2' $(R16_FLOORPLAN_BAD)/area/floorplan.log
 	grep -q 'controller region [0-9.]* um high does not fit the channel' $(R16_FLOORPLAN_BAD)/region/floorplan.log
 	grep -q "die .* differs from release 1.4's" $(R16_FLOORPLAN_BAD)/die/floorplan.log
+	grep -q '0 test_mode loads take a synchronizer register, not 1' $(R16_FLOORPLAN_BAD)/sync/floorplan.log
 	test ! -f $(R16_FLOORPLAN_BAD)/area/floorplan.odb -a ! -f $(R16_FLOORPLAN_BAD)/region/floorplan.odb \
-	  -a ! -f $(R16_FLOORPLAN_BAD)/die/floorplan.odb
-	@grep -h 'exceeds\|does not fit\|differs' $(R16_FLOORPLAN_BAD)/*/floorplan.log
-	@echo "CHECK PASS: the floorplan stage stopped on the die area, the controller region and release 1.4's die"
+	  -a ! -f $(R16_FLOORPLAN_BAD)/die/floorplan.odb -a ! -f $(R16_FLOORPLAN_BAD)/sync/floorplan.odb
+	@grep -h 'exceeds\|does not fit\|differs\|take a synchronizer' $(R16_FLOORPLAN_BAD)/*/floorplan.log
+	@echo "CHECK PASS: the floorplan stage stopped on the die area, the controller region, release 1.4's die and the synchronizer region"
 
 # The top's global placement stage, seen to stop: the stage with release
 # 1.6's top settings but its placer's buffers left where they are
@@ -235,9 +259,66 @@ global-place-1-6-bad: $(R16_TOP_OUT)/power_grid.odb $(R16_BAND_VIEWS)
 	printf 'source %s\nset unbuffer_over_blocks 0\n' $(R16_TOP_SETTINGS) > $(R16_GLOBAL_PLACE_BAD)/settings.tcl
 	! $(R16_TOP_VARS) FLOW_OUT=$(R16_GLOBAL_PLACE_BAD) FLOW_SETTINGS=$(R16_GLOBAL_PLACE_BAD)/settings.tcl FLOW_DIR=flow \
 	  $(PNR) -exit -no_init $(R16_TOP_GLOBAL_PLACE) > $(R16_GLOBAL_PLACE_BAD)/global_place.log 2>&1
-	grep -q 'global_place: [1-9][0-9]* cells left over the partitions, at most 0 allowed' $(R16_GLOBAL_PLACE_BAD)/global_place.log
+	grep -q 'global_place: [1-9][0-9]* cells left over the partition stack, at most 0 allowed' $(R16_GLOBAL_PLACE_BAD)/global_place.log
 	@grep -h '^global_place:\|cells left over' $(R16_GLOBAL_PLACE_BAD)/global_place.log
-	@echo "CHECK PASS: global placement stopped on its buffers left over the partitions"
+	@echo "CHECK PASS: global placement stopped on its buffers left over the partition stack"
+
+# The top's placement repair stage, seen to stop: the stage on the global
+# placement with one register fixed over u_band1, which legalization
+# leaves there
+R16_PLACE_REPAIR_BAD = $(BUILD)/place_repair_1_6_bad
+
+.PHONY: place-repair-1-6-bad
+
+place-repair-1-6-bad: $(R16_TOP_OUT)/global_place.odb $(R16_BAND_VIEWS)
+	@mkdir -p $(R16_PLACE_REPAIR_BAD)
+	rm -f $(R16_PLACE_REPAIR_BAD)/placed.odb
+	$(call g130_stage,$(R16_PLACE_REPAIR_BAD),flow/release_1_6/over_blocks_bad.tcl,bad_input,$(R16_TOP_VARS) \
+	  FLOW_OUT=$(R16_PLACE_REPAIR_BAD) OVER_BLOCKS_DB=$< OVER_BLOCKS_BAD_DB=$(R16_PLACE_REPAIR_BAD)/global_place.odb)
+	! $(R16_TOP_VARS) FLOW_OUT=$(R16_PLACE_REPAIR_BAD) FLOW_DIR=flow \
+	  $(PNR) -exit -no_init $(R16_TOP_PLACE_REPAIR) > $(R16_PLACE_REPAIR_BAD)/place_repair.log 2>&1
+	grep -q 'place_repair: 1 cells over the partition stack after legalization, at most 0 allowed' \
+	  $(R16_PLACE_REPAIR_BAD)/place_repair.log
+	test ! -f $(R16_PLACE_REPAIR_BAD)/placed.odb
+	@grep -h '^place_repair:\|^bad input:' $(R16_PLACE_REPAIR_BAD)/bad_input.log $(R16_PLACE_REPAIR_BAD)/place_repair.log
+	@echo "CHECK PASS: placement repair stopped on a cell over the partition stack after legalization"
+
+# The partition's SRAM channel at placement
+#
+# The channel's cells and the controller region's free rows, over the
+# channel's rows, must stay within the partition's global placement
+# density. Beyond it the plan's remedy at the kept height is called. The
+# routed figure, with the tree and the hold cells, is printed beside it.
+R16_CHANNEL_FILL = flow/release_1_6/channel_fill.tcl
+R16_CHANNEL_BAD = $(BUILD)/channel_1_6_bad
+
+.PHONY: channel-1-6 channel-1-6-bad
+
+channel-1-6: $(R16_BAND_OUT)/placed.odb $(R16_BAND_OUT)/final.odb
+	$(call g130_stage,$(R16_BAND_OUT),$(R16_CHANNEL_FILL),channel_routed,$(R16_BAND_VARS) CHANNEL_DB=$(R16_BAND_OUT)/final.odb)
+	$(call g130_stage,$(R16_BAND_OUT),$(R16_CHANNEL_FILL),channel,$(R16_BAND_VARS) \
+	  CHANNEL_DB=$(R16_BAND_OUT)/placed.odb CHANNEL_FILL_MAX=0.60)
+	@grep -h '^channel:' $(R16_BAND_OUT)/channel.log $(R16_BAND_OUT)/channel_routed.log
+
+channel-1-6-bad: $(R16_BAND_OUT)/placed.odb
+	@mkdir -p $(R16_CHANNEL_BAD)
+	$(call g130_stage,$(R16_CHANNEL_BAD),flow/release_1_6/channel_fill_bad.tcl,bad_input,$(R16_BAND_VARS) \
+	  FLOW_OUT=$(R16_CHANNEL_BAD) CHANNEL_DB=$< CHANNEL_BAD_DB=$(R16_CHANNEL_BAD)/placed.odb)
+	! $(R16_BAND_VARS) FLOW_OUT=$(R16_CHANNEL_BAD) FLOW_DIR=flow CHANNEL_DB=$(R16_CHANNEL_BAD)/placed.odb CHANNEL_FILL_MAX=0.60 \
+	  $(PNR) -exit -no_init $(R16_CHANNEL_FILL) > $(R16_CHANNEL_BAD)/channel.log 2>&1
+	grep -q 'channel: load 0\.[6-9][0-9]* over 0\.60' $(R16_CHANNEL_BAD)/channel.log
+	@grep -h '^bad input:\|^channel:\|over 0.60' $(R16_CHANNEL_BAD)/bad_input.log $(R16_CHANNEL_BAD)/channel.log
+	@echo "CHECK PASS: the channel's fill stopped on cells moved into the channel"
+
+# The top's core reset synchronizer on the routed top: where it sits, and
+# the worst slew on the test_mode tree and on its reset tree at the slow
+# corner
+.PHONY: resets-1-6-top
+
+resets-1-6-top: $(R16_TOP_OUT)/final.odb $(R16_TOP_OUT)/final_slow.spef $(R16_BAND_VIEWS)
+	$(call g130_stage,$(R16_TOP_OUT),flow/release_1_6/reset_trees.tcl,resets,$(R16_TOP_VARS) \
+	  RESETS_DB=$< RESETS_SPEF=$(R16_TOP_OUT)/final_slow.spef)
+	@grep -h '^resets:' $(R16_TOP_OUT)/resets.log
 
 # GDS, the partition's own first in the top's
 $(R16_BAND_OUT)/final.gds: $(R16_BAND_OUT)/final.def flow/gds_merge.py $(T64_KIT_GDS) $(T64_KIT_LEFS)

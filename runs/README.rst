@@ -595,7 +595,7 @@ column.
      - as R42
      - `R43 <r43_signoff_1_5_clean.rst>`_
    * - R44
-     - 25127ce and the working tree
+     - 221b046
      - partition, release 1.6
      - first layout to GDS with the self-test on the 64-row derivative,
        ``--only`` groups pass; the released spare stage failed first
@@ -607,7 +607,7 @@ column.
      - 308,100
      - `R44 <r44_layout_band_t64_1_6.rst>`_
    * - R46
-     - 25127ce and the working tree
+     - 221b046
      - top, release 1.6
      - failed: global placement without its own repair left 79 cells over
        the partitions, stopped at the held-port stage
@@ -619,7 +619,7 @@ column.
      - 76,824 (placement)
      - `R46 <r46_top_t64_1_6_unbuffered_placement.rst>`_
    * - R45
-     - 25127ce and the working tree
+     - 221b046
      - top, release 1.6
      - first layout to GDS in release 1.4's outline and pins, no cell left
        over the partitions, largest legalization move 199 um
@@ -630,3 +630,17 @@ column.
      - 0
      - 86,003
      - `R45 <r45_layout_top_t64_1_6.rst>`_
+   * - R47
+     - 221b046 and the working tree
+     - top, release 1.6
+     - laid out again with the core reset synchronizer's region and a stop
+       on any cell over the partition stack, largest legalization move
+       127 um; the partition's SRAM check with a lower bound on the test
+       enables
+     - +1.501
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 88,800
+     - `R47 <r47_top_t64_1_6_reset_region.rst>`_

@@ -8,7 +8,8 @@ floorplan and settings at 115 MHz, release 1.4's pins copied from its
 routed top, its test_mode tree, ECO stage and ten spare groups, and two
 changes to global placement and placement repair for the cells that
 release 1.4's top left over the partitions. R46 is the attempt that failed
-before it.
+before it. R47 laid the top out again with the core reset synchronizer's
+region, and its layout replaces this one.
 
 Synthesis
 =========

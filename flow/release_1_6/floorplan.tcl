@@ -63,6 +63,67 @@ if {[info exists mbist_registers]} {
   puts [format "floorplan: region mbist %.2f %.2f to %.2f %.2f holds %d cells" $x0 $y0 $x1 $y1 [llength $registers]]
 }
 
+# Core reset synchronizer region
+#
+# In the west column beside the facing regions, at the stack's middle
+# height, so that its reset reaches both columns and all four partitions
+# alike. The group takes the synchronizer's bypass mux too: the test_mode
+# load whose other inputs include a synchronizer register. Sized as the
+# controller's region.
+if {[info exists reset_sync_registers]} {
+  set cells {}
+  foreach inst [[block] getInsts] {
+    if {[string match $reset_sync_registers [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend cells $inst
+    }
+  }
+  if {$cells eq {}} {
+    floorplan_fault "no register matches $reset_sync_registers"
+  }
+  set test_mode_net [[[block] findBTerm test_mode] getNet]
+  set bypass {}
+  foreach iterm [$test_mode_net getITerms] {
+    set inst [$iterm getInst]
+    foreach input [$inst getITerms] {
+      set net [$input getNet]
+      if {![$input isInputSignal] || $net eq "NULL" || $net eq $test_mode_net} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [lsearch -exact $cells [$driver getInst]] >= 0} {
+        lappend bypass $inst
+        break
+      }
+    }
+  }
+  if {[llength $bypass] != 1} {
+    floorplan_fault "[llength $bypass] test_mode loads take a synchronizer register, not 1"
+  }
+  lappend cells {*}$bypass
+
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set width [expr {sqrt($area / $region_density * $region_aspect)}]
+  set height [expr {$area / $region_density / $width}]
+  set center_y [expr {($stack_y0 + $stack_y1) / 2}]
+  set x0 [expr {$west_x0 - $width}]
+  set y0 [expr {$center_y - $height / 2}]
+  set x1 $west_x0
+  set y1 [expr {$center_y + $height / 2}]
+
+  set region [odb::dbRegion_create [block] reset_sync]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region reset_sync]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "floorplan: region reset_sync %.2f %.2f to %.2f %.2f holds %d cells" $x0 $y0 $x1 $y1 [llength $cells]]
+}
+
 # Release 1.4's pins
 #
 # Every signal pin takes the layer, shape and place that it has in release

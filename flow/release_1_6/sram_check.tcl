@@ -7,7 +7,8 @@
 # stops here when the two differ by more than the settings' bound at any
 # corner, when any of the four clock pins is over the released slew
 # figure, when a read-data net is over its load, or when a BIST enable
-# arrives after the next edge at its port's BIST clock pin.
+# arrives after the next edge at its port's BIST clock pin or before the
+# launching edge itself reaches that pin.
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
@@ -16,7 +17,15 @@ read_db $::env(SRAM_CHECK_DB)
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+
+# The routed level is read with its own parasitics at each corner
+if {[info exists ::env(SRAM_CHECK_SPEF)]} {
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner $::env(SRAM_CHECK_SPEF)_$corner.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 set corners {slow typ fast}
 set period [get_property [get_clocks clk] period]
@@ -67,6 +76,7 @@ set worst_slew 0.0
 set worst_load 0.0
 set worst_difference 0.0
 set worst_margin ""
+set worst_early_margin ""
 foreach sram $srams {
   set name [get_full_name $sram]
 
@@ -90,12 +100,14 @@ foreach sram $srams {
 
   # Functional against BIST clock arrival, each port at each corner
   set bist_clock_early [dict create]
+  set bist_clock_late [dict create]
   foreach pair $sram_clock_pairs {
     lassign $pair functional bist
     foreach corner $corners {
       lassign [rising_arrivals [sram_pin $sram $functional] $corner] functional_early functional_late
       lassign [rising_arrivals [sram_pin $sram $bist] $corner] bist_early bist_late
       dict set bist_clock_early $bist $corner $bist_early
+      dict set bist_clock_late $bist $corner $bist_late
       set difference [expr {max(abs($bist_early - $functional_early), abs($bist_late - $functional_late))}]
       set worst_difference [expr {max($worst_difference, $difference)}]
       set verdict ok
@@ -109,13 +121,14 @@ foreach sram $srams {
     }
   }
 
-  # BIST enables against one period
+  # BIST enables within one period
   #
   # An enable has no timing arc, so the timer checks nothing at its pin.
-  # The controller changes it two edges before the first BIST access, with
-  # both memory enables low on the launching edge and the next one, and
-  # the change must be in place by that next edge at the port's BIST clock
-  # pin, one period after the launch.
+  # The controller changes it on an edge with both memory enables low on
+  # that edge and the next, and when it falls the edge before carries the
+  # last test read. The change must therefore reach the macro after the
+  # launching edge reaches the port's BIST clock pin, and before the next
+  # edge does, one period later.
   foreach enable $sram_bist_enables bist [lmap pair $sram_clock_pairs {lindex $pair 1}] {
     foreach corner $corners {
       lassign [rising_arrivals [sram_pin $sram $enable] $corner] early late
@@ -131,6 +144,19 @@ foreach sram $srams {
       }
       puts $report [format "%-4s %s/%s latest arrival %.3f ns at %s, next %s edge %.3f ns, margin %.3f" \
         $verdict $name $enable $late $corner $bist $bound $margin]
+
+      set launch [dict get $bist_clock_late $bist $corner]
+      set margin [expr {$early - $launch}]
+      if {$worst_early_margin eq "" || $margin < $worst_early_margin} {
+        set worst_early_margin $margin
+      }
+      set verdict ok
+      if {$margin < 0} {
+        set verdict FAIL
+        incr faults
+      }
+      puts $report [format "%-4s %s/%s earliest arrival %.3f ns at %s, launching %s edge %.3f ns, margin %.3f" \
+        $verdict $name $enable $early $corner $bist $launch $margin]
     }
   }
 
@@ -151,9 +177,9 @@ foreach sram $srams {
 }
 
 set summary [format "worst clock slew %.3f ns (limit %.3f), worst clock difference %.4f ns (limit %.3f),\
-  worst enable margin %.3f ns, worst read-data load %.1f fF (limit %.1f)" \
+  worst enable margin %.3f ns, worst early enable margin %.3f ns, worst read-data load %.1f fF (limit %.1f)" \
   $worst_slew $sram_clock_slew_limit $worst_difference $sram_clock_difference_limit \
-  $worst_margin $worst_load $sram_read_load_limit]
+  $worst_margin $worst_early_margin $worst_load $sram_read_load_limit]
 puts $report "$summary, [llength $srams] SRAMs, $faults faults"
 close $report
 puts "sram check: $summary"
