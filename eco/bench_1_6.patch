@@ -426,7 +426,7 @@
      check_aborts(0, "ABORT_COUNT after power-up");
      configure(4, 3, 3);
      junk_idle = 1;
-@@ -1866,9 +1891,313 @@
+@@ -1866,9 +1891,314 @@
      test_abort_walk();
    endtask
  
@@ -465,6 +465,7 @@
 +      ring_read(REG_MBIST_STATUS, value);
 +      polls++;
 +    end
++    $display("%s: done after %0d polls of MBIST_STATUS", what, polls);
 +    if (value[0] !== 1'b0 || value[1] !== 1'b1)
 +      fail($sformatf("%s: MBIST_STATUS reads %h after %0d polls", what, value, polls));
 +    while (model.mbist_busy)
@@ -740,7 +741,7 @@
      error_count = 0;
      finished = 0;
      core_edges = 0;
-@@ -1927,6 +2256,10 @@
+@@ -1927,6 +2257,10 @@
  
      limit_us = test_name == "workload" ? 600.0 : test_name == "aborts" ? 4200.0 : test_name == "abort_limit" ? 700000.0
               : 600.0;
@@ -751,7 +752,7 @@
      fork
        begin
          #(limit_us * 1000.0);
-@@ -1946,8 +2279,11 @@
+@@ -1946,8 +2280,11 @@
        "reset_pulses": test_reset_pulses();
        "aborts":     test_abort_all();
        "abort_limit": test_abort_limit();
