@@ -547,6 +547,18 @@ class Index:
                 if rect[0] - tolerance <= x <= rect[2] + tolerance
                 and rect[1] - tolerance <= y <= rect[3] + tolerance]
 
+    def meeting(self, x0, y0, x1, y1, tolerance=0.005):
+        left, right = sorted((x0, x1))
+        bottom, top = sorted((y0, y1))
+        found = {}
+        for i in range(int(math.floor(left / self.step)), int(math.floor(right / self.step)) + 1):
+            for j in range(int(math.floor(bottom / self.step)), int(math.floor(top / self.step)) + 1):
+                for rect in self.bins.get((i, j), ()):
+                    if (rect[0] - tolerance <= right and left <= rect[2] + tolerance
+                            and rect[1] - tolerance <= top and bottom <= rect[3] + tolerance):
+                        found[id(rect)] = rect
+        return list(found.values())
+
 
 # Current density
 
@@ -682,6 +694,11 @@ def em_check(args):
                 if layer is None or layer not in limits:
                     raise CheckError(f"{path}: no single cut layer with a limit between {layer0} and {layer1}")
                 candidates = [] if layer not in vias else vias[layer].at(x0, y0) + vias[layer].at(x1, y1)
+                # The analysis can join a via to a wire node a few um beside it (an SRAM pin's end
+                # on the strap), so neither end lies on the via. A via inside the segment's box
+                # still carries its current.
+                if not candidates and layer in vias:
+                    candidates = vias[layer].meeting(x0, y0, x1, y1)
                 if not candidates:
                     unmatched.append(f"{net} {layer} ({x0}, {y0}) to ({x1}, {y1})")
                     continue

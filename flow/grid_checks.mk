@@ -73,6 +73,8 @@ check-grid-cases:
 	$(call expect,em_over,$(GRID_EM_CASE) $(GRID_CASES)/grid_em/over,fail)
 	$(call expect,em_off,$(GRID_EM_CASE) $(GRID_CASES)/grid_em/off,fail)
 	$(call expect,em_within,$(GRID_EM_CASE) $(GRID_CASES)/grid_em/within,pass)
+	$(call expect,em_via_beside,$(GRID_EM_CASE) $(GRID_CASES)/grid_em/via_beside,pass)
+	$(call expect,em_via_off,$(GRID_EM_CASE) $(GRID_CASES)/grid_em/via_off,fail)
 	$(call expect,ir_over,$(GRID_IR_CASE) --partition $(GRID_CASES)/grid_ir/partition_over.json --top $(GRID_CASES)/grid_ir/top.json,fail)
 	$(call expect,ir_not_run,$(GRID_IR_CASE) --partition $(GRID_CASES)/grid_ir/partition_within.json --top $(GRID_CASES)/grid_ir/top_not_run.json,fail)
 	$(call expect,ir_missing,$(GRID_IR_CASE) --partition $(GRID_CASES)/grid_ir/partition_within.json --top $(GRID_OUT)/no_report.json,fail)
