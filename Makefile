@@ -44,16 +44,16 @@ include flow/release_1_5_checks.mk
 include tools/release_1_5_checks.mk
 include tools/regress_1_5.mk
 include flow/handoff_1_5.mk
--include flow/release_1_6_src.mk
--include tools/release_1_6.mk
--include flow/release_1_6.mk
--include flow/release_1_6_tests.mk
--include flow/release_1_6_checks.mk
--include tools/release_1_6_checks.mk
--include tools/regress_1_6.mk
--include flow/handoff_1_6.mk
+include flow/release_1_6_src.mk
+include tools/release_1_6.mk
+include flow/release_1_6.mk
+include flow/release_1_6_tests.mk
+include flow/release_1_6_checks.mk
+include tools/release_1_6_checks.mk
+include tools/regress_1_6.mk
+include flow/handoff_1_6.mk
 
-.PHONY: help test place pictures unit function-band function-top early signoff signoff-1-4 signoff-1-5 signoff-band signoff-top own-checks
+.PHONY: help test place pictures unit function-band function-top early signoff signoff-1-4 signoff-1-5 signoff-1-6 signoff-band signoff-top own-checks
 
 help:
 	@echo "targets: test place pictures signoff synth-band synth-top synth-sky130 checks unit"
@@ -92,6 +92,9 @@ signoff-1-4:
 
 signoff-1-5:
 	bash tests/signoff_all.sh "release 1.5"
+
+signoff-1-6:
+	bash tests/signoff_all.sh "release 1.6"
 
 SIGNOFF_FLAGS ?=
 

@@ -1,16 +1,57 @@
 #!/usr/bin/env bash
 # Builds every level to GDS, release 1.1's top by its ECO, release 1.2's
 # two levels at 130 MHz, release 1.3's base and metal-only change and
-# release 1.4's 64-row derivative and release 1.5's memory self-test, runs
-# the whole sign-off of each and the project's own checks, goes on after a
-# failure and ends with the count. Release 1.5 runs first and release 1.4
-# next, their sign-offs with the release bars. 'signoff_all.sh "release
-# 1.5"' runs release 1.5's steps alone, and 'signoff_all.sh "!release 1.5"'
-# every other step.
+# release 1.4's 64-row derivative, release 1.5's memory self-test and
+# release 1.6's self-test on the derivative, runs the whole sign-off of each
+# and the project's own checks, goes on after a failure and ends with the
+# count. Releases 1.6, 1.5 and 1.4 run first, their sign-offs with the
+# release bars. 'signoff_all.sh "release 1.6"' runs release 1.6's steps
+# alone, and 'signoff_all.sh "!release 1.6"' every other step.
 set -u
 cd "$(dirname "$0")/.."
 
 steps=(
+  "release 1.6: both levels to GDS|make layout-1-6"
+  "release 1.6: release sign-off, partition|make signoff-band-1-6 SIGNOFF_FLAGS=--release"
+  "release 1.6: release sign-off, top|make signoff-top-1-6 SIGNOFF_FLAGS=--release"
+  "release 1.6: GDS equal to their recorded checksums|make release-gds-1-6"
+  "release 1.6: routed partition equals release 1.6's RTL|make eq-1-6-band"
+  "release 1.6: routed top equals release 1.6's RTL|make eq-1-6-top"
+  "release 1.6: netlists with a changed self-test signal differ from the RTL|make eq-1-6-bad"
+  "release 1.6: lint and unit benches|make unit-1-6"
+  "release 1.6: the unit benches fail on broken copies|make unit-1-6-bad"
+  "release 1.6: synthesis stops on a copy without the controller|make synth-1-6-bad"
+  "release 1.6: the SRAM model's planted faults and pin rules|make mbist-model-1-6"
+  "release 1.6: planted faults in each of the 16 banks|make mbist-faults-1-6"
+  "release 1.6: the fault runs fail on a broken controller|make mbist-faults-1-6-bad"
+  "release 1.6: starts and resets against drains, clears and runs|make mbist-modes-1-6"
+  "release 1.6: planted faults on the routed netlists|make mbist-netlist-1-6"
+  "release 1.6: mutants of the self-test|make mutants-1-6"
+  "release 1.6: the mutant runner fails on a weakened bench|make mutants-1-6-bad"
+  "release 1.6: the SRAM check stops on skewed test clocks|make sram-check-1-6-bad"
+  "release 1.6: latency at the SRAM pins|make check-latency-1-6"
+  "release 1.6: the latency check fails on a bad copy|make check-latency-1-6-bad"
+  "release 1.6: four-state reset check|make check-xcheck-1-6"
+  "release 1.6: the reset check fails on a bad copy|make check-xcheck-1-6-bad"
+  "release 1.6: scan shift, partition|make check-scan-band-1-6"
+  "release 1.6: scan shift, top|make check-scan-top-1-6"
+  "release 1.6: flat timing across the hierarchy|make check-flat-1-6"
+  "release 1.6: skew at port registers across the hierarchy|make check-port-skew-1-6"
+  "release 1.6: port skew check fails on a tightened bound|make check-port-skew-bad-1-6"
+  "release 1.6: TopMetal2 spacing TM2.bR|make check-tm2-1-6"
+  "release 1.6: IR drop of both levels added|make check-ir-sum-1-6"
+  "release 1.6: grid current density, partition|make check-em-band-1-6"
+  "release 1.6: grid current density, top|make check-em-top-1-6"
+  "release 1.6: floorplan and scan targets, partition|make band-1-6-check"
+  "release 1.6: floorplan and scan targets, top|make top-1-6-check"
+  "release 1.6 against release 1.4 on netlists|make regress-1-6-release"
+  "release 1.6 comparison fails on bad logs and netlists|make regress-1-6-release-bad"
+  "release 1.6: power on the workload and on a self-test run|make power-1-6"
+  "release 1.6: the power table fails on a wrong figure|make power-1-6-bad"
+  "release 1.6 hand-off|make handoff-1-6"
+  "release 1.6: top outline, pins and order equal to release 1.4's|make handoff-1-6-compare"
+  "release 1.6: the comparison fails on moved, widened and exchanged pins|make handoff-1-6-compare-bad"
+  "release 1.6: top timed from its hand-off alone|make handoff-1-6-sta"
   "release 1.5: both levels to GDS|make layout-1-5"
   "release 1.5: release sign-off, partition|make signoff-band-1-5 SIGNOFF_FLAGS=--release"
   "release 1.5: release sign-off, top|make signoff-top-1-5 SIGNOFF_FLAGS=--release"
@@ -25,7 +66,8 @@ steps=(
   "release 1.5: starts and resets against drains, clears and runs|make mbist-modes-1-5"
   "release 1.5: planted faults on the routed netlists|make mbist-netlist-1-5"
   "release 1.5: mutants of the self-test|make mutants-1-5"
-  "release 1.5: the mutant runner reports the two survivors|make mutants-1-5-bad"
+  "release 1.5: the mutant runner reports the sign-off bench's two survivors|make mutants-1-5-bad"
+  "release 1.5: the own runs kill those two and fail on them alone|make mutants-1-5-own-bad"
   "release 1.5: the SRAM check stops on skewed test clocks|make sram-check-1-5-bad"
   "release 1.5: latency at the SRAM pins|make check-latency-1-5"
   "release 1.5: the latency check fails with the macros on their test ports|make check-latency-1-5-bad"
@@ -64,6 +106,7 @@ steps=(
   "release 1.4: bench run to ABORT_COUNT's limit|make abort-limit-1-4"
   "release 1.4: the limit run fails on a count that wraps|make abort-limit-1-4-bad"
   "release 1.4: unit benches|make unit-1-4"
+  "release 1.4: mutants of the derivative's changed units|make mutants-1-4"
   "release 1.4: latency at the SRAM pins|make check-latency-1-4"
   "release 1.4: the latency check fails with the 512 x 32 bank|make check-latency-1-4-bad"
   "release 1.4: four-state reset check|make check-xcheck-1-4"
@@ -105,6 +148,7 @@ steps=(
   "IR drop of both levels added|make check-ir-sum"
   "grid current density|make check-em"
   "sky130 reference against the IHP netlist|make compare-sky130"
+  "release 1.1: unit tests|make eco-unit"
   "release 1.1: ECO of the released top|make eco"
   "release 1.1: sign-off, top|make signoff-eco"
   "release 1.1: routed top equals the patched RTL|make eq-eco"
@@ -191,8 +235,8 @@ steps=(
   "release 1.3: scan chains in release 1.2's order|make handoff-1-3-chains"
   "release 1.3: the chain order check fails on another order|make handoff-1-3-chains-bad"
   "release 1.3: top timed from its hand-off alone|make handoff-1-3-sta"
-  "releases 1.0 to 1.5: every recorded GDS built|make release-gds-build"
-  "releases 1.0 to 1.5: GDS equal to the recorded checksums|make release-gds"
+  "releases 1.0 to 1.6: every recorded GDS built|make release-gds-build"
+  "releases 1.0 to 1.6: GDS equal to the recorded checksums|make release-gds"
   "recorded checksum check fails on a changed figure|make release-gds-bad"
 )
 

@@ -1,0 +1,123 @@
+// The testbench with probes inside the design, for release 1.6's own self-test runs
+`timescale 1ns / 1ps
+
+module drz_mbist_probe_tb;
+
+  // The sequencer counts this many edges of flight after a sweep's last
+  // issue, and the run begins on the edge after the count ends
+  localparam int DRAIN_FLIGHT = 19;
+
+  drz_tb bench ();
+
+  // Each probe samples, 1 ns after a rising edge, what that edge loaded,
+  // before the bench changes anything at the falling edge
+  longint edges;
+  longint last_issue_edge;
+  longint take_edge;
+  longint begin_edge;
+  longint bands_done_edge;
+  longint ready_edge;
+  bit     busy_before;
+  bit     done_before;
+  bit     begun;
+  bit     bands_done_before;
+  bit     take_in_sweep;
+  int     expected_cycles;
+  longint expected_begin;
+
+  initial begin
+    if (!$value$plusargs("mbist_expected_cycles=%d", expected_cycles))
+      expected_cycles = 0;
+    edges = 0;
+    last_issue_edge = -1000;
+    take_edge = -1;
+    begin_edge = -1;
+    bands_done_edge = -1;
+    ready_edge = -1;
+    busy_before = 0;
+    done_before = 0;
+    begun = 0;
+    bands_done_before = 0;
+    take_in_sweep = 0;
+  end
+
+  always @(posedge bench.clk) begin
+    edges++;
+    #1.0;
+    if (bench.rst_n === 1'b1) begin
+      if (bench.dut.u_sequencer.command_drain_valid === 1'b1)
+        last_issue_edge = edges;
+
+      // Take, begin and done of a run. The drain's last issue is known once
+      // the run begins, so the take is placed against it then.
+      if (bench.dut.u_regs.mbist_busy === 1'b1 && !busy_before) begin
+        take_edge = edges;
+        take_in_sweep = bench.dut.u_sequencer.sweep_running === 1'b1;
+      end
+      if ((|bench.dut.band_mbist_start) === 1'b1 && !begun) begin
+        begin_edge = edges;
+        begun = 1;
+        if (take_in_sweep)
+          $display("PROBE take %0d edges after the last drain issue, in a sweep", take_edge - last_issue_edge);
+        else
+          $display("PROBE take %0d edges after the last drain issue", take_edge - last_issue_edge);
+        $display("PROBE begin %0d edges after the take, %0d after the last drain issue", edges - take_edge,
+                 edges - last_issue_edge);
+        if (edges - last_issue_edge < DRAIN_FLIGHT)
+          $display("PROBE FAIL the run began with a drain op in flight, %0d edges after its issue",
+                   edges - last_issue_edge);
+        expected_begin = last_issue_edge + DRAIN_FLIGHT + 1;
+        if (take_edge + 1 > expected_begin)
+          expected_begin = take_edge + 1;
+        if (edges != expected_begin)
+          $display("PROBE FAIL the run began on edge %0d, expected %0d: the edge after the take or after the flight",
+                   edges, expected_begin);
+        if (bench.m_axis_tvalid !== 1'b0)
+          $display("PROBE FAIL the run began with m_axis_tvalid high");
+        if (bench.dut.u_sequencer.sweep_running !== 1'b0)
+          $display("PROBE FAIL the run began in a sweep");
+      end
+      if ((&bench.dut.band_mbist_done) === 1'b1 && begun && !bands_done_before)
+        bands_done_edge = edges;
+      bands_done_before = (&bench.dut.band_mbist_done) === 1'b1 && begun;
+      if (begun && bench.s_axis_tready === 1'b1 && ready_edge < begin_edge)
+        ready_edge = edges;
+      if (bench.dut.u_regs.mbist_done === 1'b1 && !done_before && begun) begin
+        $display("PROBE figure %0d", edges - begin_edge);
+        if (expected_cycles != 0 && edges - begin_edge != expected_cycles)
+          $display("PROBE FAIL a run of %0d cycles, expected %0d", edges - begin_edge, expected_cycles);
+        if (ready_edge > begin_edge)
+          $display("PROBE s_axis_tready rose %0d edges after done", ready_edge - edges);
+        $display("PROBE march %0d, closing sweep %0d", bands_done_edge - begin_edge, edges - bands_done_edge);
+        begun = 0;
+      end
+
+      // Ports while a run lasts
+      if (begun && bench.m_axis_tvalid !== 1'b0)
+        $display("PROBE FAIL m_axis_tvalid high at edge %0d, %0d edges into a run", edges, edges - begin_edge);
+      if (bench.dut.u_regs.mbist_busy === 1'b1 && bench.s_axis_tready !== 1'b0)
+        $display("PROBE FAIL s_axis_tready high at edge %0d while busy", edges);
+
+      busy_before = bench.dut.u_regs.mbist_busy === 1'b1;
+      done_before = bench.dut.u_regs.mbist_done === 1'b1;
+    end
+  end
+
+  // Where rst_n met the run
+  always @(negedge bench.rst_n) begin
+    if (begun && bands_done_edge > begin_edge)
+      $display("PROBE reset %0d edges into the run, in its closing sweep", edges - begin_edge);
+    else if (begun)
+      $display("PROBE reset %0d edges into the run", edges - begin_edge);
+    else if (busy_before)
+      $display("PROBE reset after the take, before the run began");
+    else
+      $display("PROBE reset with no run");
+    begun = 0;
+    busy_before = 0;
+    done_before = 0;
+    bands_done_before = 0;
+    bands_done_edge = -1;
+  end
+
+endmodule
