@@ -453,8 +453,8 @@
 +  // on the first beat of a drain waits for the other 1,023 beats and the
 +  // flight after the last issue (about 20 edges), then runs 21,514 edges at
 +  // most, 22,560 in all. A poll waits 300 edges and reads over the ring in
-+  // 16 ring cycles (74 edges), so 90 polls span at least 33,600 edges, 49%
-+  // more than the longest wait.
++  // about 80 more, so 90 polls span about 34,000 edges, half as much again
++  // as the longest wait.
 +  task automatic mbist_wait_done(string what);
 +    logic [31:0] value;
 +    int polls;
