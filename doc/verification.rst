@@ -819,7 +819,7 @@ self-test into five of them:
        must fail with exactly that bank in the map, and a second run with
        the fault gone must come back clean.
    * - ``stalls`` seed 12
-     - The coupling fault <up;1> from word 300 to word 100, bit 0 (band 3,
+     - The coupling fault <up;1> from word 300 to word 100, bit 5 (band 3,
        bank 1), which only the descending elements catch (DR-46).
    * - ``forwarding``
      - A start in mid-tile (refused), a start during the drain (taken,
@@ -968,3 +968,477 @@ fails on the first edge of the window with all 32 enables high, and six
 other mutants (17 to 20, 22 and 23, in the start, the refusal and the
 enables) fail it too. A scan-inserted netlist can never carry an RTL
 mutant, so this window is an RTL run.
+
+Release 1.6
+===========
+
+Release 1.6 carries release 1.5's memory self-test to the 64-row
+derivative. Its RTL is release 1.4's with ``eco/rtl_1_6.patch`` on top,
+which patches the copy's ``rtl/drz_mbist.sv`` too, so that the controller
+takes its 10-bit address from the bank depth. Its tests are
+``eco/bench_1_6.patch`` on release 1.1's, 1.3's and 1.4's bench patches,
+with a model of the 1024 x 32 macro of our own,
+``tb/drz_sram_2p_1024x32_model.sv``, and ``make src-1-6`` applies them all
+to ``build/release_1_6/src``. The bench, the model and the own runs were
+written from "Drizzle stacker ports", section Memory self-test, and the
+plan, not from the RTL. The unit benches were written by the RTL's author.
+
+Every test below holds the design to two figures of the plan. A run takes
+21,512 cycles from the edge on which it begins to the edge on which done
+rises, the closing clear of 1,024 addresses included. A start that waits
+for a drain begins 20 edges after the command register takes the drain's
+last op, on the edge after ``m_axis_tvalid`` falls, because the sequencer
+counts 19 edges of flight after that op, as in release 1.5.
+
+The SRAM model
+--------------
+
+The model is release 1.5's at 1,024 words, with the ports of the kit's
+``RM_IHPSG13_2P_1024x32`` macro and 10-bit addresses. Its plusargs, its
+fault kinds (``checker_odd`` included) and its pin rules are those given
+for release 1.5, and it checks the pin rules in every run, on the RTL and
+on the netlists. Each instance takes its macro number (four times the band
+plus the bank) from its own path.
+
+``make mbist-model-1-6`` drives the model alone with a March C- of its own.
+All 306 of its expectations were met:
+
+- every fault kind in three macros, with the two words adjacent in both
+  orders, apart, and 512 apart (words 100 and 612), each found in exactly
+  its macro;
+- <up;1> and <down;0> from word 612 to word 100 missed when every element
+  ascends, and <up;1> from word 100 to word 612 found;
+- ``checker_odd`` missed by the solid background alone and by a
+  checkerboard whose odd bits keep one phase, and found by the
+  address-phased checkerboard;
+- each pin rule seen to stop a run (six cases, among them a test enable
+  that changes away from a clock edge), and a test enable dropped by
+  ``rst_n`` accepted;
+- six faults that the model cannot place refused with their reason.
+
+The same bench shows that a checkerboard of fixed phase on the odd bits
+also misses a bridge between neighbouring bits of an even word, while it
+finds one on an odd word. Such a bridge would have told release 1.5's
+mutant 9 apart as well. ``make mbist-model-1-6-bad`` runs the bench on a
+copy of the model in which ``checker_odd`` never shows, and passes only if
+exactly the six runs that plant it under the address-phased checkerboard
+go wrong. They did.
+
+The sign-off bench
+------------------
+
+The sign-off's twelve runs keep release 1.4's names, and extra plusargs
+fold the self-test into five of them, as for release 1.5. Both design
+files (``designs/drz_band_t64_1_6.json`` and
+``designs/drz_top_t64_1_6.json``) give the same list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - What release 1.6 adds
+   * - ``stalls`` seed 7
+     - A stuck-at-1 cell in band 1, bank 2, word 777, bit 13. The first run
+       must fail with exactly that bank in the map, and a second run with
+       the fault gone must come back clean, followed by a tile.
+   * - ``stalls`` seed 12
+     - The coupling fault <up;1> from word 612 to word 100, bit 5, in band
+       3, bank 1. The two words differ in address bit 9 alone, so a 9-bit
+       address would alias them, and only the descending elements catch the
+       fault.
+   * - ``forwarding``
+     - A start in mid-tile (refused), a start during the drain (taken,
+       every beat out), ring reads and writes during the run, a start in
+       mid-run (refused, then cleared), CONTROL written to 1 during the run,
+       ``FIGURE mbist_cycles``, a tile after the run that equals the model
+       (every cell zero), and a second run while idle with its own done,
+       fail and map, and a tile after it.
+   * - ``resets``
+     - ``rst_n`` 3,000 edges into a run, MBIST_STATUS at zero in the first
+       access after it, a start during the clear after the reset (taken),
+       and a tile after that run.
+   * - ``aborts``
+     - A start refused with CONTROL[0] set while tiles stream, a start
+       during the clear after an abort (taken), registers 0 to 11 read
+       during the run with FRAMES and FRAME_SIZE written back, STATUS and
+       CONTROL written, and a tile after the run.
+   * - ``ring``
+     - Registers 8 and 9 after reset and after writes of all ones and all
+       zeros, starts refused with CONTROL[0] set, the refusal kept by a
+       write of 0 to bit 3 and cleared by a 1, and ID 0x445A0106.
+
+The bench polls MBIST_STATUS as a test program would, every 300 edges,
+each poll with a ring read of about 80 edges, and gives up after 90 polls,
+about 34,000 edges. A start taken on a drain's first beat waits about
+1,043 edges for the other 1,023 beats and the flight, and then runs at
+most 21,514, about 22,560 edges in all. The bound therefore has half as
+much again in hand, where release 1.5's 60 polls would have left about
+0.5% (DR-64). The watchdog of a run with a self-test gets 1,200 us more.
+In the sign-off the twelve runs took about 9 s together at the top, the
+longest 4.1 s (``aborts`` with its self-test), and 11.9 s and 5.1 s in the
+partition's configuration, under the 40 s that the sign-off allows all
+runs together.
+
+As in release 1.5, the bench cannot see the edge on which a run begins.
+It counts from the first edge with ``m_axis_tvalid`` low after the drain
+to the edge on which ``s_axis_tready`` rises, with CONTROL written to 1
+during the run. That gives 21,514 cycles (``FIGURE mbist_cycles``, and
+``bench_mbist_cycles`` at both levels against the limit of 32,768), two
+more than the run. The model allows done up to two edges late for the same
+reason, so a run one or two cycles off would still pass. The own runs below
+pin the exact length and the begin edge.
+
+``signoff run signoff/drz_top_t64_1_6.toml --only design,bench`` passed
+14 of 14 design items and 16 of 16 bench items, with
+``bench_tile_cycles`` 19,632 and ``bench_mbist_cycles`` 21,514. The
+partition's configuration passed 14 of 14 design and 15 of 15 bench
+items with the same figures.
+
+The two ``[[fault]]`` entries of each level patch the controller
+(``tests/faults/mbist_1_6_compare_never_fails.patch`` and
+``mbist_1_6_descending_run_ascending.patch``). The compare that never
+fails made the stuck-at and coupling runs fail, each reading
+MBIST_STATUS as 0x00000002 where the map must hold the bank. The
+descending elements that run ascending made the coupling run fail. The
+faults check passed 2 of 2 items at the top (``--only faults``, 1,895 s)
+and in the partition (1,913 s).
+
+The partition's whole sign-off (R48) gave SIGNOFF PASS. It ran the twelve
+runs on the RTL and, in gate simulation from four start states, on the
+synthesized and routed netlists, all passing, with ``bench_mbist_cycles``
+21,514. Both faults were caught again. Coverage passed its three items
+(lines 100%, 329 of 329, and branches 98.9%, 94 of 95), and mutants its
+two (29 of 30, and 18 of 20 in control logic). Two of the three survivors
+are release 1.0's partition survivors (``test_mode`` in the reset
+synchronizer, ``out_overflow`` never reset). The third is new to the
+derivative's draws. It holds ``!marching`` at 1 in the controller's launch
+term, so that a start during a march would be taken as a new launch. The
+controller gets its start as a pulse of one edge from the top's register
+file, which refuses a start while a run is busy, so no run at the top's
+ports can bring a start into a march. A run of the partition alone with
+``in_mbist_start`` raised in mid-march would kill it, and we have not
+written one. Release 1.5's controller has the same term, and its
+partition's draw left the same survivor.
+
+The top's whole sign-off has no report yet. Its coverage, its mutant draw,
+its gate-level runs and the own checks that read it are not given here.
+
+Own runs
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test
+     - What it does and gave
+   * - ``make unit-1-6``
+     - Lints the controller and both levels with every warning on (3 of 3)
+       and runs two unit benches. The controller's bench passed 16 of 16
+       groups: a clean run, stuck-at faults in word 77 and in the last
+       word, transition faults, decoder faults adjacent across bit 9 and 512
+       apart in both orders, <up;1> with the aggressor 512 above, 512
+       below and adjacent below, a bridge, an odd bit between two ones as
+       ``checker_odd`` plants it, a second run
+       after a failing one, ``test_mode`` during a run and a run after a
+       reset in mid-run. The controller alone takes 20,483 edges from the
+       edge that takes the start to done. The top's bench, with the kit's
+       1024 x 32 models, passed 28 of 28 cases: the ID, a start refused
+       with CONTROL[0] set, a start over the ring with a refusal in
+       mid-run and CONTROL written during it, starts 600 and 1 edges
+       before the drain's last issue, on it, on each of the 19 edges of
+       the flight and 20 and 45 edges after it, and a tile after the last
+       run. Every case holds each edge of the run to the plan: the test
+       enable at B+2, 20,480 test accesses from B+4, the enable low at
+       B+20,484, the partitions' done at B+20,485, 1,024 clear issues from
+       B+20,488 and done at B+21,512.
+   * - ``make unit-1-6-bad``
+     - Twenty copies of the patched RTL, each with one thing broken, among
+       them a march over 512 addresses, address bit 9 lost at the pins,
+       descending elements that ascend, a fixed phase on the odd bits, a
+       compare that never fails, a read on the write's edge, done one edge
+       early, ``test_mode`` ignored, a flight of 18 edges, a wait without
+       the flight, a closing clear of 512 addresses, a start in mid-run
+       that is not refused and release 1.4's ID. Each must fail its bench
+       with the lines that it expects, and each did.
+   * - ``make mbist-faults-1-6``
+     - 47 fault placements in each of the 16 banks on the RTL, and a clean
+       run, 753 runs: stuck-at faults in the first, last and other words,
+       transitions, decoder faults and the four idempotent couplings
+       adjacent, apart and 512 apart in both orders, inversion and state
+       couplings, bridges, and ``checker_odd`` below and above word 512.
+       Each must set fail and exactly its bank's bit in the map, and the
+       probe must measure 21,512 cycles. All 753 passed (487 s, with the
+       probe's check of the begin edge). ``make
+       mbist-faults-1-6-bad`` runs the <up;1> faults with the aggressor 512
+       above in banks 0 and 15 under the controller whose descending
+       elements ascend, and both failed as they must.
+   * - ``make mbist-modes-1-6``
+     - 581 runs with probes inside the design: the sign-off bench's
+       self-test parts alone and after their own runs' traffic, the ring
+       run, a second run with its own map, a start swept across a drain's
+       end (nine shifts against the ring clock and 56 offsets, so that a
+       start is taken on every edge from 1 to 19 after the last issue),
+       starts from the drain's first beat to past its end, and ``rst_n``
+       at 59 points from before the take to the last edges of the closing
+       clear. The probe requires each run to begin exactly on the edge
+       after the take or after the flight, whichever is later, never with
+       a drain op in flight, in a sweep or with ``m_axis_tvalid`` high,
+       with ``s_axis_tready`` low while busy, and to last 21,512 cycles.
+       All 581 passed, and takes 1 to 19 edges after the last issue and
+       ``rst_n`` before a run, 0, 1 and 2 edges into it and in its closing
+       clear were each seen. The earliest start in a drain was taken 948
+       edges before the last issue (76 beats in), and done came after 59
+       polls.
+   * - ``make mbist-modes-1-6-bad``
+     - Twenty runs of the sweep (one shift, offsets 20 to 39) on a copy
+       whose sequencer counts 12 edges of flight. The probe must report a
+       run that began with a drain op in flight, and did in 1 of the 20
+       ("14 edges after its issue").
+   * - ``make mbist-netlist-1-6``
+     - Eleven runs on the routed netlists of both levels (R44 and R47),
+       from a random start, with cells from the slow Liberty and no delays:
+       a clean run, the ring and resets runs, and faults in banks 0, 5, 6,
+       9, 10, 11, 13 and 15, among them the sign-off's two, a decoder fault
+       across bit 9 and ``checker_odd`` in bank 9 (map 0x0200). All 11
+       passed. ``make mbist-netlist-1-6-bad`` swaps the names of
+       ``u_band0`` and ``u_band1`` in a copy of the top's netlist, and the
+       fault planted in band 0 failed as it must, read back as map 0x0010.
+
+CI runs the function sign-off of both levels (lock, design and bench),
+``make unit-1-6`` and ``make mutants-1-6``. ``make signoff`` runs every
+target above but the bad cases of the model, mode and netlist runs, which
+were run by hand.
+
+Mutants
+-------
+
+``make mutants-1-6`` (``tests/mutants_1_6``) builds 33 mutants of the
+controller, the register file and the sequencer into one copy of the RTL,
+selected at run time. Each runs the sign-off's twelve runs until one
+fails, and a mutant that passes them all runs the own run listed for it.
+The clean design passes the twelve runs and all seven own runs first. All
+33 were killed, 24 by the sign-off bench and 9 by own runs, in about 12
+minutes on three threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant missed by the sign-off bench
+     - Own run that kills it
+   * - 6, every read-write element descends
+     - <up;1> from word 100 to word 612 in bank 3, aggressor below
+   * - 8, second background solid
+     - A bridge between bits 10 and 11 of word 64 in bank 8
+   * - 9, odd bits of the checkerboard on a fixed phase
+     - ``checker_odd`` in bank 9, word 200, bit 1
+   * - 10, bits 31:16 never compared
+     - Stuck-at 1 in bank 12, word 1023, bit 31
+   * - 24, done one edge before the last compare
+     - A clean run whose probe requires 21,512 cycles (21,511 seen)
+   * - 25, ``test_mode`` ignored on the test enable
+     - The ``test_mode`` window, every test enable still high on its
+       first edge
+   * - 29, ``A_BIST_MEN`` ignores ``test_mode``
+     - The ``test_mode`` window, stopped by the model's rule on a test
+       enable that changes away from a clock edge
+   * - 30, ``B_BIST_MEN`` ignores ``test_mode``
+     - The same
+   * - 33, a flight of 18 edges
+     - A clean run, whose probe finds the run begun one edge early
+
+Release 1.5's two former survivors, mutants 9 and 25, are killed here by
+runs of the same kind as in release 1.5. In the ``test_mode`` window,
+``test_mode`` rises at a falling edge once the enable registers of all
+four controllers have held 1 for 4,000 edges, and stays high for 64 rising
+edges while the enable, write-enable and read-enable registers of all four
+are forced to 1. On each of those edges every macro's ``A_BIST_EN``,
+``B_BIST_EN``, ``A_BIST_MEN`` and ``B_BIST_MEN`` must be low. The clean
+design passes, and mutant 25 fails on the window's first edge with every
+test enable high. The window ends its run and is only simulated on the
+RTL, because a scan-inserted netlist never carries an RTL mutant. ``make
+mutants-1-6-bad`` lists mutants 9 and 25 as ones that the sign-off bench
+must kill, and passes only if both are reported as its survivors. They
+were.
+
+Equivalence, regression and power
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test
+     - What it does and gave
+   * - ``make eq-1-6-band``
+     - The routed partition (R44) against release 1.6's RTL with the SRAMs
+       as boxes, at ``test_mode`` 0 and 1: proved equal, about 5 s each.
+   * - ``make eq-1-6-top``
+     - The routed top (R47), partitions and SRAMs as boxes: proved equal at
+       both, about 1 s each.
+   * - ``make eq-1-6-bad``
+     - ``A_BIST_ADDR[9]`` and ``A_BIST_ADDR[8]`` of bank 0's macro
+       exchanged in a copy of the partition's netlist, and ``u_band0``'s
+       ``in_mbist_start`` tied low in a copy of the top's. Each was found
+       different at ``test_mode`` 0 and 1.
+   * - ``make regress-1-6-release``
+     - Release 1.4's bench and model with the ring monitor, on release
+       1.4's routed netlists and on release 1.6's (R44 and R47), release
+       1.6 under a copy whose model expects ID 0x445A0106. No self-test is
+       started. Every beat of every 1,024-beat drain is compared by index,
+       cycle, data and hole flags, beats 512 to 1,023 included. The
+       workload gave 3,072 identical beats (3 drains) and 35 identical
+       ring bytes. The aborts run gave 10,240 identical beats (10 drains,
+       299 aborted tiles) and 1,043 identical ring bytes but for ID[7:0]
+       in the two ID reads (0x04 and 0x06).
+   * - ``make regress-1-6-release-bad``
+     - The comparison's ten cases on both logs, and copies that must fail:
+       an ID read with its last byte changed, another register's read
+       changed, release 1.4 against itself, beat 1,023 changed and beat
+       1,023 removed. Release 1.4's netlists fail under release 1.6's copy
+       on the ID, and release 1.6's with ``B_ADDR[9]`` of bank 0's SRAM
+       tied low fails first at tile 1, beat 512. All failed as they must.
+   * - ``make power-1-6``
+     - The sign-off's power check of each level alone on the workload at
+       the typical corner, the top counting each partition at the
+       partition's figure, beside release 1.4's own runs, and
+       ``power-1-6-mbist`` below.
+   * - ``make power-1-6-mbist``
+     - The power and IR checks of both levels on the activity of one clean
+       self-test run, in a window of 21,512 cycles (edges 1,162 to 22,674)
+       that an RTL run with a probe finds, and the summed drop and both
+       grids' current density after them.
+   * - ``make power-1-6-bad``
+     - The table must fail with the workload's top and the self-test run's
+       partition, and did.
+
+Both equivalence jobs also passed on the synthesized netlists before
+layout. An exchange of ``u_band0``'s two fail bits at the top was tried as
+a bad case, and the checker ended undecided after 306 s, so it is not one.
+
+The power figures rest on the typical corner alone and on activity without
+cell delays, so they are estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Typical corner, estimate
+     - Release 1.4
+     - Release 1.6
+   * - Partition, workload
+     - 47.55 mW
+     - 47.59 mW
+   * - Top with four partitions, workload
+     - 195.49 mW
+     - 195.20 mW
+   * - Partition, one self-test run
+     - No self-test
+     - 24.98 mW
+   * - Top with four partitions, one self-test run
+     - No self-test
+     - 104.11 mW
+   * - IR drop of a self-test run on VSS, partition and top
+     - No self-test
+     - 0.032% and 0.097% (at most 1.5% a level)
+   * - Both levels added
+     - No self-test
+     - 0.128% (at most 3%)
+
+In that run the top's grid passed its current-density check. The
+partition's failed, with no segment over its limit but two Via4 segments
+at a bank 0 SRAM pin ending 1.9 to 2.3 um off their via, which the check
+could not match. The check now matches a via beside a segment's end
+(commit 8f146cb), and neither ``make power-1-6-mbist`` nor ``make
+check-em-band-1-6`` has been run again since. ``make power-1-6-mbist-bad``
+gives the window's finder a log with a second run begun and one without
+done, and the check of a run the workload's report. All three must be
+refused, and were. It was run by hand and is not in ``make signoff``.
+
+Own checks
+----------
+
+``flow/release_1_6_checks.mk`` runs the release's own checks on release
+1.6's files. A layout check fails when its layout or sign-off run is
+missing, or when the run is older than the DEF of the level that it
+judged. Each of those guards was seen to fail once (an empty layout
+folder, a GDS older than its DEF, release 1.4's sign-off run), and so was
+the equivalence target's on a missing netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Check
+     - Result
+     - Figures
+   * - ``check-latency-1-6``
+     - Pass
+     - Write 11 cycles, drain 9 cycles, 4 bank probes below ``u_band0``
+   * - ``check-xcheck-1-6``
+     - Pass
+     - 2,683 ``clk`` and 583 ``clk_ring`` cycles, 1,024 beats
+   * - ``check-latency-1-6-bad``, ``check-xcheck-1-6-bad``
+     - Pass
+     - Both checks fail with release 1.4's bank settings left out and with
+       the controller's test enable set by reset
+   * - ``check-scan-band-1-6``
+     - Pass
+     - 8 chains of 296 to 297 flops, 690 shift cycles, no miss (R44)
+   * - ``check-scan-top-1-6``
+     - Pass
+     - 36 chains, 690 shift cycles, no miss (R47)
+   * - ``check-tm2-1-6``
+     - Pass
+     - 96 pairs of TopMetal2 lines, closest 10.000 um, no violation (R47)
+   * - ``check-em-band-1-6``
+     - Fail
+     - 310,782 segments, none over the limit, two unmatched (R48, before
+       commit 8f146cb). Not run again since.
+   * - ``check-flat-1-6``, ``check-port-skew-1-6``,
+       ``check-port-skew-bad-1-6``, ``check-ir-sum-1-6``,
+       ``check-em-top-1-6``
+     - Not run
+     - Each needs the top's whole sign-off and stops on its absence.
+
+Weaknesses that stay:
+
+- The sign-off bench cannot see the edge on which a run begins. With a
+  flight of 12 edges it passed all 20 runs of the modes bad case, and
+  mutant 33, whose run begins one edge early, passes it. Only the probe of
+  the own runs sees either.
+- No run takes a start exactly on a drain's first beat. The ring's latency
+  puts the earliest take about 76 beats in (59 polls), so the margin of the
+  90 polls at the first beat is derived, not run.
+- The modes bad case is caught by 1 run of its 20. It was run before the
+  probe checked the exact begin edge, and has not been run with that check.
+- Mutants 29 and 30 are killed by the model's pin rule, not by the
+  ``test_mode`` window's own check of the memory enables, which no run has
+  seen to fail.
+- A term of the start's readiness (``state == STATE_SEARCH``) is redundant
+  and cannot be tested. A mutant that drops it survives every test.
+  Release 1.5 has the same term.
+- The partition's sign-off draw leaves ``!marching`` held at 1 in the
+  controller's launch, with no test that kills it.
+- The top's unit bench forces the start write on exact edges. Only one
+  start and the refusals go through the ring there.
+- That release 1.6 with no self-test started behaves as release 1.4 rests
+  on the regression's two runs and on the equivalence of each netlist
+  with release 1.6's own RTL. No proof compares the two releases.
+- The power bad case does not catch release 1.4's top with release 1.6's
+  partition, whose figures lie 0.08% apart against the table's tolerance
+  of 0.1%.
+- Release 1.5's probe (``make mbist-modes-1-5``) is one edge loose. A run
+  begins 20 edges after the drain's last issue, and that probe accepts 19.
+  It is unchanged.
+- ``bench_mbist_cycles`` is an upper bound by two cycles, and a planted
+  fault appears only from the self-test run that it is set for.
+- The model accepts a test enable that drops between edges if both memory
+  enables drop with it, since ``rst_n`` in mid-run does exactly that. Near
+  the end of a run the bench accepts busy, done and fail either way within
+  its window, and the map bits from 1,052 edges before done.
+- Every gate-level run is without cell delays, the unit benches run in
+  Verilator only, and the ``test_mode`` window runs on the RTL only, with
+  no scan shift in it.
