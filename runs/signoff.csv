@@ -70,6 +70,21 @@ drz_band_t64,setup_slack_ns,0.353982
 drz_band_t64,synth_cells,14494
 drz_band_t64,timed_endpoints,10203
 drz_band_t64,wire_length_um,797805
+drz_band_t64_1_6,bench_mbist_cycles,21514
+drz_band_t64_1_6,bench_tile_cycles,19632
+drz_band_t64_1_6,cell_area_um2,308098
+drz_band_t64_1_6,core_area_um2,2.60906e+06
+drz_band_t64_1_6,die_area_um2,2.63913e+06
+drz_band_t64_1_6,excepted_endpoints,370
+drz_band_t64_1_6,exceptions,6
+drz_band_t64_1_6,hold_slack_ns,0.059085
+drz_band_t64_1_6,max_delays_ns,48.695
+drz_band_t64_1_6,period_ns,8.695
+drz_band_t64_1_6,power_mw,47.5886
+drz_band_t64_1_6,setup_slack_ns,0.227002
+drz_band_t64_1_6,synth_cells,14877
+drz_band_t64_1_6,timed_endpoints,10713
+drz_band_t64_1_6,wire_length_um,851181
 drz_top,bench_tile_cycles,10416
 drz_top,cell_area_um2,76812.6
 drz_top,core_area_um2,1.1173e+07
@@ -169,3 +184,18 @@ drz_top_t64,setup_slack_ns,1.59192
 drz_top_t64,synth_cells,1559
 drz_top_t64,timed_endpoints,5367
 drz_top_t64,wire_length_um,777858
+drz_top_t64_1_6,bench_mbist_cycles,21514
+drz_top_t64_1_6,bench_tile_cycles,19632
+drz_top_t64_1_6,cell_area_um2,88800.4
+drz_top_t64_1_6,core_area_um2,1.58216e+07
+drz_top_t64_1_6,die_area_um2,1.59886e+07
+drz_top_t64_1_6,excepted_endpoints,1520
+drz_top_t64_1_6,exceptions,10
+drz_top_t64_1_6,hold_slack_ns,0.061755
+drz_top_t64_1_6,max_delays_ns,48.695
+drz_top_t64_1_6,period_ns,8.695
+drz_top_t64_1_6,power_mw,195.2
+drz_top_t64_1_6,setup_slack_ns,1.50085
+drz_top_t64_1_6,synth_cells,1656
+drz_top_t64_1_6,timed_endpoints,5583
+drz_top_t64_1_6,wire_length_um,808146
