@@ -15,16 +15,22 @@ make function-band > "$background_log" 2>&1 &
 background_pid=$!
 background_start=$SECONDS
 
-# Release 1.6's function sign-off of both levels and its mutants read its
-# own copy, made here once, and run in the background. The function
+# Release 1.6's function sign-off of each level and its mutants read its
+# own copy, made here once, and each runs in the background, since their
+# benches run twice as long as release 1.5's. The function
 # sign-offs and mutants of releases 1.1 to 1.5 are frozen and run in
 # make signoff, whose whole sign-offs hold the same checks.
 make src-1-6 > /dev/null
-r16_name="function sign-off, release 1.6 partition and top"
-r16_log=build/function_1_6.log
-echo "=== $r16_name: make function-1-6, in the background ($r16_log)"
-make function-1-6 > "$r16_log" 2>&1 &
-r16_pid=$!
+r16_band_name="function sign-off, release 1.6 partition"
+r16_band_log=build/function_1_6_band.log
+echo "=== $r16_band_name: make function-band-1-6, in the background ($r16_band_log)"
+make function-band-1-6 > "$r16_band_log" 2>&1 &
+r16_band_pid=$!
+r16_top_name="function sign-off, release 1.6 top"
+r16_top_log=build/function_1_6_top.log
+echo "=== $r16_top_name: make function-top-1-6, in the background ($r16_top_log)"
+make function-top-1-6 > "$r16_top_log" 2>&1 &
+r16_top_pid=$!
 r16_mutants_name="mutants of the self-test, release 1.6"
 r16_mutants_log=build/mutants_1_6.log
 echo "=== $r16_mutants_name: make mutants-1-6, in the background ($r16_mutants_log)"
@@ -74,7 +80,8 @@ else
 fi
 tail -n 3 "$background_log"
 
-for job in "$r16_pid|$r16_name|$r16_log" "$r16_mutants_pid|$r16_mutants_name|$r16_mutants_log"; do
+for job in "$r16_band_pid|$r16_band_name|$r16_band_log" "$r16_top_pid|$r16_top_name|$r16_top_log" \
+  "$r16_mutants_pid|$r16_mutants_name|$r16_mutants_log"; do
   IFS='|' read -r pid name log <<< "$job"
   if wait "$pid"; then
     passed=$((passed + 1))
