@@ -631,7 +631,7 @@ column.
      - 86,003
      - `R45 <r45_layout_top_t64_1_6.rst>`_
    * - R47
-     - 221b046 and the working tree
+     - 8e02647
      - top, release 1.6
      - laid out again with the core reset synchronizer's region and a stop
        on any cell over the partition stack, largest legalization move
@@ -644,3 +644,15 @@ column.
      - 0
      - 88,800
      - `R47 <r47_top_t64_1_6_reset_region.rst>`_
+   * - R48
+     - 71ee193
+     - both levels, release 1.6
+     - whole sign-off with --record of R44 and R47: SIGNOFF PASS at both
+       levels, goals, frozen table and both planted faults met
+     - +0.227 / +1.501
+     - 0
+     - +0.059 / +0.062
+     - 0
+     - 0
+     - 308,098 / 88,800
+     - `R48 <r48_signoff_1_6.rst>`_
