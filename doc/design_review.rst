@@ -659,7 +659,8 @@ follows the fixed plan.
        closing r0 element, and the plan now claims the fault.
      - ``make mbist-faults-1-6`` (the fault in each of the 16 banks),
        ``make mutants-1-5`` and ``make mutants-1-6`` (mutant 9 against a
-       ``checker_odd`` run). To be run.
+       ``checker_odd`` run). Run: 753 of 753 fault runs pass, and mutant 9
+       is killed by that run in both releases (25 of 25 and 33 of 33).
    * - DR-61
      - Release 1.6, scope: release 1.5 argued the mutant that ignores
        ``test_mode`` on the test enable as covered by the scan runs. Those
@@ -673,7 +674,9 @@ follows the fixed plan.
        registers to ones, and requires every macro's ``A_BIST_EN`` and
        ``B_BIST_EN`` low while it is high.
      - ``make mutants-1-5`` and ``make mutants-1-6``, on each mutant and
-       on the clean design. To be run.
+       on the clean design. Run: the clean design passes, and the mutant
+       is killed in both releases, along with six others in release
+       1.5.
    * - DR-62
      - Release 1.6, scope: the top keeps release 1.4's outline, whose
        stack of 2,767.2 um partitions fills the core between two columns
@@ -687,8 +690,9 @@ follows the fixed plan.
        cells (about 2% of the columns) at that width, against release
        1.5's top with 560.16 um columns.
      - Layout of the top of release 1.6 (``make layout-1-6-top``) and the
-       sign-off's frozen table (outline, ports, pins and pin order). To be
-       run.
+       sign-off's frozen table (outline, ports, pins and pin order). Run:
+       R45 and R47 place and route with 598.56 um columns, and R48's
+       frozen table finds 0 changes in each item.
    * - DR-63
      - Release 1.6, scope: CI is already over its 20-minute aim. Its last
        whole rehearsal passed 22 steps in 21 min 16 s, and the three steps
@@ -700,7 +704,11 @@ follows the fixed plan.
        folder with release 1.6's steps. If it is over the aim, steps of
        frozen releases move to ``make signoff``, which runs them all, and
        the README says which and why.
-     - CI rehearsal with release 1.6's steps. To be run.
+     - CI rehearsal with release 1.6's steps. Run: 26 min 26 s in a clean
+       clone of 13c1314, so the frozen releases' function sign-offs, unit
+       benches and mutants moved to ``make signoff``, and release 1.6's two
+       function sign-offs run side by side (README, Building). Rehearsed
+       again on 0d46638: 16 of 16 steps in 18 min 23 s.
    * - DR-64
      - Release 1.6, scope: a start taken on a drain's first issue waits
        1,043 cycles for the drain and its flight, so done comes 22,555
@@ -712,7 +720,9 @@ follows the fixed plan.
      - The bench polls 90 times, at least 33,600 cycles, 49% more than
        that wait, as derived from the plan's run length.
      - The sign-off bench of ``drz_top_t64_1_6``, with a start taken at
-       the drain's first beat. To be run.
+       the drain's first beat. Run in part: R48's bench passes, and the
+       earliest start that a run takes over the ring, 76 beats into a
+       drain, needed 59 polls. No run takes one on the first beat.
    * - DR-65
      - Release 1.6, channel load. The plan estimates the channel at 60 to
        63% of its rows with the controller, its region and the hold cells,
@@ -934,5 +944,5 @@ Congestion in the channel, the divider after repair and hold at the write
 pins were left to the layout.
 
 Release 1.6's scope was reviewed before the work began, and its findings
-are DR-60 to DR-64. Each row names the run that covers it, and none of
-those runs had been made when the rows were written.
+are DR-60 to DR-64. Each row names the run that covers it and what that
+run gave.
