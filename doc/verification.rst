@@ -1212,8 +1212,7 @@ Own runs
 
 CI runs the function sign-off of both levels (lock, design and bench),
 ``make unit-1-6`` and ``make mutants-1-6``. ``make signoff`` runs every
-target above but the bad cases of the model, mode and netlist runs, which
-were run by hand.
+target above with its bad case.
 
 Mutants
 -------
@@ -1358,7 +1357,7 @@ not match. The check now matches a via inside a segment's box (commit
 8f146cb), and ``make power-1-6-mbist`` then passed whole. ``make power-1-6-mbist-bad``
 gives the window's finder a log with a second run begun and one without
 done, and the check of a run the workload's report. All three must be
-refused, and were. It was run by hand and is not in ``make signoff``.
+refused, and were. ``make signoff`` runs it with the others.
 
 Own checks
 ----------
