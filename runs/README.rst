@@ -656,3 +656,15 @@ column.
      - 0
      - 308,098 / 88,800
      - `R48 <r48_signoff_1_6.rst>`_
+   * - R49
+     - 53991a7
+     - partition, release 1.6
+     - ``signoff run --release`` in the working build: SIGNOFF PASS, the
+       record check holding R48's 17 figures
+     - +0.227
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 308,098
+     - `R49 <r49_release_band_1_6.rst>`_
