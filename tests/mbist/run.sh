@@ -152,6 +152,8 @@ modes_after_aborts +test=aborts +seed=13 +mbist=modes
 resets +test=mbist +seed=23 +mbist=resets
 resets_after_resets +test=resets +seed=8 +mbist=resets
 registers +test=ring +seed=6
+start_in_march_early +test=mbist +seed=27 +mbist=clean +mbist_expected_cycles=10760 +mbist_start_in_march=100
+start_in_march_late +test=mbist +seed=28 +mbist=clean +mbist_expected_cycles=10760 +mbist_start_in_march=10100
 second_run_own_map +test=mbist +seed=24 +mbist=fault +mbist_runs=3 +sram_fault=stuck0 +sram_fault_bank=2 +sram_fault_first_run=2 +sram_fault_last_run=2
 EOF
     # Each shift moves the drain by one clk period against the ring's clock,

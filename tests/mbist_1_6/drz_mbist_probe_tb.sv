@@ -24,10 +24,16 @@ module drz_mbist_probe_tb;
   bit     take_in_sweep;
   int     expected_cycles;
   longint expected_begin;
+  int     start_in_march;
+  longint forced_start_edge;
 
   initial begin
     if (!$value$plusargs("mbist_expected_cycles=%d", expected_cycles))
       expected_cycles = 0;
+    // A start into partition 1 alone, this many edges after the run
+    // begins, which its controller must ignore while it marches
+    if (!$value$plusargs("mbist_start_in_march=%d", start_in_march))
+      start_in_march = 0;
     edges = 0;
     last_issue_edge = -1000;
     take_edge = -1;
@@ -39,6 +45,7 @@ module drz_mbist_probe_tb;
     begun = 0;
     bands_done_before = 0;
     take_in_sweep = 0;
+    forced_start_edge = -1;
   end
 
   always @(posedge bench.clk) begin
@@ -90,6 +97,27 @@ module drz_mbist_probe_tb;
           $display("PROBE s_axis_tready rose %0d edges after done", ready_edge - edges);
         $display("PROBE march %0d, closing sweep %0d", bands_done_edge - begin_edge, edges - bands_done_edge);
         begun = 0;
+      end
+
+      // The four partitions run in step, so their done flags are equal on
+      // every edge
+      if (bench.dut.band_mbist_done !== 4'b0000 && bench.dut.band_mbist_done !== 4'b1111)
+        $display("PROBE FAIL partition done flags %b at edge %0d", bench.dut.band_mbist_done, edges);
+
+      // A start pulse of one edge at partition 1's port in mid-march: forced
+      // after an edge, taken by the partition's input register on the next
+      // and released after it
+      if (forced_start_edge >= 0 && edges == forced_start_edge + 1) begin
+        release bench.dut.band_mbist_start;
+        if (bench.dut.u_band1.mbist_start !== 1'b1 || bench.dut.u_band1.u_mbist.marching !== 1'b1)
+          $display("PROBE FAIL the start did not reach partition 1's controller in mid-march");
+      end
+      if (begun && start_in_march != 0 && edges - begin_edge == start_in_march) begin
+        if (bands_done_edge > begin_edge)
+          $display("PROBE FAIL the start in mid-march came after the march had ended");
+        force bench.dut.band_mbist_start = 4'b0010;
+        forced_start_edge = edges;
+        $display("PROBE start into partition 1 after edge %0d, %0d edges into the run", edges, start_in_march);
       end
 
       // Ports while a run lasts

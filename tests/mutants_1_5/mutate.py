@@ -113,7 +113,28 @@ MUTANTS = [
      "enable && !test_mode @ assign bist_enable = enable && !test_mode;", "enable",
      "the test enables ignore test_mode, which every sign-off run holds low; the own runs' test_mode window "
      "in mid-run sees them high"),
+    # Survivors of the sign-off's draws, each with an own run
+    (26, "start_in_march_taken", "better", "drz_mbist.sv",
+     "!marching @ assign launch = start && !marching", "1'b1",
+     "a start in mid-march launches the march again; the top never passes one to a partition, so only the "
+     "own run that forces a start into partition 1 in mid-march sees it"),
+    (27, "done_flag_inverted_band0", "better", "drz_mbist.sv",
+     "tail[2] @ if (tail[2]) begin", "!tail[2]",
+     "in u_band0 alone, done rises on every edge but the launch's; the top ANDs the four flags, so only the "
+     "probe's check that the partitions' flags are equal sees it"),
+    (28, "descending_ends_at_once_band0", "better", "drz_mbist.sv",
+     "(address == 9'd0)", "!(address == 9'd0)",
+     "in u_band0 alone, the descending elements end after their first address, so its march and done come "
+     "early; the top waits for all four flags and no sign-off fault lies in band 0, so only the probe's "
+     "check that the partitions' flags are equal sees it"),
 ]
+
+# Mutants drawn in one instance only, as the sign-off's draw of the top does:
+# the number and a part of the instance path
+INSTANCES = {
+    27: "u_band0",
+    28: "u_band0",
+}
 
 DECLARATION = """
   // Mutant selection of the mutant runner
@@ -121,7 +142,20 @@ DECLARATION = """
   initial begin
     if (!$value$plusargs("mutant=%d", mutant))
       mutant = 0;
-  end
+INSTANCE_GATES  end
+"""
+
+# A mutant of one instance is turned off in every instance whose path does
+# not hold the name
+INSTANCE_GATE = """    if (mutant == {number}) begin
+      automatic string path = $sformatf("%m");
+      automatic bit found = 0;
+      for (int i = 0; i + {length} <= path.len(); i++)
+        if (path.substr(i, i + {length} - 1) == "{name}")
+          found = 1;
+      if (!found)
+        mutant = 0;
+    end
 """
 
 
@@ -154,7 +188,10 @@ def schema(source, edits):
     header = re.search(r"^module \w+.*?^\);\n", source, re.S | re.M)
     if header is None:
         sys.exit("no port list found")
-    return source[:header.end()] + DECLARATION + source[header.end():]
+    numbers = sorted({number for number, *_ in edits if number in INSTANCES})
+    gates = "".join(INSTANCE_GATE.format(number=number, name=INSTANCES[number], length=len(INSTANCES[number]))
+                    for number in numbers)
+    return source[:header.end()] + DECLARATION.replace("INSTANCE_GATES", gates) + source[header.end():]
 
 
 def main():

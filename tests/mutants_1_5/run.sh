@@ -70,6 +70,9 @@ declare -A better=(
   [checkerboard_phase_fixed]="+test=mbist +seed=46 +mbist=fault +sram_fault=checker_odd +sram_fault_bank=9 +sram_fault_word=200 +sram_fault_bit=1"
   [compare_low_half]="+test=mbist +seed=43 +mbist=fault +sram_fault=stuck1 +sram_fault_bank=12 +sram_fault_word=511 +sram_fault_bit=31"
   [done_before_last_compare]="+test=mbist +seed=44 +mbist=clean +mbist_expected_cycles=10760"
+  [start_in_march_taken]="+test=mbist +seed=47 +mbist=clean +mbist_expected_cycles=10760 +mbist_start_in_march=5000"
+  [done_flag_inverted_band0]="+test=mbist +seed=48 +mbist=clean"
+  [descending_ends_at_once_band0]="+test=mbist +seed=48 +mbist=clean"
 )
 
 # Own runs on every mutant. The test_mode window ends its run, so its pass

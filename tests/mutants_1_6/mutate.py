@@ -141,7 +141,22 @@ MUTANTS = [
      "the wait for idle counts 18 edges of flight after the drain's last issue, not 19; the run then begins "
      "on the first edge with m_axis_tvalid low, which the ports allow, one edge before the edge after the "
      "flight, and only the probe's check of that edge sees it"),
+    # Survivors of the sign-off's draws (R48), each with an own run
+    (34, "start_in_march_taken", "better", "drz_mbist.sv",
+     "!marching @ assign launch = start && !marching", "1'b1",
+     "a start in mid-march launches the march again; the top never passes one to a partition, so only the "
+     "own run that forces a start into partition 1 in mid-march sees the run grow"),
+    (35, "done_flag_inverted_band0", "better", "drz_mbist.sv",
+     "tail[2] @ if (tail[2]) begin", "!tail[2]",
+     "in u_band0 alone, done rises on every edge but the launch's; the top ANDs the four flags, so only the "
+     "probe's check that the partitions' flags are equal sees it"),
 ]
+
+# Mutants drawn in one instance only, as the sign-off's draw of the top does:
+# the number and a part of the instance path
+INSTANCES = {
+    35: "u_band0",
+}
 
 DECLARATION = """
   // Mutant selection of the mutant runner
@@ -149,7 +164,20 @@ DECLARATION = """
   initial begin
     if (!$value$plusargs("mutant=%d", mutant))
       mutant = 0;
-  end
+INSTANCE_GATES  end
+"""
+
+# A mutant of one instance is turned off in every instance whose path does
+# not hold the name
+INSTANCE_GATE = """    if (mutant == {number}) begin
+      automatic string path = $sformatf("%m");
+      automatic bit found = 0;
+      for (int i = 0; i + {length} <= path.len(); i++)
+        if (path.substr(i, i + {length} - 1) == "{name}")
+          found = 1;
+      if (!found)
+        mutant = 0;
+    end
 """
 
 
@@ -182,7 +210,10 @@ def schema(source, edits):
     header = re.search(r"^module \w+.*?^\);\n", source, re.S | re.M)
     if header is None:
         sys.exit("no port list found")
-    return source[:header.end()] + DECLARATION + source[header.end():]
+    numbers = sorted({number for number, *_ in edits if number in INSTANCES})
+    gates = "".join(INSTANCE_GATE.format(number=number, name=INSTANCES[number], length=len(INSTANCES[number]))
+                    for number in numbers)
+    return source[:header.end()] + DECLARATION.replace("INSTANCE_GATES", gates) + source[header.end():]
 
 
 def main():
