@@ -158,8 +158,8 @@ doc-pictures: $(BAND_OUT)/final.def $(TOP_OUT)/final.def
 # GDS of every release against its recorded checksum
 #
 # runs/gds_sha256.txt holds the sha256 of each released level's GDS as
-# signed off, release 1.3's base and change and release 1.4's two levels
-# included. release-gds-build makes every GDS that it lists, and
+# signed off, release 1.3's base and change and the two levels of releases
+# 1.4, 1.5 and 1.6 included. release-gds-build makes every GDS that it lists, and
 # release-gds-bad checks a copy of the record with one figure changed,
 # which must fail.
 .PHONY: release-gds release-gds-build release-gds-bad

@@ -875,21 +875,29 @@ Own runs
      - Mode changes and sweeps, with probes inside the design: a start on
        every edge around a drain's end, the 19 edges after its last issue
        included, ``rst_n`` between the start and the run, on each guard
-       edge and in the closing clear. No run may begin with a drain
-       operation in flight or ``m_axis_tvalid`` high, and
-       ``s_axis_tready`` must stay low while busy.
+       edge and in the closing clear, and a start of one edge forced onto
+       partition 1's ``in_mbist_start`` 100 and 10,100 edges into a run,
+       which its controller must ignore. No run may begin with a drain
+       operation in flight or ``m_axis_tvalid`` high,
+       ``s_axis_tready`` must stay low while busy, and the four
+       partitions' done flags must be equal on every edge.
    * - ``make mbist-netlist-1-5``
      - Ten fault and clean runs on both routed netlists, from a random
        start, with cells from the slow Liberty and no delays.
    * - ``make mutants-1-5``
-     - 25 mutants of the controller and the start logic (march order,
+     - 28 mutants of the controller and the start logic (march order,
        address direction, backgrounds, compare, map, refusal, test
-       enables) against the sign-off bench, and the own runs for those
-       that it misses. All 25 are killed: 19 by the sign-off bench and 6
+       enables, and the three controller survivors of the sign-off's
+       draws) against the sign-off bench, and the own runs for those
+       that it misses. All 28 are killed: 19 by the sign-off bench and 9
        by own runs (all read-write elements descending, no checkerboard, a
        fixed checkerboard phase on the odd bits, a compare of bits 15:0
-       only, done one edge early, and ``test_mode`` ignored on the test
-       enables). The clean design passes the 12 sign-off runs and all six
+       only, done one edge early, ``test_mode`` ignored on the test
+       enables, ``!marching`` held at 1 in the launch, killed by a start
+       forced onto partition 1's port in mid-march, and ``tail[2]`` and
+       ``address == 9'd0`` inverted in ``u_band0``'s controller alone,
+       killed by the probe's check that the four partitions' done flags
+       are equal). The clean design passes the 12 sign-off runs and all
        own runs first. ``make mutants-1-5-bad`` lists the fixed phase and
        the ``test_mode`` mutant as ones that the sign-off bench must kill
        and passes only if both are reported as its survivors.
@@ -1116,17 +1124,24 @@ derivative's draws. It holds ``!marching`` at 1 in the controller's launch
 term, so that a start during a march would be taken as a new launch. The
 controller gets its start as a pulse of one edge from the top's register
 file, which refuses a start while a run is busy, so no run at the top's
-ports can bring a start into a march. A run of the partition alone with
-``in_mbist_start`` raised in mid-march would kill it, and we have not
-written one. Release 1.5's controller has the same term, and its
-partition's draw left the same survivor.
+ports can bring a start into a march. An own run forces a start of one
+edge onto partition 1's ``in_mbist_start`` in mid-march, and the probe
+requires the run to keep its 21,512 cycles and the four partitions' done
+flags to stay equal: mutant 34 of ``make mutants-1-6`` holds the term at 1
+and dies there, partition 1's done coming one edge after the others'.
+Release 1.5's controller has the same term, and its partition's draw left
+the same survivor, killed the same way in ``make mutants-1-5``.
 
 The top's whole sign-off (R48) covers 100% of lines and 99.6% of branches
 (268 of 269, the reset synchronizer's bypass in mode ``test_mode`` left
 out), catches 86.7% of its mutants and 85% of those in control logic, and
 passes its 24 gate-level runs. One of its survivors is in the controller,
-``tail[2]`` inverted in ``u_band0``'s controller, which no own run
-targets.
+``tail[2]`` inverted in ``u_band0``'s controller alone. The top ANDs the
+four partitions' done flags, so a flag that rises early in one partition
+changes nothing at the ports. The probe of the own runs now requires the
+four flags to be equal on every edge, and mutant 35 of ``make
+mutants-1-6``, drawn in ``u_band0`` alone as the sign-off draws it, dies
+there on the tenth edge after reset.
 
 Own runs
 --------
@@ -1174,14 +1189,18 @@ Own runs
        couplings, bridges, and ``checker_odd`` below and above word 512.
        Each must set fail and exactly its bank's bit in the map, and the
        probe must measure 21,512 cycles. All 753 passed (487 s, with the
-       probe's check of the begin edge). ``make
+       probe's check of the begin edge; again in 325 s on four threads
+       with its check that the four partitions' done flags are equal on
+       every edge). ``make
        mbist-faults-1-6-bad`` runs the <up;1> faults with the aggressor 512
        above in banks 0 and 15 under the controller whose descending
        elements ascend, and both failed as they must.
    * - ``make mbist-modes-1-6``
-     - 581 runs with probes inside the design: the sign-off bench's
+     - 583 runs with probes inside the design: the sign-off bench's
        self-test parts alone and after their own runs' traffic, the ring
-       run, a second run with its own map, a start swept across a drain's
+       run, a second run with its own map, a start of one edge forced onto
+       partition 1's ``in_mbist_start`` 100 and 20,400 edges into a run
+       (the controller must ignore it), a start swept across a drain's
        end (nine shifts against the ring clock and 56 offsets, so that a
        start is taken on every edge from 1 to 19 after the last issue),
        starts from the drain's first beat to past its end, and ``rst_n``
@@ -1189,10 +1208,11 @@ Own runs
        clear. The probe requires each run to begin exactly on the edge
        after the take or after the flight, whichever is later, never with
        a drain op in flight, in a sweep or with ``m_axis_tvalid`` high,
-       with ``s_axis_tready`` low while busy, and to last 21,512 cycles.
-       All 581 passed, and takes 1 to 19 edges after the last issue and
-       ``rst_n`` before a run, 0, 1 and 2 edges into it and in its closing
-       clear were each seen. The earliest start in a drain was taken 948
+       with ``s_axis_tready`` low while busy, and to last 21,512 cycles,
+       and the four partitions' done flags to be equal on every edge.
+       All 583 passed (292 s on four threads), and takes 1 to 19 edges
+       after the last issue and ``rst_n`` before a run, 0, 1 and 2 edges
+       into it and in its closing clear were each seen. The earliest start in a drain was taken 948
        edges before the last issue (76 beats in), and done came after 59
        polls.
    * - ``make mbist-modes-1-6-bad``
@@ -1217,12 +1237,14 @@ target above with its bad case.
 Mutants
 -------
 
-``make mutants-1-6`` (``tests/mutants_1_6``) builds 33 mutants of the
+``make mutants-1-6`` (``tests/mutants_1_6``) builds 35 mutants of the
 controller, the register file and the sequencer into one copy of the RTL,
-selected at run time. Each runs the sign-off's twelve runs until one
+selected at run time. Mutant 35 is drawn in ``u_band0``'s controller alone,
+as the sign-off's draw of the top draws it; the others change every
+instance. Each runs the sign-off's twelve runs until one
 fails, and a mutant that passes them all runs the own run listed for it.
-The clean design passes the twelve runs and all seven own runs first. All
-33 were killed, 24 by the sign-off bench and 9 by own runs, in about 12
+The clean design passes the twelve runs and all nine own runs first. All
+35 were killed, 24 by the sign-off bench and 11 by own runs, in about 12
 minutes on three threads:
 
 .. list-table::
@@ -1251,6 +1273,15 @@ minutes on three threads:
      - The same
    * - 33, a flight of 18 edges
      - A clean run, whose probe finds the run begun one edge early
+   * - 34, ``!marching`` held at 1 in the launch term (the partition's
+       sign-off survivor of R48)
+     - A start of one edge forced onto partition 1's ``in_mbist_start``
+       5,000 edges into the run: partition 1 launches again, and its done
+       comes one edge after the others' (flags 1101)
+   * - 35, ``tail[2]`` inverted in ``u_band0`` alone (the top's sign-off
+       survivor of R48)
+     - A clean run, whose probe finds ``u_band0``'s done flag high alone
+       on the tenth edge after reset (flags 0001)
 
 Release 1.5's two former survivors, mutants 9 and 25, are killed here by
 runs of the same kind as in release 1.5. In the ``test_mode`` window,
@@ -1433,7 +1464,10 @@ Weaknesses that stay:
   and cannot be tested. A mutant that drops it survives every test.
   Release 1.5 has the same term.
 - The partition's sign-off draw leaves ``!marching`` held at 1 in the
-  controller's launch, with no test that kills it.
+  controller's launch, and the top's ``tail[2]`` inverted in ``u_band0``.
+  Own runs kill both (mutants 34 and 35), but only with a start forced
+  onto a partition's port and a probe inside the design: the sign-off's
+  draws still count them as survivors.
 - The top's unit bench forces the start write on exact edges. Only one
   start and the refusals go through the ring there.
 - That release 1.6 with no self-test started behaves as release 1.4 rests
