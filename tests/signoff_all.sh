@@ -252,12 +252,30 @@ steps=(
 # With an argument, only the steps whose name starts with it run, and the
 # steps that build and check every recorded GDS. An argument that starts
 # with '!' runs every step but those whose name starts with the rest.
+# Either takes several names, separated by commas, so that the whole list
+# can run in parts: 'release 1.6', 'release 1.5,release 1.4' and
+# '!release 1.6,release 1.5,release 1.4', for instance.
 only=${1:-}
 except=
 if [[ $only == '!'* ]]; then
   except=${only#!}
   only=
 fi
+IFS=',' read -r -a only_names <<< "$only"
+IFS=',' read -r -a except_names <<< "$except"
+
+# Whether a step's name starts with one of the names given
+starts_with_any() {
+  local name=$1
+  shift
+  local prefix
+  for prefix in "$@"; do
+    if [[ -n $prefix && $name == "$prefix"* ]]; then
+      return 0
+    fi
+  done
+  return 1
+}
 
 passed=0
 failed=0
@@ -265,10 +283,10 @@ missed=()
 for step in "${steps[@]}"; do
   name=${step%%|*}
   command=${step#*|}
-  if [ -n "$only" ] && [[ $name != "$only"* && $name != releases* ]]; then
+  if [ -n "$only" ] && [[ $name != releases* ]] && ! starts_with_any "$name" "${only_names[@]}"; then
     continue
   fi
-  if [ -n "$except" ] && [[ $name == "$except"* ]]; then
+  if [ -n "$except" ] && starts_with_any "$name" "${except_names[@]}"; then
     continue
   fi
   echo "=== $name: $command"
