@@ -435,14 +435,16 @@ top-1-6-early: $(R16_TOP_OUT)/placed.def
 
 # Sign-off of both levels, and the function checks that CI runs
 #
-# Whole sign-offs write their figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes a whole sign-off's figures to
+# runs/signoff.csv, and SIGNOFF_FLAGS=--release compares them with it; the
+# sign-off takes the two in runs of their own.
 .PHONY: signoff-band-1-6 signoff-top-1-6 function-1-6 function-band-1-6 function-top-1-6
 
 signoff-band-1-6: layout-1-6-band src-1-6 $(R16_BAND_NETLIST)
-	$(SIGNOFF) run signoff/drz_band_t64_1_6.toml --record $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_band_t64_1_6
+	$(SIGNOFF) run signoff/drz_band_t64_1_6.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_band_t64_1_6
 
 signoff-top-1-6: layout-1-6-top layout-1-6-band src-1-6 $(R16_TOP_NETLIST) $(R16_FROZEN_DEF)
-	$(SIGNOFF) run signoff/drz_top_t64_1_6.toml --record $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_top_t64_1_6
+	$(SIGNOFF) run signoff/drz_top_t64_1_6.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drz_top_t64_1_6
 
 # The patched copy must exist: CI makes it once, ahead of the runs that
 # read it side by side.
