@@ -150,12 +150,19 @@ MUTANTS = [
      "tail[2] @ if (tail[2]) begin", "!tail[2]",
      "in u_band0 alone, done rises on every edge but the launch's; the top ANDs the four flags, so only the "
      "probe's check that the partitions' flags are equal sees it"),
+    (36, "descending_ends_at_once_band1", "better", "drz_mbist.sv",
+     "(address == '0)", "1'b1",
+     "in u_band1 alone, the descending elements end after their first address, so its march and done come "
+     "early; the top waits for all four flags, and the sign-off's stuck-at fault in band 1 (bank 6) is "
+     "caught by the ascending elements as well, so only the probe's check that the partitions' flags are "
+     "equal sees it"),
 ]
 
 # Mutants drawn in one instance only, as the sign-off's draw of the top does:
 # the number and a part of the instance path
 INSTANCES = {
     35: "u_band0",
+    36: "u_band1",
 }
 
 DECLARATION = """

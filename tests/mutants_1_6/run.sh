@@ -79,6 +79,7 @@ declare -A better=(
   [drain_flight_18]="+test=mbist +seed=21 +mbist=clean"
   [start_in_march_taken]="+test=mbist +seed=47 +mbist=clean +mbist_expected_cycles=21512 +mbist_start_in_march=5000"
   [done_flag_inverted_band0]="+test=mbist +seed=48 +mbist=clean"
+  [descending_ends_at_once_band1]="+test=mbist +seed=48 +mbist=clean"
 )
 
 verilator --binary --timing -j "$threads" --Mdir "$out/obj" --top-module drz_test_mode_tb \
