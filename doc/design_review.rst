@@ -660,7 +660,7 @@ follows the fixed plan.
      - ``make mbist-faults-1-6`` (the fault in each of the 16 banks),
        ``make mutants-1-5`` and ``make mutants-1-6`` (mutant 9 against a
        ``checker_odd`` run). Run: 753 of 753 fault runs pass, and mutant 9
-       is killed by that run in both releases (28 of 28 and 35 of 35).
+       is killed by that run in both releases (28 of 28 and 36 of 36).
    * - DR-61
      - Release 1.6, scope: release 1.5 argued the mutant that ignores
        ``test_mode`` on the test enable as covered by the scan runs. Those

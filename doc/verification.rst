@@ -1135,13 +1135,19 @@ the same survivor, killed the same way in ``make mutants-1-5``.
 The top's whole sign-off (R48) covers 100% of lines and 99.6% of branches
 (268 of 269, the reset synchronizer's bypass in mode ``test_mode`` left
 out), catches 86.7% of its mutants and 85% of those in control logic, and
-passes its 24 gate-level runs. One of its survivors is in the controller,
-``tail[2]`` inverted in ``u_band0``'s controller alone. The top ANDs the
-four partitions' done flags, so a flag that rises early in one partition
-changes nothing at the ports. The probe of the own runs now requires the
-four flags to be equal on every edge, and mutant 35 of ``make
-mutants-1-6``, drawn in ``u_band0`` alone as the sign-off draws it, dies
-there on the tenth edge after reset.
+passes its 24 gate-level runs. Two of its survivors are in the
+controller: ``tail[2]`` inverted in ``u_band0``'s controller alone, and
+``address == '0`` held at 1 in ``u_band1``'s ``last_address`` alone, so
+that its descending elements end after their first address. The top ANDs
+the four partitions' done flags, so a flag that rises early in one
+partition changes nothing at the ports, and the sign-off's stuck-at fault
+in band 1 (bank 6) is caught by the ascending elements as well. The probe
+of the own runs now requires the four flags to be equal on every edge.
+Mutants 35 and 36 of ``make mutants-1-6``, each drawn in its one instance
+as the sign-off draws it, die there: the first on the tenth edge after
+reset (flags 0001), the second when partition 1's march ends early (flags
+0010). The second survivor was in R48's report but left out of its record
+at first; R50's top draw left the same seven survivors.
 
 Own runs
 --------
@@ -1237,14 +1243,14 @@ target above with its bad case.
 Mutants
 -------
 
-``make mutants-1-6`` (``tests/mutants_1_6``) builds 35 mutants of the
+``make mutants-1-6`` (``tests/mutants_1_6``) builds 36 mutants of the
 controller, the register file and the sequencer into one copy of the RTL,
-selected at run time. Mutant 35 is drawn in ``u_band0``'s controller alone,
-as the sign-off's draw of the top draws it; the others change every
-instance. Each runs the sign-off's twelve runs until one
+selected at run time. Mutants 35 and 36 are drawn in ``u_band0``'s and
+``u_band1``'s controller alone, as the sign-off's draw of the top draws
+them; the others change every instance. Each runs the sign-off's twelve runs until one
 fails, and a mutant that passes them all runs the own run listed for it.
 The clean design passes the twelve runs and all nine own runs first. All
-35 were killed, 24 by the sign-off bench and 11 by own runs, in about 12
+36 were killed, 24 by the sign-off bench and 12 by own runs, in about 12
 minutes on three threads:
 
 .. list-table::
@@ -1282,6 +1288,10 @@ minutes on three threads:
        survivor of R48)
      - A clean run, whose probe finds ``u_band0``'s done flag high alone
        on the tenth edge after reset (flags 0001)
+   * - 36, ``address == '0`` held at 1 in ``u_band1``'s ``last_address``
+       alone (the top's other sign-off survivor of R48)
+     - The same clean run: ``u_band1``'s march ends early and its done
+       flag rises alone (flags 0010)
 
 Release 1.5's two former survivors, mutants 9 and 25, are killed here by
 runs of the same kind as in release 1.5. In the ``test_mode`` window,
@@ -1464,10 +1474,11 @@ Weaknesses that stay:
   and cannot be tested. A mutant that drops it survives every test.
   Release 1.5 has the same term.
 - The partition's sign-off draw leaves ``!marching`` held at 1 in the
-  controller's launch, and the top's ``tail[2]`` inverted in ``u_band0``.
-  Own runs kill both (mutants 34 and 35), but only with a start forced
-  onto a partition's port and a probe inside the design: the sign-off's
-  draws still count them as survivors.
+  controller's launch, and the top's ``tail[2]`` inverted in ``u_band0``
+  and ``address == '0`` held at 1 in ``u_band1``. Own runs kill all three
+  (mutants 34 to 36), but only with a start forced onto a partition's port
+  and a probe inside the design: the sign-off's draws still count them as
+  survivors.
 - The top's unit bench forces the start write on exact edges. Only one
   start and the refusals go through the ring there.
 - That release 1.6 with no self-test started behaves as release 1.4 rests

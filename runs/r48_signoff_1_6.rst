@@ -75,8 +75,12 @@ held at 1 in the start term (``drz_mbist.sv``, line 65). The top refuses a
 start in mid-run before it reaches a partition, so no run of the top can
 see it, and no run of the partition alone raises ``in_mbist_start`` during
 a run. The top's draw leaves ``tail[2]`` inverted in ``u_band0``'s
-controller. Neither change is among the 33 mutants of ``make mutants-1-6``, so
-both stand as survivors of the sign-off's draw, listed in the README.
+controller, and ``address == '0`` held at 1 in ``u_band1``'s
+``last_address`` (survivor 98, in control logic), which this record
+first left out. None of the three was among the 33 mutants of ``make
+mutants-1-6`` at the time. They are now mutants 34 to 36, each killed by
+an own run (R50's record and the verification notes give the runs); the
+sign-off's draws still count them as survivors.
 
 Own checks on these runs
 ========================
