@@ -668,3 +668,16 @@ column.
      - 0
      - 308,098
      - `R49 <r49_release_band_1_6.rst>`_
+   * - R50
+     - 443dcbf
+     - both levels, release 1.6
+     - ``make signoff-1-6`` from a clean checkout: layouts rebuilt with GDS
+       equal to the record, ``signoff run --release`` SIGNOFF PASS at both
+       levels with R48's figures, 52 of 52 steps
+     - +0.227 / +1.501
+     - 0
+     - +0.059 / +0.062
+     - 0
+     - 0
+     - 308,098 / 88,800
+     - `R50 <r50_signoff_1_6_clean.rst>`_
