@@ -681,3 +681,16 @@ column.
      - 0
      - 308,098 / 88,800
      - `R50 <r50_signoff_1_6_clean.rst>`_
+   * - R51
+     - 443dcbf
+     - both levels, release 1.4
+     - ``make signoff-1-4`` from a clean checkout of R50's commit, the
+       mutant proofs and limit runs included: ``signoff run --release``
+       SIGNOFF PASS at both levels, 41 of 41 steps
+     - +0.354 / +1.592
+     - 0
+     - +0.070 / +0.099
+     - 0
+     - 0
+     - 303,497 / 85,730
+     - `R51 <r51_signoff_1_4_clean.rst>`_
