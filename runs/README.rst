@@ -694,3 +694,16 @@ column.
      - 0
      - 303,497 / 85,730
      - `R51 <r51_signoff_1_4_clean.rst>`_
+   * - R52
+     - 443dcbf
+     - both levels, release 1.5
+     - ``make signoff-1-5`` from a clean checkout of R50's commit:
+       ``signoff run --release`` SIGNOFF PASS at both levels, 42 of 42
+       steps
+     - +1.095 / +1.669
+     - 0
+     - +0.065 / +0.092
+     - 0
+     - 0
+     - 306,058 / 83,495
+     - `R52 <r52_signoff_1_5_clean.rst>`_
