@@ -378,9 +378,13 @@ regress-1-3-sky130: $(REGRESS_1_3_SKY130_NETLIST) $(REGRESS_1_3_COPY_BENCH) test
 # +test=abort_limit drives 65,535 aborts through the stream and then checks
 # the count at 0xFFFF, during the ring reset and after rst_n. It takes
 # minutes, so it runs here and not in the sign-off's list of bench runs.
+# It took 684 s on one machine and more than the general 900 s time-out on
+# a slower one, so it has an hour, as release 1.4's limit run.
 REGRESS_1_3_RTL = $(addprefix $(R13_SRC)/,$(RTL_IHP))
 
 .PHONY: abort-limit-1-3
+
+abort-limit-1-3: REGRESS_TIMEOUT = 3600
 
 abort-limit-1-3: src-1-3
 	$(call regress_run,release_1_3/rtl/abort_limit,$(COMPARE_IHP_DEFINES),$(COMPARE_IHP_MODELS),$(REGRESS_1_3_RTL) $(R13_SRC)/tb/drz_model.sv $(R13_SRC)/tb/drz_tb.sv,drz_tb,+test=abort_limit +seed=14 +period_ns=7.692)
