@@ -707,3 +707,17 @@ column.
      - 0
      - 306,058 / 83,495
      - `R52 <r52_signoff_1_5_clean.rst>`_
+   * - R53
+     - 443dcbf
+     - every level of releases 1.0 to 1.3
+     - ``make signoff`` but releases 1.4 to 1.6 from a clean checkout of
+       R50's commit: all eight sign-offs SIGNOFF PASS, 106 of 107 steps;
+       release 1.3's limit run timed out at 900 s and passed in 989 s with
+       a longer time-out
+     - as R36
+     - 0
+     - as R36
+     - 0
+     - 0
+     - as R36
+     - `R53 <r53_make_signoff_rest_clean.rst>`_
