@@ -1,6 +1,6 @@
-==================================================================
+====================================================================
 R53: make signoff from a clean checkout, all but releases 1.4 to 1.6
-==================================================================
+====================================================================
 
 ``tests/signoff_all.sh '!release 1.6,release 1.5,release 1.4'`` in a clean
 clone of commit 443dcbf, R50's commit, beside the locked limits and with an
