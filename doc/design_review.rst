@@ -180,10 +180,10 @@ follows the fixed plan.
        specification said that every later read returns the new one and
        gave only "a few cycles" as the delay.
      - Moderate
-     - The specification now gives the edge on which STATUS[0] and
-       ABORT_COUNT change, the window in which the core takes a read's
-       value (after byte 1, no later than byte 2), and which reads may
-       return either value.
+     - The specification gives the edge on which STATUS[0] and
+       ABORT_COUNT change, the edge after which a read takes its value
+       (the second ``clk`` edge after the ``clk_ring`` edge that sampled
+       its byte 2, or the third), and which reads may return either value.
      - Bench: aborts run (the breaking beat swept across a read of register
        7). Unit test: event in the cycle of a read.
    * - DR-18
@@ -720,9 +720,9 @@ follows the fixed plan.
      - The bench polls 90 times, at least 33,600 cycles, 49% more than
        that wait, as derived from the plan's run length.
      - The sign-off bench of ``drz_top_t64_1_6``, with a start taken at
-       the drain's first beat. Run in part: R48's bench passes, and the
-       earliest start that a run takes over the ring, 76 beats into a
-       drain, needed 59 polls. No run takes one on the first beat.
+       the drain's first issue. Run in part: R48's bench passes, and the
+       earliest start that a run takes over the ring, 76 issues into a
+       drain, needed 59 polls. No run takes one on the first issue.
    * - DR-65
      - Release 1.6, channel load. The plan estimates the channel at 60 to
        63% of its rows with the controller, its region and the hold cells,

@@ -157,10 +157,11 @@ both levels (R48), two edges over the count inside the design, as release
 1.5's bench read two edges over its plan.
 
 The run begins once the block is idle, at most a drain or a clear sweep and
-the drain's flight of 19 cycles after step 4. A start taken on the first
-beat of a drain waits 1,043 cycles, so done comes 22,555 cycles (196.1 us)
-after it, and a first poll about 200 us after step 4 finds done. The ring
-takes an access every 16 ``clk_ring`` cycles, 0.64 us at 25 MHz.
+the drain's flight of 19 cycles after step 4. A start taken on the edge
+after the tile's last pixel beat waits 1,043 cycles, so done comes 22,555
+cycles (196.1 us) after it, and a first poll about 200 us after step 4
+finds done. The ring takes an access every 16 ``clk_ring`` cycles, 0.64 us
+at 25 MHz.
 
 The fail map
 ============

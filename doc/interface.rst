@@ -227,7 +227,9 @@ Between tiles the sequencer is in step search. It drops beats until one with
 tile if the seventh has the tile-start bit. Otherwise it drops the frame's
 pixels and searches again. In step search ``s_axis_tlast`` is ignored, and a
 beat with ``s_axis_tuser`` always restarts the header. No error is flagged.
-The sequencer is in step search after ``rst_n`` and after every drain.
+The fw beat that starts a tile is taken in step search, so ``s_axis_tlast``
+is ignored on it. The sequencer is in step search after ``rst_n`` and after
+every drain.
 
 Within a tile, a beat breaks the framing when
 
@@ -290,14 +292,19 @@ bit 1 when
 - the previous access to this node had not finished its handshake (see
   spacing below).
 
-A read's request is raised after byte 1 has been sampled, and a write's
-after byte 6 has been sampled, so a write packet that ends before byte 6
-performs nothing. A read packet that ends early may still be performed, which
-has no effect, and its reply is lost with the packet. Extra bytes after byte 6
-pass unchanged. Registers 8 to 127 (7 to 127 in release 1.0)
-read 0 and ignore writes, and such accesses are done. Writes to the
-read-only registers and to read-only bits are ignored and done. Unused bits
-read 0. A refused read leaves its data bytes as sent.
+The node's view of the core reset is set on the first ``clk_ring`` edge
+after ``rst_n`` falls and cleared on the third ``clk_ring`` edge after
+``rst_n`` rises.
+
+A read's request is raised on the ``clk_ring`` edge that samples byte 2,
+and a write's on the edge that samples byte 6, so a write packet that ends
+before byte 6 performs nothing. A read packet that ends early may still be
+performed, which has no effect, and its reply is lost with the packet. Extra
+bytes after byte 6 pass unchanged. Registers 10 to 127 (8 to 127 in releases
+1.1 to 1.4, 7 to 127 in release 1.0) read 0 and ignore writes, and such
+accesses are done. Writes to the read-only registers and to read-only bits
+are ignored and done. Unused bits read 0. A refused read leaves its data
+bytes as sent.
 
 Two accesses to this node must start at least 16 ``clk_ring`` cycles apart
 (byte 0 to byte 0). A closer access may be answered with bit 1, and then has
@@ -314,19 +321,26 @@ Writes to CONTROL, FRAME_SIZE and FRAMES take effect at once while no tile is
 in progress, and otherwise when the current tile's last pixel beat is
 accepted or the tile is aborted. A tile is in progress from the beat that
 starts it (the fw header beat of its first frame) to its last pixel beat.
-Ring accesses are served during the drain and the clear sweeps too. STATUS
-and the counters follow their events within a few ``clk`` cycles, and the
-order of an event and a read that meet is free. Reads return the value as stored.
+Ring accesses are served during the drain and the clear sweeps too. Reads
+return the value as stored. A read of CONTROL, FRAME_SIZE or FRAMES returns
+the value stored by the last write, also while the tile in progress still
+uses the old one. The edges on which STATUS and the counters change are
+given below and in the table, and the order of an event and a read that
+meet is free.
 
-A framing error sets STATUS[0] and counts in ABORT_COUNT on the first ``clk``
-edge after edge E, the edge that accepted the beat that broke the framing.
-The core takes a read's value on one ``clk`` edge after the ``clk_ring`` edge
-that sampled the packet's byte 1 and no later than the one that sampled its
-byte 2. A write takes effect on one ``clk`` edge after the edge that sampled
-its byte 6 and before its status byte leaves. So a read whose byte 1 was
-sampled after edge E+1 returns the new values, a read whose byte 2 was
-sampled before edge E+1 returns the old ones, and a read between the two may
-return either.
+A read returns the registers' values as they stand after the second
+``clk`` edge that follows the ``clk_ring`` edge that sampled its byte 2, or
+after the third when the request synchronizer resolves late. So for a value
+that changes on edge C, a read whose byte 2 was sampled after edge C-2
+returns the new value, a read whose byte 2 was sampled before edge C-3
+returns the old one, and a read between the two may return either. A write
+takes effect on one ``clk`` edge after the edge that sampled its byte 6 and
+before its status byte leaves.
+
+A framing error sets STATUS[0] and counts in ABORT_COUNT on edge E+1, the
+first ``clk`` edge after edge E that accepted the beat which broke the
+framing. So a read whose byte 2 was sampled after edge E-1 returns the new
+values, and one whose byte 2 was sampled before edge E-2 the old ones.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +363,10 @@ return either.
      - RW
      - 0x00000001
      - [0] enable. While disabled, ``s_axis_tready`` stays low in step
-       search. A tile in progress is finished first.
+       search. A tile in progress is finished first. In step search
+       ``s_axis_tready`` follows it on the second ``clk`` edge after the
+       write takes effect. A header that step search has begun goes on
+       when the block is enabled again.
    * - 2
      - FRAME_SIZE
      - RW
@@ -368,19 +385,27 @@ return either.
      - 0x00000000
      - [0] framing error, [7:4] overflow of bands 3 to 0, both sticky and
        cleared by writing 1. [8] tile in progress, read only. An event in
-       the cycle of the clearing write sets the bit.
+       the cycle of the clearing write sets the bit. An overflow bit is set
+       on edge E+14 for the pixel beat accepted on edge E whose addition
+       overflowed (its sums are written on E+11). [8] rises on the edge
+       that accepts the fw beat starting a tile and falls on the edge that
+       accepts the tile's last pixel beat or the beat that breaks the
+       framing.
    * - 5
      - TILE_COUNT
      - RO
      - 0
-     - [15:0] tiles drained since reset, wrapping. Counts when a tile's last
-       drain operation is issued to the bands. Aborted tiles are not counted.
+     - [15:0] tiles drained since reset, wrapping. Counts on edge E+513
+       for a tile whose last pixel beat was accepted on edge E, one edge
+       after its last drain operation is issued to the bands. Aborted tiles
+       are not counted.
    * - 6
      - FRAME_COUNT
      - RO
      - 0
      - [15:0] frames whose last pixel beat was accepted in a tile, wrapping.
-       Frames of a tile that is aborted later are counted.
+       Counts on the edge after the one that accepted that beat. Frames of
+       a tile that is aborted later are counted.
    * - 7
      - ABORT_COUNT
      - RO
@@ -415,14 +440,14 @@ or together with the other, in any order.
    * - ``rst_ring_n``
      - 2 ``clk_ring`` cycles
      - Clears the ring node. ``ring_out_valid`` falls at once and packets in
-       flight are lost. The node leaves reset on the second ``clk_ring`` edge
-       after ``rst_ring_n`` rises, and then ignores ``ring_in`` bytes, and
-       forwards nothing, until it has sampled ``ring_in_valid`` low on an edge.
-       A packet that starts in the first cycle after ``rst_ring_n`` rises is
-       dropped whole. A packet that follows at least two idle cycles after
-       the node left reset is handled normally. An
-       access cut by this reset may or may not have been performed. The core
-       keeps stacking, and its registers keep their values.
+       flight are lost. The node leaves reset on edge L, the second
+       ``clk_ring`` edge after ``rst_ring_n`` rises. It then ignores
+       ``ring_in`` bytes, and forwards nothing, until it has sampled
+       ``ring_in_valid`` low on an edge after L, and handles a packet whose
+       byte 0 comes on any later edge, at the earliest L+2. An access cut by
+       this reset may or may not have been performed, and the spacing rule
+       does not count it. The core keeps stacking, and its registers keep
+       their values.
 
 A reset is released through a two-stage synchronizer in its domain, and
 ``test_mode`` bypasses the synchronizers. A reset's assertion is not
@@ -473,8 +498,8 @@ Order of competing events
      - The bit stays set.
    * - Abort in the cycle of a read of ABORT_COUNT
      - The order is free, as for the other counters. The read returns the
-       count before or after the abort, and every read whose byte 1 is
-       sampled after edge E+1 (see Registers) returns the count after it.
+       count before or after the abort, as the edge that sampled its byte 2
+       decides (see Registers).
    * - ``rst_n`` alone
      - ABORT_COUNT reads 0 after the reset, whatever it held.
    * - ``rst_ring_n`` alone
@@ -536,6 +561,9 @@ tile height changes:
        abort
      - 512 cycles after it fell
      - 1,024 cycles after it fell
+   * - Edge on which TILE_COUNT counts, last pixel beat accepted on edge E
+     - E+513
+     - E+1025
    * - ``s_axis_tready`` low after ``rst_n`` rises
      - at least 512 and at most 530 cycles
      - at least 1,024 and at most 1,042 cycles
@@ -652,8 +680,10 @@ are cleared at once.
 A taken start waits until the block is idle: no drain and no clear sweep
 running (the clear after ``rst_n`` and after an abort included), no drain
 operation in flight in any partition, and ``m_axis_tvalid`` low. So a tile
-that is draining leaves whole before the run begins. The run then begins
-on one edge in all four partitions.
+that is draining leaves whole before the run begins. The run begins on the
+edge after the start is taken, or 20 edges after the last operation of a
+drain or clear sweep is issued, whichever is later (for a drain, the edge
+after ``m_axis_tvalid`` falls). The four partitions run in step.
 
 During a run
 ------------
@@ -662,8 +692,8 @@ While busy is set, ``s_axis_tready`` stays low and the sequencer searches
 for no tile. Busy can be set while the last tile still drains, so
 ``m_axis_tvalid`` can be high until the run begins. From the edge on which
 the run begins until done, ``m_axis_tvalid`` stays low. Ring accesses are
-served as usual, and CONTROL, FRAME_SIZE and FRAMES can be written. A write
-of 1 to CONTROL[0] during a run takes effect when the run ends.
+served as usual, and CONTROL, FRAME_SIZE and FRAMES can be written.
+CONTROL[0] as last written during a run takes effect when the run ends.
 
 Each partition writes and reads its four banks in step. When all four
 partitions have ended, the fail map is taken and the banks are cleared by a
@@ -707,8 +737,8 @@ Order of competing events
    * - Events
      - Outcome
    * - Start during the drain or during a clear sweep
-     - Taken. The run begins when the sweep has ended and the last drained
-       beat has left, so every beat of the tile is output.
+     - Taken. The run begins as Starts gives, after the sweep, so every
+       beat of the tile is output.
    * - Start while CONTROL[0] is 1, during a tile, or during a run
      - Refused. MBIST_STATUS[3] is set, and the run in progress, the tile
        and the stream are not disturbed.

@@ -1078,8 +1078,8 @@ files (``designs/drz_band_t64_1_6.json`` and
 
 The bench polls MBIST_STATUS as a test program would, every 300 edges,
 each poll with a ring read of about 80 edges, and gives up after 90 polls,
-about 34,000 edges. A start taken on a drain's first beat waits about
-1,043 edges for the other 1,023 beats and the flight, and then runs at
+about 34,000 edges. A start taken on the edge after the tile's last pixel
+beat waits 1,043 edges for the drain and its flight, and then runs at
 most 21,514, about 22,560 edges in all. The bound therefore has half as
 much again in hand, where release 1.5's 60 polls would have left about
 0.5% (DR-64). The watchdog of a run with a self-test gets 1,200 us more.
@@ -1460,9 +1460,10 @@ Weaknesses that stay:
   flight of 12 edges it passed all 20 runs of the modes bad case, and
   mutant 33, whose run begins one edge early, passes it. Only the probe of
   the own runs sees either.
-- No run takes a start exactly on a drain's first beat. The ring's latency
-  puts the earliest take about 76 beats in (59 polls), so the margin of the
-  90 polls at the first beat is derived, not run.
+- No run takes a start exactly on a drain's first issue, the edge after the
+  tile's last pixel beat. The ring's latency puts the earliest take about 76
+  issues in (59 polls), so the margin of the 90 polls at the first issue is
+  derived, not run.
 - The modes bad case (a 12-edge flight) fails 5 of its 20 runs with the
   probe's check of the exact begin edge (4 runs begin one edge early and 1
   with a drain operation in flight). The other 15 take their start where
